@@ -1,0 +1,455 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Block specification of the sequential verifier
+.. ------------------------------------------------------------------
+
+======================================================
+Chineridge-SPRT Sequential Verifier: Block Specification
+======================================================
+
+1. Design
+=========
+
+``sprt_verifier`` is the weak-satellite verifier of a high-sensitivity
+GNSS receiver. Acquisition hands it candidate peaks (PRN, code phase,
+carrier Doppler). The verifier replays the snapshot sample stream
+against each candidate, one 1 ms epoch at a time, and runs a Wald
+sequential test on the noncoherent power until the candidate is
+accepted, rejected or reaches the maximum dwell. It is a flat block on
+IHP SG13G2 with five SRAM macros, clocked at 137 MHz (7.30 ns).
+
+The block contains ``LANES`` correlator lanes (default 8, allowed 6 to
+12). Each lane serves one candidate for one epoch. An epoch is 1,023
+sample groups of four complex samples, so the sample rate is 4.092 MHz
+and the C/A code advances about one chip per group. A full block
+completes ``LANES`` candidate-epochs every 1,023 cycles while groups
+arrive every cycle.
+
+The units are listed in the following table, west to east.
+
+=====================  ====================  ==========================================================
+Unit                   Module                Function
+=====================  ====================  ==========================================================
+Sample port            ``sample_port``       West registers, epoch length check, epoch events
+Broadcast              ``sample_broadcast``  One register per lane pair at the west end, gated per pair
+Lane (x ``LANES``)     ``correlator_lane``   Carrier and code NCOs, Gold generator, four accumulators
+Statistics unit        ``statistics_unit``   Power, noise floor, LLR, compares, verdicts
+Verdict queue          ``verdict_queue``     ``LANES`` verdicts and the east output register
+Dwell scheduler        ``dwell_scheduler``   Intake, slot pool, selection, context loader, SRAM ports
+Register-ring slave    ``ring_slave``        Ring frames, registers, crossings to the compute clock
+Wrappers               ``sram_*`` and others Macros, clock gates, clock mux, synchronizers
+=====================  ====================  ==========================================================
+
+2. Numbers and conventions
+==========================
+
+Every shift written ``>>>`` is arithmetic and truncates toward negative
+infinity (floor division by a power of two). ``sat16`` and ``sat32``
+clamp a signed value to the range of a 16-bit or 32-bit two's
+complement number. Additions on NCO registers wrap modulo 2^32.
+Accumulators are 24-bit two's complement and wrap modulo 2^24 (an
+epoch sum stays below 2^17, so they never wrap in practice).
+
+3. Sample stream
+================
+
+3.1 Sample format
+-----------------
+
+A group is one 16-bit word on ``smp_data``, accepted in every cycle in
+which ``smp_valid`` is high. It holds four complex samples in time
+order. Sample k (k = 0 is the earliest) uses bits 4k+3 down to 4k, as
+the following table shows.
+
+===========  ===========================================
+Bit          Meaning
+===========  ===========================================
+4k           I magnitude (0 means 1, 1 means 3)
+4k+1         I sign (1 is negative)
+4k+2         Q magnitude (0 means 1, 1 means 3)
+4k+3         Q sign (1 is negative)
+===========  ===========================================
+
+Each component therefore takes one of the values +1, +3, -1 and -3.
+
+3.2 Epochs
+----------
+
+``smp_epoch`` is read only together with ``smp_valid``. A group with
+``smp_epoch`` high is a marker. It starts a new epoch and is the
+epoch's group 0. The epoch closes at its group 1,022 (the 1,023rd
+group), so its results never wait for the next marker or for
+``smp_valid``.
+
+* A marker that arrives before the current epoch has closed cuts that
+  epoch short. The cut epoch is void: none of its services is written,
+  and each is counted in ``VOID_COUNT``. The marker starts the next
+  epoch as usual.
+* Groups that arrive after an epoch has closed and before the next
+  marker, and groups before the first marker after a compute reset,
+  are dropped and counted in ``DROP_COUNT``.
+* Gaps in ``smp_valid`` inside an epoch are allowed. Cycles without a
+  group do not advance any NCO or accumulator.
+
+The stream epoch number ``E`` (16 bits, wrapping) is 0 for the epoch
+started by the first marker after a compute reset and grows by one at
+every later marker. A stream restart command (section 8) makes the
+first marker after its transfer start epoch 0 again. The epoch started
+by that marker is void for every lane, because its contexts were built
+for the old count.
+
+3.3 Timing reference
+--------------------
+
+Cycles are counted on ``clk``. "Cycle n after the marker" means n
+cycles after the cycle in which the marker group is on the west pins.
+``t_c`` is the cycle in which an epoch's 1,023rd group is on the west
+pins. The following table gives the pipeline of a group.
+
+==========  ==========================================================
+Cycle       Stage
+==========  ==========================================================
+t           Group on the west pins
+t+1         West port register
+t+2         Pair register at the west end
+t+3         Lane input register (operand isolation)
+t+4         Carrier mix with the table values
+t+5         Code wipe-off and sum of the four samples
+t+6         Accumulators hold the sums up to this group
+t_c+7       Result registers loaded. The chain head (lane ``LANES``-1) is at the statistics unit
+==========  ==========================================================
+
+4. Candidates and services
+==========================
+
+4.1 Candidate word
+------------------
+
+A candidate is one 64-bit word on ``cand_data``, transferred in a cycle
+in which ``cand_valid`` and ``cand_ready`` are both high.
+
+=========  =====  ==================================================================
+Bits       Width  Field
+=========  =====  ==================================================================
+63:52      12     Host tag, echoed in every verdict of the candidate
+51:46      6      PRN. The generator uses PRN mod 32, with 0 standing for PRN 32
+45:36      10     Code phase at stream epoch 0, whole chips (values over 1,022 wrap)
+35:26      10     Code phase at stream epoch 0, chip fraction in units of 2^-10 chip
+25:0       26     Carrier NCO step ``s``, signed, in units of 2^-32 cycle per sample
+=========  =====  ==================================================================
+
+The step ``s`` covers about +-32 kHz. The noise-floor entry of a
+candidate is ``{PRN mod 32, s[25:23]}`` (8 bits): 32 PRNs and eight
+Doppler bands of 8 kHz.
+
+4.2 Code step and code phase
+----------------------------
+
+The code Doppler is the carrier Doppler divided by 1,540. The code step
+per sample, in units of 2^-32 chip, is ``q = 2^30 + d`` with
+
+    d = (s * 10894) >>> 24
+
+The code phase ``p`` is kept in units of 2^-32 chip, modulo
+``M = 1023 * 2^32``. The candidate gives
+``p0 = chip * 2^32 + fraction * 2^22``. Each epoch of 1,023 groups
+advances the phase by 1,023 whole chips and ``4092 * d`` units, so the
+phase at the first sample of stream epoch ``E`` is
+
+    p(E) = (p0 + E * 4092 * d) mod M        (result in 0 to M-1)
+
+The service of epoch ``E`` starts with chip index ``n = p(E) >> 32``
+and code NCO fraction ``f = p(E) mod 2^32``.
+
+4.3 C/A code
+------------
+
+G1 and G2 are the standard 10-stage C/A registers (G1 = 1 + x^3 +
+x^10, G2 = 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10), both all ones at
+chip 0, with stage 10 as G1's output. The chip value of a code with
+G2 taps (a, b) at index n is
+
+    chip(n) = G1_10(n) xor G2_a(n) xor G2_b(n)
+
+where X_i(n) is stage i of register X after n steps from all ones. The
+PRN's taps are those of the interface specification's PRN table (the
+standard phase-selector pairs for PRN 1 to 32). The noise code uses
+the taps in ``NOISE_CODE``; the default (3, 5) is a C/A-family code
+that no satellite transmits. Chip value 0 multiplies a sample by +1,
+chip value 1 by -1.
+
+4.4 Correlation
+---------------
+
+A service starts at the marker of its epoch with carrier phase
+``theta = 0``, chip index ``n`` and fraction ``f`` from section 4.2,
+and the four accumulators at zero. For every group g of the epoch,
+with samples (I_k, Q_k) for k = 0 to 3:
+
+* carrier phase of sample k: ``phi_k = theta + k * s`` (mod 2^32),
+  with ``s`` sign-extended to 32 bits;
+* table index ``i_k = phi_k[31:27]``;
+* mixed sample ``A_k = I_k * C[i_k] + Q_k * S[i_k]`` and
+  ``B_k = Q_k * C[i_k] - I_k * S[i_k]``;
+* chip offset ``o_k = (f + k * q) >> 32`` (0 or 1), and the sample's
+  chip index ``n + o_k`` (mod 1,023);
+* prompt sums ``PI += sum_k (1 - 2 * chip_prn(n + o_k)) * A_k`` and
+  ``PQ += sum_k (1 - 2 * chip_prn(n + o_k)) * B_k``;
+* noise sums ``NI`` and ``NQ`` the same with the noise code;
+* then ``theta += 4 * s``, ``u = f + 4 * d`` (exact, signed),
+  ``n = (n + 1 + floor(u / 2^32)) mod 1023`` and ``f = u mod 2^32``.
+
+The carrier table, indexed by the top five phase bits, is
+``C[i] = round(3 * cos(2 * pi * (i + 0.5) / 32))`` and
+``S[i] = round(3 * sin(2 * pi * (i + 0.5) / 32))``. Its values are
+listed in the following table.
+
+=======  ====================================================================================
+Table    Values for i = 0 to 31
+=======  ====================================================================================
+C        3 3 3 2 2 1 1 0 0 -1 -1 -2 -2 -3 -3 -3 -3 -3 -3 -2 -2 -1 -1 0 0 1 1 2 2 3 3 3
+S        0 1 1 2 2 3 3 3 3 3 3 2 2 1 1 0 0 -1 -1 -2 -2 -3 -3 -3 -3 -3 -3 -2 -2 -1 -1 0
+=======  ====================================================================================
+
+5. Statistics
+=============
+
+5.1 Power
+---------
+
+With the shift ``sh`` of the service's configuration (0 to 8):
+
+    P  = sat16(PI >>> sh)^2 + sat16(PQ >>> sh)^2
+    Pn = sat16(NI >>> sh)^2 + sat16(NQ >>> sh)^2
+
+With ``sh = 8`` the operands are the accumulators' top 16 bits. A
+smaller shift keeps the operands above the truncation, so the noise
+floor follows the real noise power. P and Pn are 32-bit unsigned.
+
+5.2 Noise floor and LLR
+-----------------------
+
+Each candidate's LLR (32-bit signed) and epoch count (16-bit) are held
+in its LLR word, which is cleared at intake. The noise floor ``N``
+(32-bit unsigned) is held per noise-floor entry. With the service's
+``K1`` and ``K2`` (16-bit unsigned):
+
+    Y     = (LLR << 8) - K2 * N          formed when the epoch starts
+    LLR'  = sat32((Y + K1 * P) >>> 8)    equal to sat32(LLR + ((K1 * P - K2 * N) >>> 8))
+    N'    = N + ((Pn - N) >>> 4)
+    count' = count + 1
+
+The LLR of every lane uses the noise floor as it stood before any
+update of that epoch (the value read when the epoch started). The
+noise-floor updates of one epoch apply in processing order, each on the
+value left by the one before, so two lanes on one entry in one epoch
+have a defined result.
+
+5.3 Outcome
+-----------
+
+After the update the candidate is accepted when ``LLR' >= UPPER``,
+otherwise rejected when ``LLR' <= LOWER``, otherwise ended at maximum
+dwell when ``count' >= DWELL``. A candidate that ends produces one
+verdict and its slot is freed. Otherwise the LLR word is written back
+and the candidate stays active. The LLR word is written in every case.
+
+6. Scheduling
+=============
+
+6.1 Slots
+---------
+
+The block holds up to 512 candidates in slots. Slot bit 8 selects the
+bank (``rec_bank0`` and ``llr_bank0`` for slots 0 to 255). Intake takes
+the lowest free slot. A candidate becomes active at most 16 cycles
+after its transfer, once its record and cleared LLR word are written.
+A slot is freed when its candidate has ended and no lane or result
+still holds it.
+
+6.2 Selection
+-------------
+
+Everything that epoch e+1 needs is prepared during epoch e. At cycle
+40 after the marker of epoch e the scheduler takes a snapshot of the
+active candidates and selects up to ``LANES`` of them for epoch e+1, in
+two passes over the slots in ascending order from the round-robin
+pointer, wrapping at 512:
+
+1. active candidates that are not served in epoch e;
+2. then, if lanes remain, active candidates that are served in
+   epoch e.
+
+The pointer then moves to the slot after the last one taken in the
+first pass (unchanged if the first pass took none). It is 0 after a
+compute reset. Lanes are filled in index order, lane 0 first. No
+selection is made while ``HALT`` is set, while a noise-floor
+initialization is pending or running, or for an epoch cut short before
+cycle 40.
+
+A service of epoch e+1 that was selected while the same candidate was
+served in epoch e is discarded if the service of epoch e ends the
+candidate. A discarded service produces no verdict, no write and no
+void count.
+
+6.3 Loading
+-----------
+
+The loader reads each selected record, computes ``d`` and ``p(E+1)``
+and sends the context to its lane, which slews its own shadow G1 and
+G2 registers from all ones by ``n`` chips, four chips a cycle. Every
+context is complete by cycle 800 after the marker of epoch e. A lane
+whose shadow context is not complete at the next marker stays idle for
+that epoch, and its candidate stays active.
+
+6.4 Epoch schedule
+------------------
+
+The following table gives the work done in epoch e+1 for the results
+of epoch e.
+
+=============================  ============================================================
+Cycle                          Work
+=============================  ============================================================
+t_c + 7 onwards                Results of epoch e enter the statistics unit, nearest lane first
+up to 32 after marker e+1      Last cycle in which a result of epoch e is admitted
+33 after marker e+1            Every result of epoch e not yet admitted is void and counted
+40 after marker e+1            Prefetch of LLR words and noise floors for epoch e+1, Y formed
+40 after marker e+1            Selection for epoch e+2 starts
+800 after marker e+1           Contexts for epoch e+2 complete
+=============================  ============================================================
+
+The deadline at cycle 32 leaves the writes of every admitted result
+done before the prefetch at cycle 40 reads the same words.
+
+6.5 Processing order and admission
+----------------------------------
+
+The result chain presents the lanes from lane ``LANES``-1 down to lane
+0, one position a cycle, starting at cycle t_c+7. A position of a lane
+that had no service, or whose service was discarded, passes in one
+cycle without a queue entry. A lane with a service is admitted in a
+cycle only when the verdict queue can take a verdict:
+
+    held + in_flight < LANES
+
+where ``held`` counts verdicts in the queue and the output register,
+and ``in_flight`` counts admitted results that have not reached the
+queue. Otherwise the chain holds. Every admitted result counts as in
+flight, whether or not it ends its candidate. An admitted result's
+verdict is written to the queue 6 cycles after admission, and appears
+on ``vrd_valid`` in the same cycle if the queue and the output register
+are empty (latency 13 cycles from t_c for lane ``LANES``-1).
+
+7. Verdicts
+===========
+
+A verdict is one 64-bit word on ``vrd_data``, transferred in a cycle in
+which ``vrd_valid`` and ``vrd_ready`` are both high. Verdicts leave in
+processing order.
+
+=========  =====  ==========================================
+Bits       Width  Field
+=========  =====  ==========================================
+63:52      12     Host tag
+51:50      2      Outcome: 1 accept, 2 reject, 3 maximum dwell
+49:48      2      Zero
+47:32      16     Epoch count after the update
+31:0       32     LLR after the update
+=========  =====  ==========================================
+
+The verdict latency of an epoch is the number of cycles from t_c to the
+cycle in which the epoch's first verdict is on ``vrd_valid``. It is at
+most 26 cycles when ``vrd_ready`` is high (12 + ``LANES`` at most).
+
+8. Configuration and register ring
+==================================
+
+8.1 Configuration
+-----------------
+
+Configuration registers are written over the register ring (ring
+clock) and reach the compute clock by a configuration transfer, a
+four-phase handshake with the data held stable while the request is
+up. A transfer starts after every write to a configuration register or
+``COMMAND``, after a ring reset (with the defaults), and after a compute
+reset (with the ring registers as they are). A configuration applies at
+the first marker after its transfer completes. Every step of a service
+(its context, noise code, Y, shift, K1, thresholds and dwell limit) uses
+the configuration in force at the marker that started its epoch, even
+where the work ends in the next epoch. ``HALT`` and the commands take
+effect when the transfer completes.
+
+8.2 Commands
+------------
+
+``COMMAND.RESTART`` restarts the stream epoch count (section 3.2).
+``COMMAND.NF_INIT`` writes ``NF_START`` into all 256 noise-floor
+entries. The same initialization runs once after the first
+configuration transfer that follows a compute reset, so it uses the
+ring's value and not a default. An initialization first stops new
+selections and waits until no lane is running or loaded and no result
+is held, then takes 256 cycles. ``cand_ready`` is low from the request
+until it ends.
+
+8.3 Indirect SRAM access
+------------------------
+
+One indirect access at a time reaches any SRAM word over the ring.
+Reads are served in free port cycles at any time. A write is accepted
+only while ``HALT`` is in force and no lane is running or loaded and no
+result is held. Otherwise it is refused and ``MEM_STATUS.REFUSED`` is
+set. The SRAM ports are shared with this priority: statistics unit,
+loader, intake, ring.
+
+9. Clocks, resets and test
+==========================
+
+9.1 Clocks
+----------
+
+=============  ========  =================================================
+Clock          Period    Domain
+=============  ========  =================================================
+``clk``        7.30 ns   Whole datapath, scheduler, SRAMs
+``ring_clk``   50 ns     Register-ring slave, asynchronous to ``clk``
+=============  ========  =================================================
+
+9.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each
+passes a two-stage synchronizer of its own domain. The minimum length
+of each is given in the following table.
+
+================  ===========================  =====================================================
+Reset             Minimum length               Reason
+================  ===========================  =====================================================
+``rst_n``         4 ``clk`` cycles             Two synchronizer stages and the crossing flops
+``ring_rst_n``    4 ``ring_clk`` cycles        Two synchronizer stages and the crossing flops
+================  ===========================  =====================================================
+
+The first ring frame after ``ring_rst_n`` rises may enter no earlier
+than 4 ``ring_clk`` cycles later (the ring quiet time). Frames during
+the reset and the quiet time are dropped.
+
+A compute reset alone clears the lanes, scheduler, slot pool, queue and
+statistics unit. The ring registers keep their values and are
+transferred again, and the noise-floor initialization runs again before
+``cand_ready`` rises. A ring reset alone returns the ring registers to
+their defaults, drops any frame in the slave, and sends the defaults to
+the compute side. Each side of every handshake returns to idle on its
+own reset, and the crossing's data registers have no reset, so a reset
+of one side never changes data that the other side may be sampling. No
+port accepts a transfer while the logic behind it is in reset:
+``cand_ready`` and ``vrd_valid`` are low during a compute reset, and
+``ring_out_valid`` is low during a ring reset.
+
+9.3 Test
+--------
+
+In ``test_mode`` a clock-mux wrapper feeds ``clk`` to the ring domain,
+the reset synchronizers are bypassed, and SRAM enables are held off.
+Every flop is a scan flop, in eight balanced chains from ``scan_in`` to
+``scan_out``, shifted on ``clk`` with ``scan_en`` high. Clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable.
