@@ -14,31 +14,31 @@ The block has 270 signal pins, grouped by edge as the following table
 shows. Budgets are the specification's port delays against ``clk`` or
 ``ring_clk``.
 
-=====  =======================  ===  =====  ===========  ===========
-Edge   Port                     Dir  Width  Clock        Budget (ns)
-=====  =======================  ===  =====  ===========  ===========
-West   ``smp_valid``            in   1      ``clk``      2.9
-West   ``smp_epoch``            in   1      ``clk``      2.9
-West   ``smp_data``             in   16     ``clk``      2.9
-West   ``cand_valid``           in   1      ``clk``      3.3
-West   ``cand_data``            in   64     ``clk``      3.3
-West   ``cand_ready``           out  1      ``clk``      3.3
-East   ``vrd_valid``            out  1      ``clk``      3.65
-East   ``vrd_data``             out  64     ``clk``      3.65
-East   ``vrd_ready``            in   1      ``clk``      3.65
-North  ``ring_in_valid``        in   1      ``ring_clk`` 20
-North  ``ring_in_data``         in   48     ``ring_clk`` 20
-North  ``ring_out_valid``       out  1      ``ring_clk`` 20
-North  ``ring_out_data``        out  48     ``ring_clk`` 20
-South  ``clk``                  in   1
-South  ``ring_clk``             in   1
-South  ``rst_n``                in   1      async
-South  ``ring_rst_n``           in   1      async
-South  ``test_mode``            in   1      static
-South  ``scan_en``              in   1      ``clk``
-South  ``scan_in``              in   8      ``clk``
-South  ``scan_out``             out  8      ``clk``
-=====  =======================  ===  =====  ===========  ===========
+=====  ====================  ===  =====  ============  ===========
+Edge   Port                  Dir  Width  Clock         Budget (ns)
+=====  ====================  ===  =====  ============  ===========
+West   ``smp_valid``         in   1      ``clk``       2.9
+West   ``smp_epoch``         in   1      ``clk``       2.9
+West   ``smp_data``          in   16     ``clk``       2.9
+West   ``cand_valid``        in   1      ``clk``       3.3
+West   ``cand_data``         in   64     ``clk``       3.3
+West   ``cand_ready``        out  1      ``clk``       3.3
+East   ``vrd_valid``         out  1      ``clk``       3.65
+East   ``vrd_data``          out  64     ``clk``       3.65
+East   ``vrd_ready``         in   1      ``clk``       3.65
+North  ``ring_in_valid``     in   1      ``ring_clk``  20
+North  ``ring_in_data``      in   48     ``ring_clk``  20
+North  ``ring_out_valid``    out  1      ``ring_clk``  20
+North  ``ring_out_data``     out  48     ``ring_clk``  20
+South  ``clk``               in   1
+South  ``ring_clk``          in   1
+South  ``rst_n``             in   1      async
+South  ``ring_rst_n``        in   1      async
+South  ``test_mode``         in   1      static
+South  ``scan_en``           in   1      ``clk``
+South  ``scan_in``           in   8      ``clk``
+South  ``scan_out``          out  8      ``clk``
+=====  ====================  ===  =====  ============  ===========
 
 ``ring_in_*`` enter at the west end of the north edge and ``ring_out_*``
 leave at its east end.

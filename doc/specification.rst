@@ -3,9 +3,9 @@
 .. Block specification of the sequential verifier
 .. ------------------------------------------------------------------
 
-======================================================
+========================================================
 Chineridge-SPRT Sequential Verifier: Block Specification
-======================================================
+========================================================
 
 1. Design
 =========
@@ -37,7 +37,7 @@ Statistics unit        ``statistics_unit``   Power, noise floor, LLR, compares, 
 Verdict queue          ``verdict_queue``     ``LANES`` verdicts and the east output register
 Dwell scheduler        ``dwell_scheduler``   Intake, slot pool, selection, context loader, SRAM ports
 Register-ring slave    ``ring_slave``        Ring frames, registers, crossings to the compute clock
-Wrappers               ``sram_*`` and others Macros, clock gates, clock mux, synchronizers
+Wrappers               ``sram_*`` etc.       Macros, clock gates, clock mux, synchronizers
 =====================  ====================  ==========================================================
 
 2. Numbers and conventions
@@ -83,8 +83,10 @@ group), so its results never wait for the next marker or for
 
 * A marker that arrives before the current epoch has closed cuts that
   epoch short. The cut epoch is void: none of its services is written,
-  and each is counted in ``VOID_COUNT``. The marker starts the next
-  epoch as usual.
+  and each is counted in ``VOID_COUNT``. Results of the epoch before it
+  that are not yet admitted when the marker arrives are void and
+  counted too. The marker starts the next epoch as usual, with the
+  contexts that are complete at that time.
 * Groups that arrive after an epoch has closed and before the next
   marker, and groups before the first marker after a compute reset,
   are dropped and counted in ``DROP_COUNT``.
@@ -327,8 +329,9 @@ done before the prefetch at cycle 40 reads the same words.
 
 The result chain presents the lanes from lane ``LANES``-1 down to lane
 0, one position a cycle, starting at cycle t_c+7. A position of a lane
-that had no service, or whose service was discarded, passes in one
-cycle without a queue entry. A lane with a service is admitted in a
+that had no service, whose service was discarded, or whose epoch is
+void (after a stream restart) passes in one cycle without a queue
+entry, and a void service is counted then. A lane with a service is admitted in a
 cycle only when the verdict queue can take a verdict:
 
     held + in_flight < LANES

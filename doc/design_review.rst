@@ -1,0 +1,130 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Review findings and the runs that cover them
+.. ------------------------------------------------------------------
+
+==========================================
+Sequential Verifier: Design Review Record
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work
+began, in readings that had no part in writing it. Each finding below
+was shown with a failing case and the plan was fixed. A second reading
+of the plan added findings R2-1 to R2-3. The last column names the
+testbench run, model check or flow run that covers the finding. A row
+marked *open* has no such run yet.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - One loader slewing every lane's G1 and G2 needs over 2,000 cycles for eight lanes near 1,000 chips, so lanes start epochs unloaded
+     - high
+     - Each lane slews its own shadow registers, four chips a cycle
+     - Bench ``slots`` (code phase 1,022 chips at the largest E), *open*
+   * - DR-02
+     - Reading "top 16 bits" as bits 23:8 leaves 9 significant bits and the noise floor settles near 11% of the real noise power
+     - high
+     - Operand is the accumulator shifted by SHIFT (0 to 8) and saturated to 16 bits; the noise floor uses Pn
+     - Bench ``noise_floor`` (300 services on one entry), *open*
+   * - DR-03
+     - A verdict has no source for the candidate's identity
+     - high
+     - 12-bit host tag in the candidate word, carried to the statistics unit and echoed in the verdict
+     - Bench ``slots`` (two candidates differing in code phase), *open*
+   * - DR-04
+     - Configuration changed mid-epoch mixes old K1 with new K2, and a stream restart leaves contexts built for the old E
+     - high e
+     - Each service uses the configuration in force at its          B poch's marker; the epoch begun by a restart is void
+     - ench ``config``, *open*
+   * - DR-05
+     - The ring-set noise-floor start value never reaches ``nf_ram``
+     - high
+     - Initialization runs after the first configuration transfer   B that follows a compute reset and on NF_INIT
+     - ench ``resets`` (compute reset with a non-default NF_START), *open*
+   * - DR-06
+     - ``nf_ram`` in orientation E turns its Metal4 supply bars parallel to the Metal5 stripes
+     - high
+     - ``nf_ram`` stays in orientation N on the east edge
+     - Flow floorplan check; sign-off macros and grid, *open*
+   * - DR-07
+     - Never serving a candidate in consecutive epochs halves throughput with fewer than 2 x LANES candidates
+     - medium
+     - Two selection passes, not-in-flight first; discard of a service whose candidate ended; slot freed only when no lane  * holds it
+     - Bench ``slots`` and ``workload``, open*
+   * - DR-08
+     - Contradictory back-pressure rules finish a held result with the next slot's Y
+     - medium
+     - One rule: a result not admitted by the deadline is void and its slot stays active
+     - Bench ``backpressure``, *open*
+   * - DR-09
+     - The throughput figure over a whole run cannot reach 1,023
+     - medium
+     - Figure taken over whole fully loaded epochs
+     - Bench ``workload``, *open*
+   * - DR-10
+     - Closing an epoch at the next marker ties the latency to ``smp_valid`` gaps
+     - medium
+     - An epoch closes at its 1,023rd group; an early marker voids the cut epoch
+     - Bench ``epochs``, *open*
+   * - DR-11
+     - The statistics unit has no source for the next epoch's slot, noise-floor address and tag
+     - medium
+     - Loader sends them to next-epoch registers
+     - Bench ``workload`` bit-exact compare, *open*
+   * - DR-12
+     - Two lanes on one noise-floor entry with a two-stage update write 950 where the rule gives 996
+     - medium
+     - Single-cycle update loop with forwarding to every per-lane   B register of the same entry
+     - ench ``noise_floor``, *open*
+   * - DR-13
+     - At LANES = 6 the two-lane power target leaves only 10% for shared logic
+     - medium
+     - Pair registers at the west end with gated bundles; a lane    P count below 8 only with a two-lane estimate
+     - ower workloads on the routed netlist, *open*
+   * - DR-14
+     - A reset of one side changes held crossing data
+     - medium
+     - Crossing data registers without reset; minimum reset lengths and ring quiet time specified
+     - Bench ``resets``, *open*
+   * - DR-15
+     - Odd lane counts do not fit the pair structure
+     - low
+     - The last pair may hold one lane; scripts find lanes by query
+     - Flow at the chosen count, *open*
+   * - DR-16
+     - Ring writes to an SRAM word in use have no outcome
+     - low
+     - Accepted only while halted and idle, else refused
+     - Bench ``slots``, *open*
+   * - DR-17
+     - Stage count of the broadcast unclear, latency margin unknown
+     - low
+     - Stage table fixed; empty queue bypassed
+     - Bench latency figure, *open*
+   * - R2-1
+     - Noise-floor re-initialization during traffic is undone by lanes already holding an old floor
+     - high
+     - Initialization and ring memory writes wait until no lane is running or loaded and no result is held; selections stop
+     - Bench ``noise_floor``, *open*
+   * - R2-2
+     - A result admitted just before cycle 40 is overwritten by a prefetch that read the old LLR word
+     - high
+     - Admission deadline at cycle 32, so every write lands before the prefetch at cycle 40
+     - Bench ``backpressure``, *open*
+   * - R2-3
+     - Scan capture between the ring and compute flops is never timed for hold
+     - medium
+     - ``scan_en`` left free in the shift constraints, so D paths   S between the two trees are timed on ``clk``
+     - ign-off timing in mode ``shift``, *open*
