@@ -292,7 +292,9 @@ cycle 40.
 A service of epoch e+1 that was selected while the same candidate was
 served in epoch e is discarded if the service of epoch e ends the
 candidate. A discarded service produces no verdict, no write and no
-void count.
+void count. A void or discarded service updates no noise floor. A
+candidate counts as served in an epoch when a lane holds it in that
+epoch, even where a stream restart makes the epoch void.
 
 6.3 Loading
 -----------
@@ -336,9 +338,10 @@ cycle only when the verdict queue can take a verdict:
 
     held + in_flight < LANES
 
-where ``held`` counts verdicts in the queue and the output register,
-and ``in_flight`` counts admitted results that have not reached the
-queue. Otherwise the chain holds. Every admitted result counts as in
+where ``held`` counts verdicts in the queue and the output register
+during the cycle (a verdict leaving in that cycle still counts, so its
+place is free from the next cycle), and ``in_flight`` counts the
+results admitted in the five cycles before. Otherwise the chain holds. Every admitted result counts as in
 flight, whether or not it ends its candidate. An admitted result's
 verdict is written to the queue 6 cycles after admission, and appears
 on ``vrd_valid`` in the same cycle if the queue and the output register
@@ -456,3 +459,55 @@ the reset synchronizers are bypassed, and SRAM enables are held off.
 Every flop is a scan flop, in eight balanced chains from ``scan_in`` to
 ``scan_out``, shifted on ``clk`` with ``scan_en`` high. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable.
+
+10. Memories
+============
+
+Five single-port SRAMs are used, each behind a wrapper that registers
+the read data next to the macro. The macros give read data about
+5.2 ns after the clock at the slow corner, so no logic follows the
+macro output before that register and the read latency is two cycles.
+BIST inputs are tied off, the bit mask is all ones and ``A_DLY`` is
+tied to 1. The instances are listed in the following table.
+
+==============  ===================================  ===============  ===============================================
+Instance        Macro                                Size (um)        Contents
+==============  ===================================  ===============  ===============================================
+``rec_bank0``   RM_IHPSG13_1P_256x64_c2_bm_bist      784.48 x 118.78  Candidate words of slots 0 to 255
+``rec_bank1``   RM_IHPSG13_1P_256x64_c2_bm_bist      784.48 x 118.78  Candidate words of slots 256 to 511
+``llr_bank0``   RM_IHPSG13_1P_256x48_c2_bm_bist      596.48 x 118.78  LLR word {count[15:0], LLR[31:0]} of slots 0 to 255
+``llr_bank1``   RM_IHPSG13_1P_256x48_c2_bm_bist      596.48 x 118.78  LLR word of slots 256 to 511
+``nf_ram``      RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78  Noise floor per entry {PRN mod 32, band}
+==============  ===================================  ===============  ===============================================
+
+11. Floorplan
+=============
+
+The data flow runs west to east and the floorplan follows it. The
+outline is a rectangle 1.5 times as wide as it is tall, sized for 52%
+utilization, where utilization is standard-cell and macro area over
+core area, measured after placement with scan flops and before the
+clock tree. The macros take 377,550 um2.
+
+The regions are given in the following table.
+
+==========================================  ====================================================================
+Region                                      Contents
+==========================================  ====================================================================
+North edge, 100 um from the west corner     ``rec_bank0``, orientation N, pins facing south
+South edge, 100 um from the west corner     ``rec_bank1``, orientation FS, pins facing north
+North edge, 100 um from the east corner     ``llr_bank0``, orientation N
+South edge, 100 um from the east corner     ``llr_bank1``, orientation FS
+East edge, middle                           ``nf_ram``, orientation N (Metal5 stripes cross its Metal4 bars)
+West strip of the middle band               Sample port, intake, scheduler, loader, ring slave at its north end
+Middle band                                 Lanes in pairs from west to east, result chain running east
+East of the lanes                           Statistics unit around the west and south sides of ``nf_ram``
+East edge, north of ``nf_ram``              Verdict queue and output registers
+==========================================  ====================================================================
+
+Macros have 40 um halos. Signals use Metal1 to Metal5. The grid has
+Metal1 rails, horizontal Metal5 stripes that also cross the SRAMs'
+Metal4 supply pins, and vertical TopMetal1 stripes that are the block's
+supply pins. TopMetal2 is not used. The ring pins use the free corners
+of the north edge, and the clock, reset and scan pins the gap between
+``rec_bank1`` and ``llr_bank1`` on the south edge.
