@@ -1,0 +1,112 @@
+{
+  "top": "sprt_verifier",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x48.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sample_port.sv",
+    "rtl/sample_broadcast.sv",
+    "rtl/carrier_nco.sv",
+    "rtl/carrier_mixer.sv",
+    "rtl/code_nco.sv",
+    "rtl/gold_generator.sv",
+    "rtl/lane_context.sv",
+    "rtl/lane_accumulator.sv",
+    "rtl/correlator_lane.sv",
+    "rtl/power_stage.sv",
+    "rtl/llr_update.sv",
+    "rtl/statistics_unit.sv",
+    "rtl/verdict_queue.sv",
+    "rtl/epoch_timer.sv",
+    "rtl/slot_pool.sv",
+    "rtl/candidate_intake.sv",
+    "rtl/slot_selector.sv",
+    "rtl/context_loader.sv",
+    "rtl/noise_floor_init.sv",
+    "rtl/memory_arbiter.sv",
+    "rtl/dwell_scheduler.sv",
+    "rtl/ring_registers.sv",
+    "rtl/config_transfer.sv",
+    "rtl/status_snapshot.sv",
+    "rtl/memory_access_crossing.sv",
+    "rtl/ring_slave.sv",
+    "rtl/sprt_verifier.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sprt_verifier_tb",
+    "files": [
+      "tb/ring_register_pkg.sv",
+      "tb/ring_monitor.sv",
+      "tb/sprt_verifier_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=two_lanes",
+      "+test=noise_floor",
+      "+test=backpressure",
+      "+test=epochs",
+      "+test=config",
+      "+test=slots",
+      "+test=ring",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/verifier.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_epoch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

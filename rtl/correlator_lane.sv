@@ -1,0 +1,362 @@
+// ------------------------------------------------------------------
+// correlator_lane.sv
+// One correlator lane with carrier and code NCOs
+// ------------------------------------------------------------------
+
+module correlator_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        bus_valid,
+  input  logic        bus_marker,
+  input  logic        bus_close,
+  input  logic [15:0] bus_data,
+  input  logic        start,
+  input  logic [7:0]  noise_code,
+  input  logic        ctx_load,
+  input  logic [31:0] ctx_carrier_step,
+  input  logic [31:0] ctx_code_delta,
+  input  logic [9:0]  ctx_chip,
+  input  logic [31:0] ctx_fraction,
+  input  logic [4:0]  ctx_prn,
+  output logic        shadow_ready,
+  output logic        lane_active,
+  output logic        lane_running,
+  input  logic        chain_shift,
+  input  logic        chain_in_valid,
+  input  logic [95:0] chain_in,
+  output logic        chain_out_valid,
+  output logic [95:0] chain_out
+);
+
+  // ------------------------------------------------------------------
+  // Service control
+  // ------------------------------------------------------------------
+
+  logic marker_group;
+  logic close_group;
+  logic take_group;
+  logic shadow_loaded;
+
+  assign marker_group = bus_valid & bus_marker;
+  assign close_group  = bus_valid & bus_close;
+  assign take_group   = bus_valid & (bus_marker ? start : lane_running);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_running <= 1'b0;
+    end else if (marker_group) begin
+      lane_running <= start;
+    end else if (close_group) begin
+      lane_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_active <= 1'b0;
+    end else begin
+      lane_active <= lane_running | shadow_loaded;
+    end
+  end
+
+  // stage flags
+  logic valid_input;
+  logic start_input;
+  logic close_input;
+  logic valid_mix;
+  logic start_mix;
+  logic close_mix;
+  logic valid_sum;
+  logic start_sum;
+  logic close_sum;
+  logic close_result;
+  logic served_result;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_input   <= 1'b0;
+      start_input   <= 1'b0;
+      close_input   <= 1'b0;
+      valid_mix     <= 1'b0;
+      start_mix     <= 1'b0;
+      close_mix     <= 1'b0;
+      valid_sum     <= 1'b0;
+      start_sum     <= 1'b0;
+      close_sum     <= 1'b0;
+      close_result  <= 1'b0;
+      served_result <= 1'b0;
+    end else begin
+      valid_input   <= take_group;
+      start_input   <= marker_group & start;
+      close_input   <= close_group;
+      valid_mix     <= valid_input;
+      start_mix     <= start_input;
+      close_mix     <= close_input;
+      valid_sum     <= valid_mix;
+      start_sum     <= start_mix;
+      close_sum     <= close_mix;
+      close_result  <= close_sum;
+      served_result <= close_sum & valid_sum;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Shadow context
+  // ------------------------------------------------------------------
+
+  logic [25:0] shadow_step;
+  logic [27:0] shadow_step_triple;
+  logic [15:0] shadow_delta;
+  logic [17:0] shadow_delta_triple;
+  logic [31:0] shadow_fraction;
+  logic [10:1] shadow_g1;
+  logic [10:1] shadow_g2;
+  logic [10:1] shadow_prn_mask;
+
+  lane_context shadow (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .load           (ctx_load),
+    .discard        (marker_group),
+    .carrier_step   (ctx_carrier_step),
+    .code_delta     (ctx_code_delta),
+    .chip           (ctx_chip),
+    .fraction       (ctx_fraction),
+    .prn            (ctx_prn),
+    .loaded         (shadow_loaded),
+    .ready          (shadow_ready),
+    .step           (shadow_step),
+    .step_triple    (shadow_step_triple),
+    .delta          (shadow_delta),
+    .delta_triple   (shadow_delta_triple),
+    .start_fraction (shadow_fraction),
+    .g1             (shadow_g1),
+    .g2             (shadow_g2),
+    .prn_mask       (shadow_prn_mask)
+  );
+
+  // ------------------------------------------------------------------
+  // Input register
+  // ------------------------------------------------------------------
+
+  logic [15:0] sample_input;
+  logic [7:0]  noise_code_input;
+  logic        input_clock;
+
+  // operand isolation
+  clock_gate input_gate (
+    .clk         (clk),
+    .enable      (lane_active),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_input     <= '0;
+      noise_code_input <= '0;
+    end else begin
+      sample_input     <= bus_data;
+      noise_code_input <= noise_code;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // NCOs
+  // ------------------------------------------------------------------
+
+  logic [3:0][4:0] table_index;
+  logic [3:0]      prn_chips;
+  logic [3:0]      noise_chips;
+
+  carrier_nco carrier (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .start              (start_input),
+    .advance            (valid_input),
+    .shadow_step        (shadow_step),
+    .shadow_step_triple (shadow_step_triple),
+    .table_index        (table_index)
+  );
+
+  code_nco code (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .start               (start_input),
+    .advance             (valid_input),
+    .shadow_delta        (shadow_delta),
+    .shadow_delta_triple (shadow_delta_triple),
+    .shadow_fraction     (shadow_fraction),
+    .shadow_g1           (shadow_g1),
+    .shadow_g2           (shadow_g2),
+    .shadow_prn_mask     (shadow_prn_mask),
+    .noise_code          (noise_code_input),
+    .prn_chips           (prn_chips),
+    .noise_chips         (noise_chips)
+  );
+
+  // ------------------------------------------------------------------
+  // Carrier mix
+  // ------------------------------------------------------------------
+
+  logic [3:0][4:0] mixed_in_phase;
+  logic [3:0][4:0] mixed_quadrature;
+  logic [3:0][4:0] mix_in_phase;
+  logic [3:0][4:0] mix_quadrature;
+  logic [3:0]      mix_prn_chips;
+  logic [3:0]      mix_noise_chips;
+  logic            mix_clock;
+
+  for (genvar k = 0; k < 4; k++) begin : samples
+    carrier_mixer mixer (
+      .sample           (sample_input[4*k+3:4*k]),
+      .table_index      (table_index[k]),
+      .mixed_in_phase   (mixed_in_phase[k]),
+      .mixed_quadrature (mixed_quadrature[k])
+    );
+  end
+
+  clock_gate mix_gate (
+    .clk         (clk),
+    .enable      (valid_input),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clock)
+  );
+
+  always_ff @(posedge mix_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_in_phase    <= '0;
+      mix_quadrature  <= '0;
+      mix_prn_chips   <= '0;
+      mix_noise_chips <= '0;
+    end else begin
+      mix_in_phase    <= mixed_in_phase;
+      mix_quadrature  <= mixed_quadrature;
+      mix_prn_chips   <= prn_chips;
+      mix_noise_chips <= noise_chips;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Code wipe-off and group sums
+  // ------------------------------------------------------------------
+
+  logic [6:0] prompt_in_phase_next;
+  logic [6:0] prompt_quadrature_next;
+  logic [6:0] noise_in_phase_next;
+  logic [6:0] noise_quadrature_next;
+  logic [6:0] prompt_in_phase_sum;
+  logic [6:0] prompt_quadrature_sum;
+  logic [6:0] noise_in_phase_sum;
+  logic [6:0] noise_quadrature_sum;
+  logic       sum_clock;
+
+  // Chip value 1 negates the sample.
+  function automatic logic [6:0] despread(
+    input logic [3:0]      chips,
+    input logic [3:0][4:0] values
+  );
+    logic [6:0] total;
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (chips[k]) begin
+        total = total - 7'(signed'(values[k]));
+      end else begin
+        total = total + 7'(signed'(values[k]));
+      end
+    end
+    return total;
+  endfunction
+
+  assign prompt_in_phase_next   = despread(mix_prn_chips, mix_in_phase);
+  assign prompt_quadrature_next = despread(mix_prn_chips, mix_quadrature);
+  assign noise_in_phase_next    = despread(mix_noise_chips, mix_in_phase);
+  assign noise_quadrature_next  = despread(mix_noise_chips, mix_quadrature);
+
+  clock_gate sum_gate (
+    .clk         (clk),
+    .enable      (valid_mix),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      prompt_in_phase_sum   <= '0;
+      prompt_quadrature_sum <= '0;
+      noise_in_phase_sum    <= '0;
+      noise_quadrature_sum  <= '0;
+    end else begin
+      prompt_in_phase_sum   <= prompt_in_phase_next;
+      prompt_quadrature_sum <= prompt_quadrature_next;
+      noise_in_phase_sum    <= noise_in_phase_next;
+      noise_quadrature_sum  <= noise_quadrature_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Accumulators
+  // ------------------------------------------------------------------
+
+  logic [23:0] prompt_in_phase;
+  logic [23:0] prompt_quadrature;
+  logic [23:0] noise_in_phase;
+  logic [23:0] noise_quadrature;
+
+  lane_accumulator prompt (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .accumulate     (valid_sum),
+    .restart        (start_sum),
+    .in_phase_sum   (prompt_in_phase_sum),
+    .quadrature_sum (prompt_quadrature_sum),
+    .in_phase       (prompt_in_phase),
+    .quadrature     (prompt_quadrature)
+  );
+
+  lane_accumulator noise (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .accumulate     (valid_sum),
+    .restart        (start_sum),
+    .in_phase_sum   (noise_in_phase_sum),
+    .quadrature_sum (noise_quadrature_sum),
+    .in_phase       (noise_in_phase),
+    .quadrature     (noise_quadrature)
+  );
+
+  // ------------------------------------------------------------------
+  // Result chain
+  // ------------------------------------------------------------------
+
+  logic chain_clock;
+
+  // Every lane loads at the close, so a lane that sat out the epoch
+  // shows no result rather than an old one.
+  clock_gate chain_gate (
+    .clk         (clk),
+    .enable      (close_result | chain_shift),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out_valid <= 1'b0;
+      chain_out       <= '0;
+    end else if (close_result) begin
+      chain_out_valid <= served_result;
+      chain_out       <= {prompt_in_phase, prompt_quadrature, noise_in_phase, noise_quadrature};
+    end else begin
+      chain_out_valid <= chain_in_valid;
+      chain_out       <= chain_in;
+    end
+  end
+
+endmodule

@@ -1,0 +1,194 @@
+// ------------------------------------------------------------------
+// slot_selector.sv
+// Round-robin choice of the candidates for the next epoch
+// ------------------------------------------------------------------
+
+module slot_selector #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  selection_start,
+  input  logic                  abort,
+  input  logic                  epoch_started,
+  input  logic [LANES-1:0]      start_mask,
+  output logic                  snapshot_take,
+  output logic                  search_enable,
+  output logic [8:0]            search_position,
+  input  logic                  search_found,
+  input  logic [8:0]            search_slot,
+  output logic [LANES-1:0][8:0] selected_slot,
+  output logic [3:0]            selected_count,
+  output logic                  selecting
+);
+
+  typedef enum logic [1:0] {
+    SELECT_IDLE,
+    SELECT_ISSUE,
+    SELECT_WAIT,
+    SELECT_DECIDE
+  } select_state_t;
+
+  select_state_t select_state;
+  logic [8:0]    pointer;
+  logic [8:0]    origin;
+  logic          second_pass;
+  logic          wrapped;
+  logic          first_pass_took;
+  logic [8:0]    last_taken;
+
+  assign snapshot_take = selection_start;
+  assign search_enable = (select_state == SELECT_ISSUE) | (select_state == SELECT_WAIT);
+  assign selecting     = (select_state != SELECT_IDLE);
+
+  // ----------------------------------------------------------------
+  // Slots served in the current epoch
+  // ----------------------------------------------------------------
+
+  logic [LANES-1:0][8:0] current_slot;
+  logic [LANES-1:0]      current_valid;
+  logic                  current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (epoch_started),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_slot  <= '0;
+      current_valid <= '0;
+    end else begin
+      current_slot  <= selected_slot;
+      current_valid <= start_mask;
+    end
+  end
+
+  logic served;
+
+  always_comb begin
+    served = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (current_valid[lane] && (current_slot[lane] == search_slot)) begin
+        served = 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Search decision
+  // ----------------------------------------------------------------
+
+  logic segment_end;
+  logic take;
+  logic lanes_full;
+  logic pass_end;
+  logic wrap_now;
+
+  // The second segment of a pass runs from slot 0 up to the origin
+  assign segment_end = !search_found | (wrapped & (search_slot >= origin));
+  assign take        = !segment_end & (served == second_pass);
+  assign lanes_full  = take & (selected_count == 4'(LANES - 1));
+  assign wrap_now    = !wrapped
+                     & (origin != 9'd0)
+                     & (segment_end | (search_slot == 9'd511));
+  assign pass_end    = !wrap_now & (segment_end | (search_slot == 9'd511));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_state    <= SELECT_IDLE;
+      pointer         <= 9'd0;
+      origin          <= 9'd0;
+      search_position <= 9'd0;
+      second_pass     <= 1'b0;
+      wrapped         <= 1'b0;
+      first_pass_took <= 1'b0;
+      last_taken      <= 9'd0;
+      selected_count  <= 4'd0;
+    end else if (abort) begin
+      select_state <= SELECT_IDLE;
+    end else begin
+      case (select_state)
+        SELECT_IDLE: begin
+          if (selection_start) begin
+            select_state    <= SELECT_ISSUE;
+            origin          <= pointer;
+            search_position <= pointer;
+            second_pass     <= 1'b0;
+            wrapped         <= 1'b0;
+            first_pass_took <= 1'b0;
+            selected_count  <= 4'd0;
+          end
+        end
+        SELECT_ISSUE: begin
+          select_state <= SELECT_WAIT;
+        end
+        SELECT_WAIT: begin
+          select_state <= SELECT_DECIDE;
+        end
+        default: begin
+          select_state    <= SELECT_ISSUE;
+          search_position <= search_slot + 9'd1;
+          if (take) begin
+            selected_count <= selected_count + 4'd1;
+            if (!second_pass) begin
+              first_pass_took <= 1'b1;
+              last_taken      <= search_slot;
+            end
+          end
+          if (wrap_now) begin
+            wrapped         <= 1'b1;
+            search_position <= 9'd0;
+          end
+          if (lanes_full || (pass_end && second_pass)) begin
+            select_state <= SELECT_IDLE;
+          end else if (pass_end) begin
+            second_pass     <= 1'b1;
+            wrapped         <= 1'b0;
+            search_position <= origin;
+          end
+          if (!second_pass && (lanes_full || pass_end)) begin
+            if (take) begin
+              pointer <= search_slot + 9'd1;
+            end else if (first_pass_took) begin
+              pointer <= last_taken + 9'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Chosen slot per lane
+  // ----------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_selected
+    logic       choose;
+    logic       selected_clk;
+    logic [8:0] slot_value;
+
+    assign selected_slot[lane] = slot_value;
+
+    assign choose = (select_state == SELECT_DECIDE) & take & (selected_count == 4'(lane)) & !abort;
+
+    clock_gate u_selected_gate (
+      .clk         (clk),
+      .enable      (choose),
+      .test_enable (scan_en),
+      .gated_clk   (selected_clk)
+    );
+
+    always_ff @(posedge selected_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_value <= '0;
+      end else begin
+        slot_value <= search_slot;
+      end
+    end
+  end
+
+endmodule
