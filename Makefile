@@ -1,0 +1,151 @@
+# ------------------------------------------------------------------
+# Makefile
+# Build targets of the sequential verifier
+# ------------------------------------------------------------------
+
+DESIGN        := sprt_verifier
+RTL_FILE_LIST ?= rtl/files.f
+FUNC_SDC      := constraints/func.sdc
+SHIFT_SDC     := constraints/shift.sdc
+FLOW_BUILD    ?= build/flow
+THREADS       ?= 8
+
+FLOW_CONFIG := flow/config.mk
+
+include $(FLOW_CONFIG)
+include tools/tools.mk
+
+.PHONY: all
+all: place
+
+.PHONY: FORCE
+FORCE:
+
+# ==================================================================
+# Stage stamps
+# ==================================================================
+
+# Each stage reruns only when the content of its inputs changes. The
+# input stamp holds a hash of those files and of the stage's settings,
+# and is rewritten only when that hash differs.
+
+STAMPS := $(abspath $(FLOW_BUILD))/stamps
+
+# $(call input_stamp,STAGE,FILES,SETTINGS)
+define input_stamp
+	@mkdir -p $(STAMPS)
+	@for file in $(2); do test -f $$file || { echo "$(1): missing input $$file"; exit 1; }; done
+	@{ sha256sum $(2) && echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).inputs.new
+	@if cmp -s $(STAMPS)/$(1).inputs.new $(STAMPS)/$(1).inputs; \
+	  then rm $(STAMPS)/$(1).inputs.new; \
+	  else mv $(STAMPS)/$(1).inputs.new $(STAMPS)/$(1).inputs; echo "$(1): inputs changed"; fi
+endef
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+SYNTH_DIR     := $(abspath $(FLOW_BUILD))/synth
+RTL_SOURCES    = $(shell grep -v -E '^\s*(#|//|\+|-|$$)' $(RTL_FILE_LIST))
+SYNTH_LIBERTY  = $(SLOW_LIB_FILES)
+SYNTH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+.PHONY: synth
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call input_stamp,synth,$(RTL_FILE_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILES),$(SYNTH_LIBERTY) $(SYNTH_KEEP_MODULES) $(THREADS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR))
+	@cat $(SYNTH_DIR)/unit_cells.txt
+	@touch $@
+
+# ==================================================================
+# Floorplan and placement
+# ==================================================================
+
+FLOW_WORK    := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+
+FLOORPLAN_HOOKS = $(addprefix flow/,layout_constraints.tcl floorplan.tcl tracks.tcl fastroute.tcl \
+                    scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+PLACE_HOOKS     = $(addprefix flow/,scan_stitch.tcl pins.tcl place_report.tcl layout_image.tcl)
+
+.PHONY: floorplan
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	$(call input_stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_HOOKS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	@touch $@
+
+.PHONY: place
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call input_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(PLACE_HOOKS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) $(call run_layout_script,flow/place_report.tcl)
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) $(call draw_layout,flow/layout_image.tcl)
+	@cat $(FLOW_REPORTS)/place_summary.rpt
+	@touch $@
+
+# ==================================================================
+# Later stages
+# ==================================================================
+
+# Clock tree, routing and the final views run the flow's own steps on
+# the placed design.
+
+.PHONY: cts route finish
+cts: place
+	$(ORFS) do-cts
+route: cts
+	$(ORFS) do-route
+finish: route
+	$(ORFS) do-finish
+
+# ==================================================================
+# Floorplan check
+# ==================================================================
+
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+CHECK_FLOORPLAN_ENV = SCAN_SYNC_LIST=$(SCAN_SYNC_LIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+                      MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+                      CHECK_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
+
+.PHONY: check-floorplan
+check-floorplan: place
+	$(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(PLACED_DEF) $(call run_check_script,scripts/check_floorplan.tcl)
+
+# The check must fail on a floorplan that breaks the plan. This target
+# passes only when the check ran to its end and found each planted fault.
+BAD_FLOORPLAN_FAULTS = "macro rec_bank0 orientation" "macro llr_bank0: not found" "utilization" \
+                       "keep-out rec_bank0" "port smp_valid" "port clk" "scan chain 0 end" \
+                       "scan enable" "signal layers" "grid VDD:" "grid VSS"
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(FLOW_WORK)
+	@if $(CHECK_FLOORPLAN_ENV) MAX_ROUTING_LAYER=TopMetal1 SCAN_SYNC_LIST=tests/cases/floorplan_bad.sync \
+	     CHECK_DEF=tests/cases/floorplan_bad.def $(call run_check_script,scripts/check_floorplan.tcl) \
+	     > $(FLOW_WORK)/check_floorplan_bad.log 2>&1; \
+	  then echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; fi
+	@grep -q "^check_floorplan: [0-9]* passed, [1-9][0-9]* failed" $(FLOW_WORK)/check_floorplan_bad.log || \
+	  { echo "check-floorplan-bad: the check did not run to its end"; exit 1; }
+	@for fault in $(BAD_FLOORPLAN_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(FLOW_WORK)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: not found: $$fault"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every planted fault was found"

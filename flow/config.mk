@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# config.mk
+# Flow settings of the verifier by stage
+# ------------------------------------------------------------------
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ==================================================================
+# Design and platform
+# ==================================================================
+
+export DESIGN_NAME     = sprt_verifier
+export DESIGN_NICKNAME = sprt_verifier
+export PLATFORM        = ihp-sg13g2
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+                     RM_IHPSG13_1P_256x48_c2_bm_bist \
+                     RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# The platform bars the scan clock gate, which the design instantiates.
+override export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Units that stay modules, so that cells carry the unit's name
+export SYNTH_KEEP_MODULES = sample_port* sample_broadcast* correlator_lane* statistics_unit* \
+                            dwell_scheduler* verdict_queue* ring_slave* sram_* \
+                            clock_gate* clock_mux* sync_* reset_sync*
+
+# Scan enable is freed in the layout, so that shift paths get hold repair.
+export POST_SYNTH_TCL = $(FLOW_DIR)/layout_constraints.tcl
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Outline: width over height, utilization after placement, the share by
+# which placement grows the cell area (4.5 to 4.9 % on the placements of the
+# RTL), and the space between core and die. FLOORPLAN_CORE_SIZE (width and
+# height in um) fixes the core instead, once the RTL is frozen.
+export FLOORPLAN_ASPECT      = 1.5
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_GROWTH      = 1.045
+export FLOORPLAN_MARGIN      = 10
+export FLOORPLAN_CORE_SIZE  ?=
+
+export SCAN_FLOP_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                         sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_EDGE_OFFSET   = 100
+export MACRO_HALO          = 40
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_BLOCKAGE_HALO = $(MACRO_HALO)
+
+export TAPCELL_TCL  = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Signals use Metal1 to Metal5. Metal1 holds the cell pins and the rails,
+# so the router's own tracks start at Metal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+export SCAN_CHAINS                   = 8
+export SCAN_SYNC_LIST                = $(dir $(SYNTH_NETLIST_FILES))synchronizers.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+export IO_PLACER_V                   = Metal2
+
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         = 0.60
+export SKIP_REPORT_METRICS   = 1
+
+# ==================================================================
+# Clock tree and routing
+# ==================================================================
+
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,176 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl
+# Balanced scan chains stitched by location
+# ------------------------------------------------------------------
+
+proc ::scan_net_of {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc ::scan_output_net {block inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc ::scan_can_end_chain {inst synchronizers} {
+  set name [$inst getName]
+  foreach prefix $synchronizers {
+    if {[string match "${prefix}.*" $name] || [string match "${prefix}/*" $name]} {
+      return 0
+    }
+  }
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
+}
+
+# Moves the old driver of a port's net away when nothing else reads it.
+proc ::scan_release_port {block bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set chain_count $::env(SCAN_CHAINS)
+
+# ==================================================================
+# Scan flops and synchronizers
+# ==================================================================
+
+set synchronizers {}
+set handle [open $::env(SCAN_SYNC_LIST)]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match #* $line]} {
+    lappend synchronizers $line
+  }
+}
+close $handle
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch: $flop_count scan flops for $chain_count chains"
+}
+
+# ==================================================================
+# Order by location
+# ==================================================================
+
+# Bands of four rows, walked west to east and back in turn
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set band_height [expr {4 * $row_height}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop inst x y
+  set band [expr {$y / $band_height}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend keyed [list $band $along $inst]
+}
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+# ==================================================================
+# Balanced chains
+# ==================================================================
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # The last flop drives scan_out directly, so it must not be the first
+  # stage of a synchronizer or a flop that drives a port.
+  for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
+    if {[::scan_can_end_chain [lindex $members $index] $synchronizers]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan_stitch: chain $chain has no flop that may end it"
+  }
+  set last [lindex $members $index]
+  set members [concat [lreplace $members $index $index] [list $last]]
+  lappend chains $members
+}
+
+# ==================================================================
+# Stitch
+# ==================================================================
+
+set enable_net [::scan_net_of $block scan_en]
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set order  [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %8s %12s  %-s" chain flops length_um "first / last"]
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set previous_net [::scan_net_of $block "scan_in\[$chain\]"]
+  set previous_box ""
+  set wire 0
+  foreach inst $members {
+    [$inst findITerm SCE] connect $enable_net
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [::scan_output_net $block $inst]
+    set box [$inst getBBox]
+    if {$previous_box ne ""} {
+      incr wire [expr {abs([$box xMin] - [$previous_box xMin]) + abs([$box yMin] - [$previous_box yMin])}]
+    }
+    set previous_box $box
+    puts $order "$chain [$inst getName]"
+  }
+
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$out_port eq "NULL"} {
+    error "scan_stitch: no port scan_out\[$chain\]"
+  }
+  ::scan_release_port $block $out_port
+  $out_port connect $previous_net
+
+  puts $report [format "%-6d %8d %12.1f  %s / %s" $chain [llength $members] \
+    [expr {double($wire) / $dbu}] [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $order
+close $report
+
+puts "Scan stitch: $flop_count flops in $chain_count chains"
