@@ -14,6 +14,7 @@ FLOW_CONFIG := flow/config.mk
 
 include $(FLOW_CONFIG)
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 .PHONY: all
 all: place
@@ -149,3 +150,9 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: not found: $$fault"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: every planted fault was found"
+
+# ==================================================================
+# Later stages, checks and continuous integration
+# ==================================================================
+
+include $(sort $(wildcard mk/*.mk))

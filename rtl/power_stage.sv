@@ -39,12 +39,12 @@ module power_stage #(
   // Shift and saturation
   // ----------------------------------------------------------------
 
-  logic               operand_clk;
+  logic                   operand_clk;
   logic [INDEX_WIDTH-1:0] operand_lane;
-  logic signed [15:0] prompt_i;
-  logic signed [15:0] prompt_q;
-  logic signed [15:0] noise_i;
-  logic signed [15:0] noise_q;
+  logic signed [15:0]     prompt_i;
+  logic signed [15:0]     prompt_q;
+  logic signed [15:0]     noise_i;
+  logic signed [15:0]     noise_q;
 
   clock_gate u_operand_gate (
     .clk         (clk),

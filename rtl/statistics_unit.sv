@@ -50,13 +50,13 @@ module statistics_unit #(
   input  logic [4:0]       verdict_held
 );
 
-  localparam logic [10:0] DEADLINE_CYCLE = 11'd33;
-  localparam logic [10:0] TRANSFER_CYCLE = 11'd40;
-  localparam int          INDEX_WIDTH    = $clog2(LANES);
-  localparam logic [INDEX_WIDTH-1:0] FIRST_LANE = INDEX_WIDTH'(LANES - 1);
+  localparam int                     INDEX_WIDTH    = $clog2(LANES);
+  localparam logic [10:0]            DEADLINE_CYCLE = 11'd33;
+  localparam logic [10:0]            TRANSFER_CYCLE = 11'd40;
+  localparam logic [INDEX_WIDTH-1:0] FIRST_LANE     = INDEX_WIDTH'(LANES - 1);
 
   // Close pulse at t_c+1, chain head valid at t_c+7
-  localparam logic [2:0]  CLOSE_WAIT     = 3'd5;
+  localparam logic [2:0]             CLOSE_WAIT     = 3'd5;
 
   typedef enum logic [1:0] {
     STATE_DONE,
@@ -188,12 +188,12 @@ module statistics_unit #(
   logic [49:0] current_y       [LANES];
   logic [15:0] current_count   [LANES];
 
-  state_t     state;
-  logic [2:0] close_wait;
+  state_t                 state;
+  logic [2:0]             close_wait;
   logic [INDEX_WIDTH-1:0] position;
-  logic       next_started;
-  logic       cut_pending;
-  logic [5:0] void_pending;
+  logic                   next_started;
+  logic                   cut_pending;
+  logic [5:0]             void_pending;
 
   // ----------------------------------------------------------------
   // Pipeline wiring
@@ -662,17 +662,17 @@ module statistics_unit #(
   // SRAM ports
   // ----------------------------------------------------------------
 
+  // Writes leave from the stage registers that hold them
+  assign llr_write = verdict_valid;
+  assign nf_write  = product_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_request <= 1'b0;
-      llr_write   <= 1'b0;
       nf_request  <= 1'b0;
-      nf_write    <= 1'b0;
     end else begin
       llr_request <= sum_valid | prefetch_issue;
-      llr_write   <= sum_valid;
       nf_request  <= power_valid | prefetch_issue;
-      nf_write    <= power_valid;
     end
   end
 
