@@ -1,0 +1,148 @@
+# ------------------------------------------------------------------
+# power.mk
+# Power workloads and clock-gated flop share
+# ------------------------------------------------------------------
+
+POWER_DIR := $(abspath build/power)
+
+# ==================================================================
+# Layout
+# ==================================================================
+
+# POWER_STAGE=final measures the routed layout with its extracted
+# parasitics. The placed layout gets wire estimates from the placement.
+POWER_STAGE ?= place
+
+ifeq ($(POWER_STAGE),final)
+POWER_LAYOUT ?= $(FLOW_RESULTS)/6_final.odb
+POWER_SPEF   ?= $(FLOW_RESULTS)/6_final.spef
+else
+POWER_LAYOUT ?= $(FLOW_RESULTS)/3_place.odb
+POWER_SPEF   ?=
+endif
+
+# Each layout gets its own folder, so that activity is never taken from
+# the netlist of another layout.
+POWER_WORK      = $(POWER_DIR)/$(POWER_STAGE)
+POWER_NETLIST   = $(POWER_WORK)/netlist.v
+POWER_FILE_LIST = $(POWER_WORK)/gate.f
+POWER_LIBERTY   = $(LIB_FILES)
+
+POWER_LAYOUT_ENV = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
+                   POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF)
+
+# ==================================================================
+# Gate-level netlist
+# ==================================================================
+
+POWER_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+POWER_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+POWER_BENCH       = $(shell grep -v -E '^\s*(#|//|\+|-|$$)' tb/files.f) scripts/power_window.sv
+
+$(POWER_NETLIST): $(POWER_LAYOUT) scripts/power_netlist.tcl
+	@mkdir -p $(POWER_WORK)
+	@test -f $(POWER_LAYOUT) || { echo "power: missing layout $(POWER_LAYOUT)"; exit 1; }
+	POWER_LAYOUT=$(POWER_LAYOUT) POWER_NETLIST=$@ $(call run_layout_script,scripts/power_netlist.tcl) \
+	  > $(POWER_WORK)/netlist.log 2>&1 || { tail -5 $(POWER_WORK)/netlist.log; exit 1; }
+
+$(POWER_FILE_LIST): $(POWER_NETLIST) tb/files.f mk/power.mk
+	@for file in $(POWER_CELL_MODELS) $(POWER_SRAM_MODELS) $(POWER_BENCH); do \
+	  test -f $$file || { echo "power: missing $$file"; exit 1; }; done
+	@printf '%s\n' $(POWER_NETLIST) $(POWER_CELL_MODELS) $(POWER_SRAM_MODELS) \
+	  $(abspath $(POWER_BENCH)) > $@
+
+# ==================================================================
+# Activity
+# ==================================================================
+
+# Each window runs over whole epochs of steady traffic, from the marker
+# of the first epoch to that of the epoch after the last. The first
+# epoch with candidates is left out, because the statistics unit has no
+# results from the epoch before it. Full load takes the throughput
+# window of the workload case, in which every lane is committed.
+POWER_IDLE_EPOCHS      = 1 5
+POWER_TWO_LANES_EPOCHS = 2 7
+POWER_FULL_EPOCHS      = $(shell awk '/^throughput window:/ { print $$4 + 1, $$6 + 1 }' tests/cases/workload/figures.txt)
+
+# $(call epoch_marker,CASE,EPOCH): stream cycle of the epoch's marker
+epoch_marker = $(shell awk '$$1 == "$(2)" && $$2 ~ /^[0-9]+$$/ { print $$2; exit }' tests/cases/$(1)/figures.txt)
+
+# $(call workload_activity,CASE,FIRST_EPOCH LAST_EPOCH)
+workload_activity = $(call simulate_activity,$(POWER_FILE_LIST),$(1),$(call epoch_marker,$(1),$(word 1,$(2))),$(call epoch_marker,$(1),$(word 2,$(2))),$@)
+
+POWER_ACTIVITY_INPUTS = $(POWER_FILE_LIST) $(POWER_BENCH) $(POWER_SIM_FILES)
+
+$(POWER_WORK)/idle.saif: $(POWER_ACTIVITY_INPUTS) $(wildcard tests/cases/idle/*)
+	$(call workload_activity,idle,$(POWER_IDLE_EPOCHS))
+
+$(POWER_WORK)/two_lanes.saif: $(POWER_ACTIVITY_INPUTS) $(wildcard tests/cases/two_lanes/*)
+	$(call workload_activity,two_lanes,$(POWER_TWO_LANES_EPOCHS))
+
+$(POWER_WORK)/full.saif: $(POWER_ACTIVITY_INPUTS) $(wildcard tests/cases/workload/*)
+	$(call workload_activity,workload,$(POWER_FULL_EPOCHS))
+
+POWER_ACTIVITY = $(addprefix $(POWER_WORK)/,idle.saif two_lanes.saif full.saif)
+
+# ==================================================================
+# Power
+# ==================================================================
+
+.PHONY: power
+power: $(POWER_ACTIVITY)
+	POWER_LAYOUT=$(POWER_LAYOUT) $(POWER_LAYOUT_ENV) POWER_REPORT=$(POWER_WORK)/power.rpt \
+	  POWER_IDLE=$(POWER_WORK)/idle.saif POWER_TWO_LANES=$(POWER_WORK)/two_lanes.saif \
+	  POWER_FULL=$(POWER_WORK)/full.saif \
+	  $(call run_layout_script,scripts/power_workloads.tcl) > $(POWER_WORK)/power.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|power_workloads:)|^ *(workload|idle|two_lanes|full) ' $(POWER_WORK)/power.log; \
+	  exit $$status
+
+# The check must fail on activity that breaks the targets or cannot be
+# read. This target passes only when the check ran to its end and found
+# the planted faults: the full-load activity given as the idle one, and
+# an activity file that does not exist.
+POWER_BAD_FAULTS = "idle ratio" "two_lanes activity"
+
+.PHONY: power-bad
+power-bad: $(POWER_ACTIVITY)
+	@if POWER_LAYOUT=$(POWER_LAYOUT) $(POWER_LAYOUT_ENV) POWER_REPORT=$(POWER_WORK)/power_bad.rpt \
+	     POWER_IDLE=$(POWER_WORK)/full.saif POWER_TWO_LANES=$(POWER_WORK)/missing.saif \
+	     POWER_FULL=$(POWER_WORK)/full.saif \
+	     $(call run_layout_script,scripts/power_workloads.tcl) > $(POWER_WORK)/power_bad.log 2>&1; \
+	  then echo "power-bad: the check passed bad activity"; exit 1; fi
+	@grep -q "^power_workloads: [0-9]* passed, [1-9][0-9]* failed" $(POWER_WORK)/power_bad.log || \
+	  { echo "power-bad: the check did not run to its end"; exit 1; }
+	@for fault in $(POWER_BAD_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(POWER_WORK)/power_bad.log || \
+	    { echo "power-bad: not found: $$fault"; exit 1; }; \
+	done
+	@echo "power-bad: every planted fault was found"
+
+# ==================================================================
+# Clock-gated flops
+# ==================================================================
+
+.PHONY: gated-flops
+gated-flops:
+	@mkdir -p $(POWER_WORK)
+	GATED_FLOPS_LAYOUT=$(POWER_LAYOUT) POWER_LIBERTY="$(POWER_LIBERTY)" \
+	  $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_WORK)/gated_flops.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|gated_flops:)' $(POWER_WORK)/gated_flops.log; exit $$status
+
+# The check must fail on a layout whose flops are not behind clock gates.
+# The bad layout connects every gated clock net to the gate's own clock.
+$(POWER_WORK)/bypassed.odb: $(POWER_LAYOUT) scripts/bypass_clock_gates.tcl
+	@mkdir -p $(POWER_WORK)
+	BYPASS_LAYOUT=$(POWER_LAYOUT) BYPASS_OUTPUT=$@ POWER_LIBERTY="$(POWER_LIBERTY)" \
+	  $(call run_layout_script,scripts/bypass_clock_gates.tcl) \
+	  > $(POWER_WORK)/bypass.log 2>&1 || { tail -5 $(POWER_WORK)/bypass.log; exit 1; }
+
+.PHONY: gated-flops-bad
+gated-flops-bad: $(POWER_WORK)/bypassed.odb
+	@if GATED_FLOPS_LAYOUT=$< POWER_LIBERTY="$(POWER_LIBERTY)" \
+	     $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_WORK)/gated_flops_bad.log 2>&1; \
+	  then echo "gated-flops-bad: the check passed a layout without clock gates"; exit 1; fi
+	@grep -q "^FAIL gated flop share" $(POWER_WORK)/gated_flops_bad.log || \
+	  { echo "gated-flops-bad: not found: gated flop share"; tail -5 $(POWER_WORK)/gated_flops_bad.log; exit 1; }
+	@echo "gated-flops-bad: the planted fault was found"
