@@ -511,3 +511,35 @@ Metal4 supply pins, and vertical TopMetal1 stripes that are the block's
 supply pins. TopMetal2 is not used. The ring pins use the free corners
 of the north edge, and the clock, reset and scan pins the gap between
 ``rec_bank1`` and ``llr_bank1`` on the south edge.
+
+12. Size and lane count
+=======================
+
+The first synthesis of the full RTL at ``LANES`` = 8 (slow corner,
+7.30 ns, before scan) gave the cell counts in the following table. The
+plan's estimates are given for comparison.
+
+=====================  ========  ==========  ==================
+Unit                   Cells     Plan        Area (um2)
+=====================  ========  ==========  ==================
+Lane (each of 8)       3,766     2,500       63,133
+Statistics unit        11,041    6,500       185,842
+Dwell scheduler        11,926    3,500       213,490
+Verdict queue          1,019     700         31,144
+Register-ring slave    1,865     2,000       62,457
+Sample port            81        200         2,030
+Broadcast              88        400         3,905
+SRAM wrappers          414       300         (macros 377,550)
+Top level and resets   244                   1,852
+Total                  56,806    33,500      1,397,337
+=====================  ========  ==========  ==================
+
+The scheduler holds the 512 slots three times in flops (allocated,
+active and the selection snapshot), and the statistics unit holds two
+epochs of per-lane registers with their Y and noise-floor values, so
+both are far over the plan. At 56,806 cells the block is over the
+requirements' 32,000 at every allowed lane count. ``LANES`` = 6 comes
+nearest (about 49,300 cells), but a lane count below 8 needs a two-lane
+power estimate that meets 40% of full load. A trial placement at
+``LANES`` = 6 gave 40.3% (placed layout, typical corner, no clock
+tree), so ``LANES`` stays at 8. At 8 lanes the placed estimate is 31.8%.
