@@ -102,21 +102,6 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	@touch $@
 
 # ==================================================================
-# Later stages
-# ==================================================================
-
-# Clock tree, routing and the final views run the flow's own steps on
-# the placed design.
-
-.PHONY: cts route finish
-cts: place
-	$(ORFS) do-cts
-route: cts
-	$(ORFS) do-route
-finish: route
-	$(ORFS) do-finish
-
-# ==================================================================
 # Floorplan check
 # ==================================================================
 

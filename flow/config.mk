@@ -108,3 +108,38 @@ export SKIP_REPORT_METRICS   = 1
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 100
 export HOLD_SLACK_MARGIN = 0.1
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+# Timing repair runs in the hook after the tree, once the SRAMs hang on
+# it and the constraints have been read again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILES       = $(SDC_FILE) $(FLOW_DIR)/layout_constraints.tcl
+
+# Drivers of the SRAM clock leaves and of the trees of small clocks
+export CLOCK_TREE_BUFFER      = sg13g2_buf_8
+export CLOCK_TREE_INVERTER    = sg13g2_inv_8
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# ==================================================================
+# Detailed route and fill
+# ==================================================================
+
+# Decap cells break the kit's rule M1.b, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ==================================================================
+# Final report
+# ==================================================================
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

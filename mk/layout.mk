@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------
+# layout.mk
+# Clock tree, routing, final views and the sign-off run
+# ------------------------------------------------------------------
+
+# Each stage continues from the database of the one before and reruns
+# only when the content of its inputs changes, as the earlier stages do.
+
+CTS_HOOKS    = $(addprefix flow/,cts.tcl cts_repair.tcl stage_summary.tcl layout_constraints.tcl) $(FUNC_SDC)
+GRT_HOOKS    = $(addprefix flow/,global_route.tcl global_route_report.tcl fastroute.tcl stage_summary.tcl)
+FINISH_HOOKS = $(addprefix flow/,final_report.tcl stage_summary.tcl)
+
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+.PHONY: layout-cts
+layout-cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call input_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CTS_HOOKS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	@cat $(FLOW_REPORTS)/cts_sram_clocks.rpt $(FLOW_REPORTS)/cts_summary.rpt
+	@touch $@
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+.PHONY: layout-grt
+layout-grt: $(STAMPS)/grt.done
+
+$(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
+	$(call input_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(GRT_HOOKS))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	$(ORFS) do-5_1_grt
+	@cat $(FLOW_REPORTS)/grt_summary.rpt
+	@touch $@
+
+# ==================================================================
+# Detailed route, antennas and fill
+# ==================================================================
+
+.PHONY: layout-route
+layout-route: $(STAMPS)/route.done
+
+$(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
+	$(call input_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG))
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# ==================================================================
+# Final report and DEF
+# ==================================================================
+
+.PHONY: layout-finish
+layout-finish: $(STAMPS)/finish.done
+
+$(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
+	$(call input_stamp,finish,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FINISH_HOOKS))
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.inputs
+	$(ORFS) do-finish
+	@cat $(FLOW_REPORTS)/final_summary.rpt
+	@touch $@
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+.PHONY: gds
+gds: $(STAMPS)/gds.done
+
+$(STAMPS)/gds.inputs: $(STAMPS)/finish.done FORCE
+	$(call input_stamp,gds,$(FINAL_DEF) $(FLOW_CONFIG))
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	$(ORFS) do-gds
+	@touch $@
+
+# ==================================================================
+# Clock report
+# ==================================================================
+
+# Skew and insertion delay at every register and macro clock pin, one
+# session for each corner, from the final database and its parasitics,
+# timed with the functional constraints.
+CLOCK_REPORT = $(FLOW_REPORTS)/clock_report.rpt
+
+# $(call clock_report,CORNER,DESIGN,SDC,SPEF,REPORT)
+clock_report = CLOCK_REPORT_CORNER=$(1) \
+  CLOCK_REPORT_LIBERTY="$($(shell echo $(1) | tr a-z A-Z)_LIB_FILES)" \
+  CLOCK_REPORT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+  CLOCK_REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CLOCK_REPORT_DESIGN=$(2) CLOCK_REPORT_SDC=$(3) CLOCK_REPORT_SPEF=$(4) CLOCK_REPORT_OUT=$(5) \
+  $(call run_layout_script,scripts/clock_report.tcl) > $(5:.rpt=_$(1).log) 2>&1
+
+.PHONY: clock-report
+clock-report: $(STAMPS)/finish.done
+	@rm -f $(CLOCK_REPORT)
+	@$(foreach corner,$(CORNERS),$(call clock_report,$(corner),$(FLOW_RESULTS)/6_final.odb,$(FUNC_SDC),$(FLOW_RESULTS)/6_final.spef,$(CLOCK_REPORT)) || \
+	  { tail -5 $(CLOCK_REPORT:.rpt=_$(corner).log); exit 1; };)
+	@cat $(CLOCK_REPORT)
+
+# The same after the tree, on estimated parasitics
+.PHONY: clock-report-cts
+clock-report-cts: $(STAMPS)/cts.done
+	@rm -f $(CLOCK_REPORT:.rpt=_cts.rpt)
+	@$(foreach corner,$(CORNERS),$(call clock_report,$(corner),$(FLOW_RESULTS)/4_cts.odb,$(FUNC_SDC),,$(CLOCK_REPORT:.rpt=_cts.rpt)) || \
+	  { tail -5 $(CLOCK_REPORT:.rpt=_cts_$(corner).log); exit 1; };)
+	@cat $(CLOCK_REPORT:.rpt=_cts.rpt)
+
+# The report must stop on a design whose SRAM clock pin is left open.
+CLOCK_REPORT_BAD = $(FLOW_WORK)/clock_report_bad.rpt
+
+.PHONY: clock-report-bad
+clock-report-bad:
+	@mkdir -p $(FLOW_WORK)
+	@rm -f $(CLOCK_REPORT_BAD)
+	@if $(call clock_report,slow,tests/cases/clock_report_bad.def,tests/cases/clock_report_bad.sdc,,$(CLOCK_REPORT_BAD)); \
+	  then echo "clock-report-bad: the report passed an open SRAM clock pin"; exit 1; fi
+	@grep -q "clock_report: 1 clock pins without a clock" $(CLOCK_REPORT_BAD:.rpt=_slow.log) || \
+	  { echo "clock-report-bad: the report did not find the open pin"; exit 1; }
+	@echo "clock-report-bad: the open SRAM clock pin was found"
+
+# ==================================================================
+# Picture
+# ==================================================================
+
+LAYOUT_IMAGE = $(FLOW_REPORTS)/final.png
+SMALL_IMAGE  = $(FLOW_REPORTS)/layout_image.png
+
+# The viewer's picture is cut to 1,200 pixels and 32 colours, which
+# keeps it under 300 kB for the documents.
+.PHONY: image
+image: $(STAMPS)/finish.done
+	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT_IMAGE=$(LAYOUT_IMAGE) \
+	  $(call draw_layout,flow/final_image.tcl)
+	convert $(LAYOUT_IMAGE) -resize 1200x -colors 32 PNG8:$(SMALL_IMAGE)
+	@test $$(stat -c %s $(SMALL_IMAGE)) -lt 300000 || { echo "image: $(SMALL_IMAGE) is 300 kB or more"; exit 1; }
+	@ls -l $(SMALL_IMAGE)
+
+# ==================================================================
+# Whole sign-off
+# ==================================================================
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-run
+signoff-run: $(STAMPS)/gds.done
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
