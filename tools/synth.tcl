@@ -90,7 +90,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesis
 # ==================================================================
 
-synthesize -effort medium
+synthesize -effort medium -stages $output_dir/stages
 report_results > $output_dir/synth_results.txt
 report_checks -path_count 4 > $output_dir/synth_paths.txt
 report_cell_usage > $output_dir/synth_cells.txt
