@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------
+# ci.mk
+# Continuous integration and the placed design checks
+# ------------------------------------------------------------------
+
+CI_FLOW_BUILD = build/ci/flow
+CI_THREADS    = 4
+CI_SIGNOFF    = signoff/$(DESIGN).toml
+CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
+CI_STEPS      = ci-model ci-function ci-flow ci-equivalence ci-early
+CI_TOOLS     += signoff openroad yosys verilator git python3
+
+# ==================================================================
+# Steps
+# ==================================================================
+
+# Each step is its own target, so that .ci/run can time and count them.
+.PHONY: ci ci-tools ci-steps $(CI_STEPS)
+ci: ci-tools
+	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-tools:
+	@missing=0; \
+	for tool in $(CI_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "ci-tools: $$tool is not on PATH"; missing=1; }; \
+	done; \
+	for variable in PDK_ROOT FLOW_HOME; do \
+	  test -d "$$(printenv $$variable)" || { echo "ci-tools: $$variable does not name a folder"; missing=1; }; \
+	done; \
+	if [ $$missing = 0 ]; then echo "ci-tools: $(words $(CI_TOOLS)) tools found"; fi; \
+	exit $$missing
+
+ci-model:
+	python3 model/self_test.py
+	python3 model/generate.py
+	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
+	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
+
+# SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
+ci-function:
+	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-flow:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
+	  place check-floorplan check-floorplan-bad check-constraints check-constraints-bad
+
+ci-equivalence:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) equivalence
+
+ci-early:
+	@test -f $(CI_PLACED_DEF) || { echo "ci-early: no placed design $(CI_PLACED_DEF)"; exit 1; }
+	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --early $(CI_PLACED_DEF) --out build/signoff/ci-early
+
+# ==================================================================
+# Constraints, macros and supplies of the placed design
+# ==================================================================
+
+CHECK_CONSTRAINTS_ENV = CHECK_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+                        CHECK_LIBERTY="$(SLOW_LIB_FILES)"
+
+.PHONY: check-constraints
+check-constraints: place
+	$(CHECK_CONSTRAINTS_ENV) CHECK_DEF=$(PLACED_DEF) CHECK_SDC="$(FUNC_SDC) $(SHIFT_SDC)" \
+	  $(call run_check_script,scripts/check_constraints.tcl)
+
+# The check must fail on a bad design. The bad copies are made from the
+# placed design: the SDC loses the verdict output delays and names a port
+# that does not exist, rec_bank1 is moved onto rec_bank0 and one grid
+# unit off, and the SRAM array supply pins lose their net.
+BAD_CONSTRAINTS_DIR    = $(FLOW_WORK)/check_constraints_bad
+BAD_CONSTRAINTS_FAULTS = "constraints func" "unconstrained func" "macro rec_bank1.u_macro" "supply pins"
+
+.PHONY: check-constraints-bad
+check-constraints-bad: place
+	@rm -rf $(BAD_CONSTRAINTS_DIR)
+	@mkdir -p $(BAD_CONSTRAINTS_DIR)
+	@grep -v 'set_output_delay.*verdict_outputs' $(FUNC_SDC) > $(BAD_CONSTRAINTS_DIR)/func.sdc
+	@echo 'set_input_delay 1.0 -clock clk [get_ports smp_strobe]' >> $(BAD_CONSTRAINTS_DIR)/func.sdc
+	@awk '/^ *- rec_bank0\.u_macro / { for (i = 1; i < NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2) } } \
+	      /^ *- rec_bank1\.u_macro / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) = x + 1; $$(i + 2) = y } } \
+	      { sub(/ \( \* VDDARRAY! \)/, ""); print }' \
+	  $(PLACED_DEF) > $(BAD_CONSTRAINTS_DIR)/placed.def
+	@if $(CHECK_CONSTRAINTS_ENV) CHECK_DEF=$(BAD_CONSTRAINTS_DIR)/placed.def CHECK_SDC=$(BAD_CONSTRAINTS_DIR)/func.sdc \
+	     $(call run_check_script,scripts/check_constraints.tcl) > $(BAD_CONSTRAINTS_DIR)/check.log 2>&1; \
+	  then echo "check-constraints-bad: the check passed a bad design"; exit 1; fi
+	@grep -q "^check_constraints: [0-9]* passed, [1-9][0-9]* failed" $(BAD_CONSTRAINTS_DIR)/check.log || \
+	  { tail -20 $(BAD_CONSTRAINTS_DIR)/check.log; echo "check-constraints-bad: the check did not run to its end"; exit 1; }
+	@for fault in $(BAD_CONSTRAINTS_FAULTS); do \
+	  grep "^FAIL $$fault" $(BAD_CONSTRAINTS_DIR)/check.log || \
+	    { echo "check-constraints-bad: not found: $$fault"; exit 1; }; \
+	done
+	@echo "check-constraints-bad: every planted fault was found"
