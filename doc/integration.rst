@@ -1,0 +1,262 @@
+.. ------------------------------------------------------------------
+.. integration.rst
+.. Hand-off views and rules for chip integration
+.. ------------------------------------------------------------------
+
+================================================
+Sequential Verifier: Chip Integration Datasheet
+================================================
+
+1. Design
+=========
+
+``sprt_verifier`` is delivered as a flat hard block for IHP SG13G2. It
+holds its five SRAMs, its own power grid up to TopMetal1 and eight scan
+chains, and it leaves TopMetal2 to the chip. Its function, clocks and
+floorplan are given in *Chineridge-SPRT Sequential Verifier: Block
+Specification*, called the Block Specification below, and its ports in
+*Sequential Verifier: Interface*, section 1.
+
+2. Views
+========
+
+2.1 Files
+---------
+
+``make handoff`` builds every view from the final layout of the flow
+into ``build/handoff/`` and then checks them. The views are listed in
+the following table.
+
+=====================  ================================================  ==============================================
+View                   File under ``build/handoff/``                     Contents
+=====================  ================================================  ==============================================
+Layout                 ``gds/sprt_verifier.gds``                         Final GDS with the SRAMs merged
+Abstract               ``lef/sprt_verifier.lef``                         Outline, pins, obstructions, antenna data
+Timing views           ``lib/sprt_verifier_CORNER.lib``                  Functional mode, one file per corner
+Netlist                ``verilog/sprt_verifier.v``                       Final netlist without fill cells
+Parasitics             ``spef/sprt_verifier_CORNER.spef``                Extracted wiring, one file per corner
+Constraints            ``sdc/func.sdc``, ``sdc/shift.sdc``               The block's constraints by mode, as committed
+Constraints on layout  ``sdc/func_final.sdc``, ``sdc/shift_final.sdc``   The same, as read on the final layout
+=====================  ================================================  ==============================================
+
+``func.sdc`` and ``shift.sdc`` take their port reference from the SDC
+helper of the sign-off command, so they read only where that command is
+installed. The ``_final`` files were written after reading them on the
+final layout at the typical corner. They name the reference register of
+each port delay and stand alone.
+
+2.2 Corners
+-----------
+
+The corners are given in the following table. Each timing view was
+written in a session of its own, with that corner alone loaded, from
+the functional constraints without their ``set_driving_cell`` line, so
+no arc carries the delay of an assumed driver.
+
+===================  ===============  ===============  ======================
+Corner               Cells            SRAMs            Wire capacitance
+===================  ===============  ===============  ======================
+``slow_1p08V_125C``  1.08 V, 125 C    1.08 V, 125 C    1.12 x nominal
+``typ_1p20V_25C``    1.20 V, 25 C     1.20 V, 25 C     nominal
+``fast_1p32V_m40C``  1.32 V, -40 C    1.32 V, -55 C    0.88 x nominal
+===================  ===============  ===============  ======================
+
+The kit's extraction rules hold a single nominal model. The parasitics
+are therefore extracted once with those rules, and the slow and fast
+files scale the capacitance unit of the SPEF by the factors above,
+which is the spread at which the block was signed off. The timing views
+cover the functional mode. Scan shift at chip level is timed flat, with
+the netlist, the parasitics and ``shift_final.sdc``.
+
+2.3 Checks
+----------
+
+Each view is checked once by ``make handoff-check``, which ``make
+handoff`` runs at its end. ``make handoff-check-bad`` removes the pin
+``smp_valid`` from a copy of the abstract and passes only when the check
+fails on that pin alone. The checks are listed in the following table.
+
+==============  ====================================================================================
+View            Check
+==============  ====================================================================================
+Abstract        Read with the kit's technology LEF. Size equal to the DEF's die. Every pin of the
+                DEF present, with its direction, use and layers. Supply pins on TopMetal1 only.
+                Obstructions over the whole outline on Metal1 to Metal5 and on no other layer.
+                Nothing on TopMetal2.
+Timing views    Read in OpenSTA. Every signal pin of the DEF present with its direction, and no
+                other. ``clk`` and ``ring_clk`` are clock pins.
+Netlist         Linked against the kit's typical Liberty with every instance resolved. No fill
+                cell. Ports equal to the DEF's signal pins, with their directions.
+Layout          No shape on TopMetal2.
+==============  ====================================================================================
+
+3. Outline and pins
+===================
+
+The block is a rectangle of 2185.92 x 1466.64 um with its origin at the
+south-west corner. It has 270 signal pins and the two supply pins, and
+the edges below hold in orientation N. The signal pins are grouped by edge as
+the following table shows. The span runs from the first to the last
+pin centre of the current layout, and the abstract gives every pin's
+shape.
+
+=====  ===================================================  =========  ===========================
+Edge   Ports                                                Layer      Pin centres (um)
+=====  ===================================================  =========  ===========================
+West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 164.2 to 218.8
+West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 721.1 to 735.4
+East   ``vrd_valid``, ``vrd_data``, ``vrd_ready``           Metal3     y = 832.9 to 887.5
+North  ``ring_in_valid``, ``ring_in_data``                  Metal2     x = 63.8 to 109.9
+North  ``ring_out_valid``, ``ring_out_data``                Metal2     x = 2076.0 to 2122.1
+South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 934.6 to 1388.6
+=====  ===================================================  =========  ===========================
+
+Signals inside the block use Metal1 to Metal5, which the abstract
+obstructs over the whole outline. Chip wiring crosses the block on
+TopMetal2 only.
+
+4. Supplies
+===========
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps that run the full
+height of the block. They are the block's supply pins and the only
+shapes on TopMetal1, so the abstract holds them as pins and has no
+obstruction on that layer. The straps are given in the following table.
+
+=======  =========  ======  =========  =========  ===================
+Pin      Layer      Straps  Width      Pitch      First strap at x
+=======  =========  ======  =========  =========  ===================
+``VSS``  TopMetal1  58      3.00 um    37.80 um   18.03 um
+``VDD``  TopMetal1  57      3.00 um    37.80 um   24.03 um
+=======  =========  ======  =========  =========  ===================
+
+The block draws nothing on TopMetal2. The kit's rule TM2.bR (5 um
+between TopMetal2 lines where one is wider than 5 um and they run side
+by side for more than 50 um) therefore holds trivially inside the block,
+and the chip's TopMetal2 over it must meet the rule on its own.
+
+5. Clocks and port budgets
+==========================
+
+The clocks are given in the following table.
+
+==============  ============  ================  ================================================
+Clock port      Mode          Period            Note
+==============  ============  ================  ================================================
+``clk``         ``func``      7.30 ns           Compute clock
+``ring_clk``    ``func``      50 ns             Ring clock, asynchronous to ``clk``
+``clk``         ``shift``     40 ns (25 MHz)    Scan shift. ``clk`` also clocks the ring domain
+==============  ============  ================  ================================================
+
+Every port budget is a delay outside the block, counted from the
+clock's mean arrival at the block's registers, which is the reference
+register named in ``func_final.sdc``. An input must be stable at its
+pin no later than its budget after that edge. An output leaves its
+budget of the period to the chip's path from the pin to its register.
+Every minimum delay is 0, so chip data must not change before the
+edge. The budgets are given by interface in the following table, and
+per port in the Interface, section 1.
+
+=============================  ============  ===========  ===========
+Interface                      Clock         Input (ns)   Output (ns)
+=============================  ============  ===========  ===========
+Samples (``smp_*``)            ``clk``       2.90
+Candidates (``cand_*``)        ``clk``       3.30         3.30
+Verdicts (``vrd_*``)           ``clk``       3.65         3.65
+Register ring (``ring_*``)     ``ring_clk``  20.0         20.0
+Scan (``scan_*``)              ``clk``       0.40 period  0.50 period
+Resets                         own clock     0.40 period
+=============================  ============  ===========  ===========
+
+The timing views give the clock insertion delay of ``clk`` and
+``ring_clk`` at each corner (``min_clock_tree_path`` and
+``max_clock_tree_path``), which the chip's clock tree must allow for.
+
+6. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
+is released through a synchronizer inside the block. They can be
+asserted alone or together and in any order, with the effects given in
+the Block Specification, section 9.2. Their minimum lengths are given
+in the following table.
+
+================  ===========================  ============================================
+Reset             Minimum length               After release
+================  ===========================  ============================================
+``rst_n``         4 ``clk`` cycles             ``cand_ready`` rises once the noise floors are set
+``ring_rst_n``    4 ``ring_clk`` cycles        No ring frame for 4 ``ring_clk`` cycles
+================  ===========================  ============================================
+
+7. Test mode and scan
+=====================
+
+In test mode the clock mux of the block feeds ``clk`` to the ring
+domain, the reset synchronizers are bypassed and the SRAM enables are
+held off. Every flop is a scan flop in one of eight chains, shifted on
+``clk`` at 25 MHz. The test ports are given in the following table.
+
+=================  ===  =====  ====================================================
+Port               Dir  Width  Use
+=================  ===  =====  ====================================================
+``test_mode``      in   1      High for the whole test, low in operation
+``scan_en``        in   1      High while shifting, low for capture and in operation
+``scan_in``        in   8      Chain inputs, bit n feeds chain n
+``scan_out``       out  8      Chain outputs, bit n ends chain n
+=================  ===  =====  ====================================================
+
+The chains hold 1,494 or 1,495 flops each, so one load takes 1,495
+shift cycles (59.8 us at 25 MHz). Both resets must be held high while
+shifting, because the bypass lets them reach the flops directly. The
+SRAMs are not covered by scan. Their BIST inputs are tied off inside
+the block.
+
+8. Static IR drop
+=================
+
+The specification allows 3% static drop on each rail. In a hierarchy
+the drops of the levels add, so that limit is shared between the chip
+grid and the block. The block's own drop is measured at its workload
+with the supplies fed over every TopMetal1 strap, which is how the chip
+must feed them. The chip grid may then take what is left. The
+figures are given in the following table.
+
+=======  =========  ==================  ===================
+Rail     Limit      Block's own drop    Left to the chip
+=======  =========  ==================  ===================
+``VDD``  3%         see README          see README
+``VSS``  3%         see README          see README
+=======  =========  ==================  ===================
+
+9. Power
+========
+
+Power is measured from testbench activity on the routed netlist, for
+the three workloads of the specification. The figures are given in the
+following table.
+
+=====================  ============================  ==================  ==========
+Workload               Standard-cell power (mW)      Share of full load  Target
+=====================  ============================  ==================  ==========
+Full load              see README                    100%
+Two lanes busy         see README                    see README          40% at most
+Idle                   see README                    see README          15% at most
+Flops behind a gate    see README                                        85% at least
+=====================  ============================  ==================  ==========
+
+10. Integration rules
+=====================
+
+The chip must observe the following rules.
+
+* Every port is connected to chip logic and none is tied off, so that
+  the scan ports stay reachable. ``test_mode`` and ``scan_en`` come
+  from the chip's test control and are held low in operation.
+* TopMetal2 belongs to the chip. The block uses nothing above
+  TopMetal1.
+* ``VDD`` and ``VSS`` are fed from the chip grid on TopMetal2 down to
+  every TopMetal1 strap, which is the feed that the block's IR drop
+  assumes.
+* The block is timed with its timing views at each corner, or flat
+  with the netlist, the parasitics of each corner and the ``_final``
+  constraints of each mode.
