@@ -84,7 +84,8 @@
       "+test=config",
       "+test=slots",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=code_phase"
     ]
   },
   "spec": "doc/specification.rst",

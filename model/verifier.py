@@ -26,6 +26,7 @@ SNAPSHOT_BEFORE = 150
 SNAPSHOT_AFTER = 60
 MEMORY_ACCESS_CYCLES = 300
 INIT_CYCLES = 700
+SLEW_MARGIN = 16
 DRAIN_MARGIN = 100
 
 ACCEPT = 1
@@ -406,9 +407,9 @@ class Verifier:
                         mask |= width_mask << shift
                     elif timeline is self.stream_epoch:
                         self.error(f"ring entry {index}: STATUS read while E changes")
-                idle_field = 0xF << 8
-                if not (self.idle.stable(first, last) and self.idle.at(cycle)):
-                    mask &= ~idle_field
+                running_field = 0xF << 8
+                if not self.running_defined(cycle, first, last):
+                    mask &= ~running_field
                 self.respond(index, ring.frame(ring.RESPONSE, address, value), mask)
                 continue
             timeline = {ring.VOID_COUNT: self.void_count, ring.DROP_COUNT: self.drop_count,
@@ -417,6 +418,20 @@ class Verifier:
                 self.error(f"ring entry {index}: register 0x{address:02X} changes near its read")
             mask = ring.HEADER_MASK | ring.READ_MASK.get(address, 0xFFFFFFFF)
             self.respond(index, ring.frame(ring.RESPONSE, address, timeline.at(cycle)), mask)
+
+    def running_defined(self, cycle, first, last):
+        # Running lanes are compared in an idle block, and inside an epoch
+        # whose lanes all keep their services from its marker to its close.
+        if self.idle.stable(first, last) and self.idle.at(cycle):
+            return True
+        epoch = next((epoch for epoch in reversed(self.epochs) if epoch.marker <= cycle), None)
+        if epoch is None or epoch.restart or epoch.marker >= first:
+            return False
+        if 0 <= epoch.closed <= last or 0 <= epoch.cut <= last:
+            return False
+        if any(service and service.state == "discarded" for service in epoch.services):
+            return False
+        return self.running.stable(first, last)
 
     # ------------------------------------------------------------------
     # Intake and selection
@@ -523,7 +538,7 @@ class Verifier:
         epoch.cut = cycle
         offset = cycle - epoch.marker
         if SELECTION_CYCLE <= offset <= CONTEXT_CYCLE:
-            self.error(f"epoch at {epoch.marker}: cut at cycle {offset}, between selection and context completion")
+            self.drop_unfinished_contexts(epoch, cycle, offset)
         if offset <= DEADLINE_CYCLE + 1:
             self.error(f"epoch at {epoch.marker}: cut at cycle {offset}, before the results deadline")
         for service in epoch.services:
@@ -536,6 +551,23 @@ class Verifier:
             self.void_count.add(cycle, 1)
             self.finish(service, cycle, "void")
         self.running.set(cycle, 0)
+
+    def drop_unfinished_contexts(self, epoch, cycle, offset):
+        # A cut while contexts are built is defined only where no context can
+        # be complete: a lane slews four chips a cycle from the selection on.
+        # The selected candidates then stay active for a later selection.
+        services = [service for service in self.next_services or [] if service]
+        if not services or self.restart_armed:
+            self.error(f"epoch at {epoch.marker}: cut at cycle {offset}, between selection and context completion")
+            return
+        for service in services:
+            chip = correlator.code_phase(service.candidate.word, epoch.number + 1) >> 32
+            if offset + SLEW_MARGIN >= SELECTION_CYCLE + -(-chip // 4):
+                self.error(f"epoch at {epoch.marker}: cut at cycle {offset}, when the context of lane "
+                           f"{service.lane} ({chip} chips) may be complete")
+        for service in services:
+            self.finish(service, cycle, "dropped")
+        self.next_services = None
 
     def group(self, cycle, word):
         epoch = self.current
