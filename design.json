@@ -85,7 +85,8 @@
       "+test=slots",
       "+test=ring",
       "+test=resets",
-      "+test=code_phase"
+      "+test=code_phase",
+      "+test=reinit"
     ]
   },
   "spec": "doc/specification.rst",

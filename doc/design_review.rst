@@ -32,99 +32,99 @@ The findings are listed in the following table.
      - One loader slewing every lane's G1 and G2 needs over 2,000 cycles for eight lanes near 1,000 chips, so lanes start epochs unloaded
      - high
      - Each lane slews its own shadow registers, four chips a cycle
-     - Bench ``slots`` (code phase 1,022 chips at the largest E), *open*
+     - Bench ``slots`` (every lane at 1,022 chips) and ``code_phase``
    * - DR-02
      - Reading "top 16 bits" as bits 23:8 leaves 9 significant bits and the noise floor settles near 11% of the real noise power
      - high
      - Operand is the accumulator shifted by SHIFT (0 to 8) and saturated to 16 bits; the noise floor uses Pn
-     - Bench ``noise_floor`` (300 services on one entry), *open*
+     - Bench ``noise_floor`` (304 services on one entry, floor within 4.1% of the mean noise power, none accepted)
    * - DR-03
      - A verdict has no source for the candidate's identity
      - high
      - 12-bit host tag in the candidate word, carried to the statistics unit and echoed in the verdict
-     - Bench ``slots`` (two candidates differing in code phase), *open*
+     - Bench ``slots`` (two candidates differing only in code phase, matched by tag)
    * - DR-04
      - Configuration changed mid-epoch mixes old K1 with new K2, and a stream restart leaves contexts built for the old E
-     - high e
-     - Each service uses the configuration in force at its          B poch's marker; the epoch begun by a restart is void
-     - ench ``config``, *open*
+     - high
+     - Each service uses the configuration in force at its epoch's marker; the epoch begun by a restart is void
+     - Bench ``config`` (K1, K2 and SHIFT changed mid-epoch, restarts near cycles 300 and 750)
    * - DR-05
      - The ring-set noise-floor start value never reaches ``nf_ram``
      - high
-     - Initialization runs after the first configuration transfer   B that follows a compute reset and on NF_INIT
-     - ench ``resets`` (compute reset with a non-default NF_START), *open*
+     - Initialization runs after the first configuration transfer that follows a compute reset and on NF_INIT
+     - Bench ``resets`` (compute reset alone with NF_START 0x1400, floors read back)
    * - DR-06
      - ``nf_ram`` in orientation E turns its Metal4 supply bars parallel to the Metal5 stripes
      - high
      - ``nf_ram`` stays in orientation N on the east edge
-     - Flow floorplan check; sign-off macros and grid, *open*
+     - ``make check-floorplan``; sign-off checks macros and grid
    * - DR-07
      - Never serving a candidate in consecutive epochs halves throughput with fewer than 2 x LANES candidates
      - medium
-     - Two selection passes, not-in-flight first; discard of a service whose candidate ended; slot freed only when no lane  * holds it
-     - Bench ``slots`` and ``workload``, open*
+     - Two selection passes, not-in-flight first; discard of a service whose candidate ended; slot freed only when no lane holds it
+     - Bench ``slots`` and ``workload``
    * - DR-08
      - Contradictory back-pressure rules finish a held result with the next slot's Y
      - medium
      - One rule: a result not admitted by the deadline is void and its slot stays active
-     - Bench ``backpressure``, *open*
+     - Bench ``backpressure`` (``vrd_ready`` low for 5, 40 and 2,000 cycles)
    * - DR-09
      - The throughput figure over a whole run cannot reach 1,023
      - medium
      - Figure taken over whole fully loaded epochs
-     - Bench ``workload``, *open*
+     - Bench ``workload`` (1,023 cycles per lane-epoch over 14 epochs)
    * - DR-10
      - Closing an epoch at the next marker ties the latency to ``smp_valid`` gaps
      - medium
      - An epoch closes at its 1,023rd group; an early marker voids the cut epoch
-     - Bench ``epochs``, *open*
+     - Bench ``epochs`` (latency at most 20 cycles)
    * - DR-11
      - The statistics unit has no source for the next epoch's slot, noise-floor address and tag
      - medium
      - Loader sends them to next-epoch registers
-     - Bench ``workload`` bit-exact compare, *open*
+     - Bench ``workload`` bit-exact compare
    * - DR-12
-     - Two lanes on one noise-floor entry with a two-stage update write 950 where the rule gives 996
+     - Two lanes on one noise-floor entry with a two-stage update and no forwarding write 950 where the rule gives 996
      - medium
-     - Single-cycle update loop with forwarding to every per-lane   B register of the same entry
-     - ench ``noise_floor``, *open*
+     - Single-cycle update loop with forwarding to every per-lane register of the same entry
+     - Bench ``noise_floor`` (two and three lanes on one entry)
    * - DR-13
      - At LANES = 6 the two-lane power target leaves only 10% for shared logic
      - medium
-     - Pair registers at the west end with gated bundles; a lane    P count below 8 only with a two-lane estimate
-     - ower workloads on the routed netlist, *open*
+     - Pair registers at the west end with gated bundles; a lane count below 8 only with a two-lane estimate
+     - ``make power POWER_STAGE=final``; a LANES = 6 trial placement gave 40.3%, so LANES stays 8
    * - DR-14
      - A reset of one side changes held crossing data
      - medium
      - Crossing data registers without reset; minimum reset lengths and ring quiet time specified
-     - Bench ``resets``, *open*
+     - Bench ``resets`` (ring reset in each cycle of a transfer and of an indirect access)
    * - DR-15
      - Odd lane counts do not fit the pair structure
      - low
      - The last pair may hold one lane; scripts find lanes by query
-     - Flow at the chosen count, *open*
+     - Model cases built at 6, 7 and 12 lanes; the flow has run at 8 only, *open* for an odd count
    * - DR-16
      - Ring writes to an SRAM word in use have no outcome
      - low
      - Accepted only while halted and idle, else refused
-     - Bench ``slots``, *open*
+     - Bench ``slots`` (refused during a service, lands after HALT and idle)
    * - DR-17
      - Stage count of the broadcast unclear, latency margin unknown
      - low
      - Stage table fixed; empty queue bypassed
-     - Bench latency figure, *open*
+     - Bench latency figure (20 cycles at 8 lanes)
    * - R2-1
      - Noise-floor re-initialization during traffic is undone by lanes already holding an old floor
      - high
      - Initialization and ring memory writes wait until no lane is running or loaded and no result is held; selections stop
-     - Bench ``noise_floor``, *open*
+     - Bench ``reinit``
    * - R2-2
      - A result admitted just before cycle 40 is overwritten by a prefetch that read the old LLR word
      - high
      - Admission deadline at cycle 32, so every write lands before the prefetch at cycle 40
-     - Bench ``backpressure``, *open*
+     - Bench ``backpressure`` (one result admitted in the last cycle before the deadline)
    * - R2-3
      - Scan capture between the ring and compute flops is never timed for hold
      - medium
-     - ``scan_en`` left free in the shift constraints, so D paths   S between the two trees are timed on ``clk``
-     - ign-off timing in mode ``shift``, *open*
+     - ``scan_en`` left free in the shift constraints, so D paths between the two trees are timed on ``clk``
+     - Sign-off timing in mode ``shift`` (hold met at every corner)

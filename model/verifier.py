@@ -26,6 +26,7 @@ SNAPSHOT_BEFORE = 150
 SNAPSHOT_AFTER = 60
 MEMORY_ACCESS_CYCLES = 300
 INIT_CYCLES = 700
+INIT_WRITES = 256
 SLEW_MARGIN = 16
 DRAIN_MARGIN = 100
 
@@ -132,6 +133,16 @@ class Service:
 
 
 @dataclasses.dataclass(eq=False)
+class Initialization:
+    requested: int
+    value: int
+    start_earliest: int = -1
+    start_latest: int = -1
+    end_earliest: int = -1
+    end_latest: int = -1
+
+
+@dataclasses.dataclass(eq=False)
 class Epoch:
     number: int
     marker: int
@@ -187,7 +198,9 @@ class Verifier:
         self.config_writes = []
         self.halt_writes = []
         self.restart_writes = []
-        self.init_writes = []
+        self.initializations = []
+        self.pending_init = None
+        self.noise_floor_writes = []
 
         for entry in range(ENTRIES):
             self.memory[(ring.NF_RAM, entry)] = Timeline(self.noise_floors[entry])
@@ -311,11 +324,38 @@ class Verifier:
             for entry in range(ENTRIES):
                 self.memory_timeline(ring.NF_RAM, entry).set(-1, value)
             return
-        self.init_writes.append(cycle)
+        if self.pending_init is not None:
+            self.error(f"NF_INIT at {cycle}: the initialization requested at "
+                       f"{self.pending_init.requested} has not started")
+        self.pending_init = Initialization(cycle, value)
+        self.initializations.append(self.pending_init)
         self.init_busy.set(cycle, 1)
-        self.init_busy.set(cycle + INIT_CYCLES, 0)
-        for entry in range(ENTRIES):
-            self.write_noise_floor(cycle, entry, value)
+
+    def initialization_step(self, cycle):
+        # The table is written once no lane is running or loaded and no result
+        # is held. The run starts between the first idle cycle after the command
+        # and the first one after the latest transfer, so its end is left open
+        # until INIT_CYCLES - TRANSFER_CYCLES after that latest start.
+        init = self.pending_init
+        if init is None or not self.idle.at(cycle):
+            return
+        if init.start_earliest < 0:
+            init.start_earliest = cycle
+            init.end_earliest = cycle + INIT_WRITES
+            for entry in range(ENTRIES):
+                self.write_noise_floor(cycle, entry, init.value)
+        if cycle >= init.requested + TRANSFER_CYCLES:
+            init.start_latest = cycle
+            init.end_latest = cycle + INIT_CYCLES - TRANSFER_CYCLES
+            self.init_busy.set(init.end_latest, 0)
+            self.pending_init = None
+
+    def initialization_overlaps(self, first, last):
+        for init in self.initializations:
+            end = init.end_latest if init.end_latest >= 0 else 10 ** 9
+            if first <= end and init.requested <= last:
+                return init
+        return None
 
     def memory_select(self):
         address = self.registers[ring.MEM_ADDR]
@@ -349,6 +389,7 @@ class Verifier:
         data = (self.registers[ring.MEM_WDATA_HI] << 32 | self.registers[ring.MEM_WDATA_LO])
         data &= (1 << width) - 1
         if memory == ring.NF_RAM:
+            self.noise_floor_writes.append(cycle)
             self.write_noise_floor(cycle, word, data)
         else:
             slot = (memory & 1) << 8 | word
@@ -380,6 +421,9 @@ class Verifier:
         timeline = pending[4]
         if not timeline.stable(start - 20, start + MEMORY_ACCESS_CYCLES):
             self.error(f"ring entry {index}: memory word changes while the read may be served")
+        window = (start - 20, start + MEMORY_ACCESS_CYCLES)
+        if memory == ring.NF_RAM and self.initialization_overlaps(*window):
+            self.error(f"ring entry {index}: noise-floor read while an initialization may write")
         value = timeline.at(start)
         if value is None:
             self.error(f"ring entry {index}: memory {memory} word {pending[3]} was never written")
@@ -410,6 +454,9 @@ class Verifier:
                 running_field = 0xF << 8
                 if not self.running_defined(cycle, first, last):
                     mask &= ~running_field
+                for init in self.initializations:
+                    if init.end_earliest <= last and first <= init.end_latest:
+                        mask &= ~ring.INIT_BUSY
                 self.respond(index, ring.frame(ring.RESPONSE, address, value), mask)
                 continue
             timeline = {ring.VOID_COUNT: self.void_count, ring.DROP_COUNT: self.drop_count,
@@ -439,9 +486,6 @@ class Verifier:
 
     def intake(self, offer):
         cycle = offer.cycle
-        for init in self.init_writes:
-            if init - OFFER_MARGIN <= cycle <= init + INIT_CYCLES:
-                self.error(f"candidate at {cycle}: offered during a noise-floor initialization")
         slot = self.slots.index(None)
         candidate = Candidate(offer.word, slot, cycle, offer.label)
         self.slots[slot] = candidate
@@ -702,6 +746,7 @@ class Verifier:
             in_stream = cycle < length
             for index in operations.get(cycle, ()):
                 self.ring_operation(index, cycle)
+            self.initialization_step(cycle)
             for offer in offers.get(cycle, ()):
                 self.intake(offer)
 
@@ -751,6 +796,24 @@ class Verifier:
             for free_cycle, slot in self.frees:
                 if abs(free_cycle - cycle) <= OFFER_MARGIN + 16:
                     self.error(f"candidate at {cycle}: slot {slot} is freed at {free_cycle}")
+
+        for init in self.initializations:
+            if init.end_latest < 0:
+                self.error(f"NF_INIT at {init.requested}: the initialization never starts")
+                continue
+            for selection in selections:
+                if (init.end_earliest - 1 <= selection <= init.end_latest + 1
+                        and self.active_count.at(selection)):
+                    self.error(f"NF_INIT at {init.requested}: selection at {selection} may see "
+                               f"the initialization running or ended")
+            for offer in self.case.offers:
+                if init.requested - OFFER_MARGIN <= offer.cycle <= init.end_latest:
+                    self.error(f"candidate at {offer.cycle}: offered during a noise-floor "
+                               f"initialization")
+            for write in self.noise_floor_writes:
+                if init.requested - 20 <= write <= init.end_latest:
+                    self.error(f"noise-floor write at {write}: during the initialization "
+                               f"requested at {init.requested}")
 
         for write in self.config_writes:
             for marker in markers:
