@@ -105,9 +105,12 @@ export SKIP_REPORT_METRICS   = 1
 # Clock tree and routing
 # ==================================================================
 
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.1
+# Hold after routing came out up to 0.1 ns below the estimate after the
+# tree, at the input registers that the clock reaches latest. Setup at
+# sign-off, with the slow corner's larger wire values, came out up to
+# 0.27 ns below the flow's own figure on paths that carry hold delay.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN  = 0.15
 
 # ==================================================================
 # Clock tree
@@ -119,6 +122,34 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILES       = $(SDC_FILE) $(FLOW_DIR)/layout_constraints.tcl
+export SHIFT_SDC_FILES        = $(PROJECT_DIR)/constraints/shift.sdc
+
+# The wires from the ring input pins are estimated up to 0.25 ns slower
+# after the tree than they route, and no later repair times the shift
+# mode, so these inputs keep this much more hold margin there (ns).
+export CTS_SHIFT_PORTS        = ring_in_*
+export CTS_SHIFT_PORT_MARGIN  = 0.25
+
+# The trunk to the clock gates and the ungated registers switches every
+# cycle, so it is built without the time behind the gates, from cells up
+# to x8 and with no wire limit between buffers. Balanced against the
+# gates, the ungated registers took a trunk of 23 levels. The subtrees
+# below the gates are evened out after the tree. CTS_TOOL_ARGS holds the
+# router's own options.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 500
+export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                              -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                              -no_insertion_delay -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
+
+# Gate subtrees are padded up to the latest register arrival of this
+# share of the gates, within the tolerance (ns). Ungated registers on
+# port paths are padded to within CTS_PORT_SKEW (ns) of the mean.
+export CTS_PAD_BUFFER        = sg13g2_buf_2
+export CTS_GATE_TARGET_SHARE = 0.95
+export CTS_PAD_TOLERANCE     = 0.05
+export CTS_PORT_SKEW         = 0.3
 
 # Drivers of the SRAM clock leaves and of the trees of small clocks
 export CLOCK_TREE_BUFFER      = sg13g2_buf_8

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # cts_repair.tcl
-# SRAM clocks, small trees and repair after the tree
+# Clock balance, SRAM clocks and repair after the tree
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_summary.tcl]
@@ -50,10 +50,228 @@ proc ::box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc ::inst_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc ::inst_centre_um {inst} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [::box_centre [$inst getBBox]] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc ::sta_pin {iterm} {
+  get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Latest clock arrival at a pin, or nothing where no clock reaches it
+proc ::clock_arrival {iterm} {
+  set pin [::sta_pin $iterm]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival < -1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+# Register clock pins below a net, through buffers and inverters
+proc ::registers_below {net register_pins} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [::net_loads $net] {
+      if {[dict exists $register_pins $load]} {
+        lappend found $load
+      } elseif {[::clock_cell_kind [[$load getInst] getMaster]] eq "buffer"} {
+        set output [::inst_output [$load getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set register_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set register_pins [sta::sta_to_db_pin $pin] 1
 }
+
+# ==================================================================
+# Clock trunk
+# ==================================================================
+
+# The clock with the most registers, and the gates and ungated register
+# pins that its trunk reaches through buffers and inverters
+set main_clock ""
+set main_registers 0
+foreach clock [all_clocks] {
+  set count [llength [all_registers -clock $clock -cells]]
+  if {$count > $main_registers} {
+    set main_clock $clock
+    set main_registers $count
+  }
+}
+set main_clock_name [get_name $main_clock]
+set main_port [$block findBTerm [get_full_name [lindex [get_property $main_clock sources] 0]]]
+
+set trunk_gates {}
+set ungated_pins {}
+set pending [list [$main_port getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [::net_loads $net] {
+    set kind [::clock_cell_kind [[$load getInst] getMaster]]
+    if {[dict exists $register_pins $load]} {
+      lappend ungated_pins $load
+    } elseif {$kind eq "gate"} {
+      lappend trunk_gates [$load getInst]
+    } elseif {$kind eq "buffer"} {
+      set output [::inst_output [$load getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+if {![llength $trunk_gates]} {
+  error "cts_repair: no clock gate on the trunk of [get_name $main_clock]"
+}
+puts "Clock trunk: [llength $trunk_gates] gates, [llength $ungated_pins] ungated register pins"
+
+# ==================================================================
+# Gate subtrees balanced
+# ==================================================================
+
+# The subtrees below the gates differ by up to 0.6 ns. Each gate whose
+# latest register is early gets buffers right behind it, which switch
+# only while the gate is enabled, up to the latest arrival of most
+# gates. The gates above that target are left as they are.
+set pad_cell $::env(CTS_PAD_BUFFER)
+set pad_rounds 8
+estimate_parasitics -placement
+
+set gate_pads 0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set latest [dict create]
+  foreach gate $trunk_gates {
+    set arrivals {}
+    foreach pin [::registers_below [[::inst_output $gate] getNet] $register_pins] {
+      set arrival [::clock_arrival $pin]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals]} {
+      dict set latest $gate [tcl::mathfunc::max {*}$arrivals]
+    }
+  }
+  set sorted [lsort -real [dict values $latest]]
+  if {$round == 1} {
+    set target [lindex $sorted [expr {int($::env(CTS_GATE_TARGET_SHARE) * ([llength $sorted] - 1))}]]
+    puts [format "Gate subtrees: latest register %.3f to %.3f ns, target %.3f ns" \
+      [lindex $sorted 0] [lindex $sorted end] $target]
+  }
+
+  set inserted 0
+  dict for {gate arrival} $latest {
+    if {$arrival >= $target - $::env(CTS_PAD_TOLERANCE)} {
+      continue
+    }
+    set net [get_nets [[[::inst_output $gate] getNet] getName]]
+    set pad [insert_buffer -buffer_cell $pad_cell -net $net -location [::inst_centre_um $gate] \
+      -buffer_name clock_gate_pad -net_name clock_gate_padded]
+    set_dont_touch $pad
+    incr inserted
+  }
+  incr gate_pads $inserted
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "Gate subtrees: %d buffers in %d rounds, latest register %.3f to %.3f ns" \
+  $gate_pads $round [lindex $sorted 0] [lindex $sorted end]]
+
+# ==================================================================
+# Ungated registers at the ports
+# ==================================================================
+
+# Ungated registers hang on the trunk and see the clock earlier than
+# the gated ones by the gate and its subtree. Hold repair covers that
+# inside the block, but port budgets count from the mean arrival, so
+# an ungated register on a port path gets buffers in front of its
+# clock pin until it is within CTS_PORT_SKEW of the mean.
+
+# Inputs reach every register through reset, scan enable and test mode,
+# so only registers whose D pin an input reaches count as port
+# registers here, with those that start a path to an output.
+set port_registers [dict create]
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  if {[sta::object_type $pin] eq "Pin" && [get_property $pin lib_pin_name] eq "D"} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
+set port_pins {}
+foreach pin $ungated_pins {
+  if {[dict exists $port_registers [get_full_name [get_cells -of_objects [::sta_pin $pin]]]]} {
+    lappend port_pins $pin
+  }
+}
+
+set main_pins [all_registers -clock $main_clock -clock_pins]
+set port_pads 0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set arrivals {}
+  foreach pin $main_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Early port registers grouped by the net that clocks them
+  set early [dict create]
+  foreach pin $port_pins {
+    set arrival [::clock_arrival $pin]
+    if {$arrival ne "" && $arrival < $mean - $::env(CTS_PORT_SKEW)} {
+      dict lappend early [[$pin getNet] getName] [::sta_pin $pin]
+    }
+  }
+  if {$round == 1} {
+    puts [format "Port registers: %d ungated, %d more than %.2f ns before the mean of %.3f ns" \
+      [llength $port_pins] [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] \
+      $::env(CTS_PORT_SKEW) $mean]
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pins} $early {
+    set pad [insert_buffer -buffer_cell $pad_cell -load_pins $pins \
+      -buffer_name port_clock_pad -net_name port_clock_padded]
+    set_dont_touch $pad
+    incr port_pads
+  }
+  estimate_parasitics -placement
+}
+puts "Port registers: $port_pads buffers in front of ungated port registers"
 
 # ==================================================================
 # SRAM clock pins on register leaves
@@ -201,6 +419,32 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# ==================================================================
+# Hold in scan shift
+# ==================================================================
+
+# In scan shift the clock mux gives clk to the ring registers, so the
+# paths between the two domains, crossings in operation, become hold
+# checks of one clock, and the ring ports count from the mean of clk.
+# The trunk does not wait for the gates behind the mux, so these paths
+# are repaired here under the shift constraints. The constraints after
+# the tree are then read again, which restores every functional one.
+foreach file $::env(SHIFT_SDC_FILES) {
+  source $file
+}
+set_propagated_clock [all_clocks]
+
+# Ring inputs with the wider hold margin
+set_input_delay {*}[at_mean_arrival $main_clock_name] -min -$::env(CTS_SHIFT_PORT_MARGIN) \
+  [get_ports $::env(CTS_SHIFT_PORTS)]
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+foreach file $::env(TIMING_SDC_FILES) {
+  source $file
+}
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

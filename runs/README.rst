@@ -27,11 +27,20 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 1    GDS              0.000     0.000     +0.455    +0.048    0         0      1,299,829     53.6   ``layout_first_pass.rst``
 2    Sign-off         0.000     0.000     +0.455    +0.048    0         0      1,299,829     53.6   ``signoff_first.rst``
 3    GDS              0.000     0.000     +0.448    +0.070    0         0      1,301,718     53.7   ``sram_clock_leaves.rst``
+4    Final report     0.000     0.000     +0.592    -0.002    -         0      1,279,707     53.0   ``clock_trunk.rst``
+5    Sign-off         0.000     0.000     +0.311    +0.026    0         0      1,289,755     53.3   ``clock_trunk_hold.rst``
+6    Sign-off         0.000     0.000     +0.161    +0.061    -         0      1,311,826     54.0   ``clock_shift_hold.rst``
+7    Sign-off         0.000     0.000     +0.604    +0.025    -         0      1,308,377     53.9   ``clock_setup_margin.rst``
+8    Sign-off         0.000     0.000     +0.576    +0.053    0         0      1,309,525     54.0   ``clock_trunk_final.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
-No run overflowed at global routing. Two gcell edges (three in run 3)
-ended one track over their derated capacity, with free tracks left on
-each, and detailed routing closed without a marker.
+No run overflowed at global routing. Two gcell edges (three in runs 3,
+5 and 8) ended one track over their derated capacity, with free tracks
+left on each, and detailed routing closed without a marker. The
+overflow of runs 4, 6 and 7 was not kept. Run 4 was built in a scratch
+copy of the placed design up to the final report. Runs 5 to 8 reached
+GDS and were checked with ``signoff run --only clocks,slack,electrical``
+only.
 
 2. Stages
 =========
@@ -54,3 +63,23 @@ GDS merge                                                           16
 ==================  ==========  ==========  ==========  ==========  ==========  ============  ========
 
 No stage had a negative slack at either corner, so every TNS was 0.
+
+3. Power
+========
+
+The standard-cell power of the three workloads on the routed layout,
+from ``make power POWER_STAGE=final``, is given in the table below as
+shares of full load. Run 3 was measured again with the test cases of
+run 4. The targets are 15 % for idle and 40 % for two lanes.
+
+===  ==========  ==========  ==========  ==========  ==========
+Run  Idle        Two lanes   Full load   Idle        Two lanes
+     (mW)        (mW)        (mW)        (%)         (%)
+===  ==========  ==========  ==========  ==========  ==========
+3    8.756       15.735      35.986      24.3        43.7
+4    4.650       11.411      31.171      14.9        36.6
+5    4.486       11.253      30.840      14.5        36.5
+6    4.495       11.312      31.092      14.5        36.4
+7    4.494       11.331      31.085      14.5        36.5
+8    4.494       11.327      31.093      14.5        36.4
+===  ==========  ==========  ==========  ==========  ==========
