@@ -10,6 +10,10 @@ SHIFT_SDC     := constraints/shift.sdc
 FLOW_BUILD    ?= build/flow
 THREADS       ?= 8
 
+# The layout steps repeat exactly only at one thread count, so the flow
+# always runs at this one, whatever THREADS the caller gives.
+FLOW_THREADS  := 6
+
 FLOW_CONFIG := flow/config.mk
 
 include $(FLOW_CONFIG)
@@ -72,7 +76,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
 FLOORPLAN_HOOKS = $(addprefix flow/,layout_constraints.tcl floorplan.tcl tracks.tcl fastroute.tcl \
                     scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)

@@ -73,3 +73,51 @@ if {![llength $::sram_clock_pins]} {
   error "cts: no SRAM clock pin found"
 }
 puts "SRAM clock pins: [llength $::sram_clock_pins] taken off the tree"
+
+# ==================================================================
+# Test clock mux off the tree
+# ==================================================================
+
+# In scan shift the ring registers take clk through the test clock mux.
+# The ring clock's own input stays on, so the ring tree is built below
+# the mux as before.
+# Hung on a trunk leaf, they saw clk about 1.2 ns after the mean arrival,
+# and hold from scan_en and the compute registers failed at the slow
+# corner. The mux's clk input is taken off here and joined to the clock
+# port after the tree, so the ring tree starts from the root.
+set main_clock ""
+set main_count -1
+foreach clock [all_clocks] {
+  set count [llength [all_registers -clock $clock -clock_pins]]
+  if {$count > $main_count} {
+    set main_clock $clock
+    set main_count $count
+  }
+}
+set clock_ports [lmap source [get_property $main_clock sources] {get_full_name $source}]
+set ::test_clock_mux_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm S] eq "NULL" || [$master findMTerm X] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $clock_ports} {
+        lappend ::test_clock_mux_pins [list [$inst getName] [[$iterm getMTerm] getName] [$bterm getName]]
+      }
+    }
+  }
+}
+foreach entry $::test_clock_mux_pins {
+  lassign $entry inst_name pin_name port_name
+  [[$block findInst $inst_name] findITerm $pin_name] disconnect
+}
+if {[llength $::test_clock_mux_pins] != 1} {
+  error "cts: expected one test clock mux input on [get_name $main_clock], found [llength $::test_clock_mux_pins]"
+}
+puts "Test clock mux: input on [get_name $main_clock] taken off the tree"

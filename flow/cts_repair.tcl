@@ -109,6 +109,21 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # ==================================================================
+# Test clock mux at the root
+# ==================================================================
+
+# cts.tcl took the mux's clock input off the tree; it joins the clock
+# port's own net, ahead of the root buffer.
+if {![info exists ::test_clock_mux_pins] || ![llength $::test_clock_mux_pins]} {
+  error "cts_repair: no test clock mux input was taken off the tree"
+}
+foreach entry $::test_clock_mux_pins {
+  lassign $entry inst_name pin_name port_name
+  [[$block findInst $inst_name] findITerm $pin_name] connect [[$block findBTerm $port_name] getNet]
+}
+puts "Test clock mux: [llength $::test_clock_mux_pins] clock inputs joined to their ports"
+
+# ==================================================================
 # Clock trunk
 # ==================================================================
 

@@ -37,6 +37,39 @@ proc ::scan_can_end_chain {inst synchronizers} {
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
 
+# Clock of a flop, traced through buffers and clock gates: "gated" behind
+# a gate on the compute clock, "free" straight from the compute clock,
+# "other" behind the test clock mux (the ring domain) or anything else.
+proc ::scan_clock_kind {inst} {
+  set gated 0
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {$gated ? "gated" : "free"}]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return other
+    }
+    set master [[$driver getInst] getMaster]
+    set name [$master getName]
+    if {[string match *lgcp* $name]} {
+      set gated 1
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[string match *buf* $name] || [string match *inv* $name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return other
+    }
+  }
+  return other
+}
+
 # Moves the old driver of a port's net away when nothing else reads it.
 proc ::scan_release_port {block bterm} {
   set net [$bterm getNet]
@@ -118,10 +151,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # The last flop drives scan_out directly, so it must not be the first
-  # stage of a synchronizer or a flop that drives a port.
+  # The last flop drives scan_out directly, so it must not be a
+  # synchronizer or a flop that drives a port. Both chain ends are gated
+  # compute-clock flops: a ring-domain flop behind the test clock mux sits
+  # far from the mean clock arrival, so it breaks hold from scan_in and
+  # the skew limit of port registers, and its data would cross to scan_out.
   for {set index [expr {$length - 1}]} {$index >= 0} {incr index -1} {
-    if {[::scan_can_end_chain [lindex $members $index] $synchronizers]} {
+    set candidate [lindex $members $index]
+    if {[::scan_can_end_chain $candidate $synchronizers] && [::scan_clock_kind $candidate] eq "gated"} {
       break
     }
   }
@@ -129,7 +166,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_stitch: chain $chain has no flop that may end it"
   }
   set last [lindex $members $index]
-  set members [concat [lreplace $members $index $index] [list $last]]
+  set members [lreplace $members $index $index]
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set candidate [lindex $members $index]
+    if {[::scan_can_end_chain $candidate $synchronizers] && [::scan_clock_kind $candidate] eq "gated"} {
+      break
+    }
+  }
+  if {$index == [llength $members]} {
+    error "scan_stitch: chain $chain has no flop that may start it"
+  }
+  set first [lindex $members $index]
+  set members [concat [list $first] [lreplace $members $index $index] [list $last]]
   lappend chains $members
 }
 
