@@ -543,3 +543,29 @@ nearest (about 49,300 cells), but a lane count below 8 needs a two-lane
 power estimate that meets 40% of full load. A trial placement at
 ``LANES`` = 6 gave 40.3% (placed layout, typical corner, no clock
 tree), so ``LANES`` stays at 8. At 8 lanes the placed estimate is 31.8%.
+
+13. RTL freeze and outline
+==========================
+
+The RTL is frozen at commit ``edef809``. Every later RTL change needs a
+reason from a report, a review finding or a failing test. The outline
+is derived from the frozen netlist as the following table shows, and
+is then fixed in the flow's settings.
+
+===========================================  ==================
+Quantity                                     Value
+===========================================  ==================
+Standard-cell area with scan flops (um2)     1,192,473
+Growth in placement                          4.5%
+Macro area (um2)                             377,549
+Core area at 52% (um2)                       3,122,468
+Core height, 382 rows of 3.78 um (um)        1,443.96
+Core width, 1.5 times the height (um)        2,165.76
+Die, with a 10 um margin (um)                2,185.92 x 1,466.64
+Die area (um2)                               3,205,958
+Utilization after placement                  51.9%
+===========================================  ==================
+
+The height is the square root of the core area over 1.5, rounded to
+whole rows, and the width is 1.5 times the height, rounded to whole
+sites of 0.48 um.

@@ -65,7 +65,7 @@ export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_GROWTH      = 1.045
 export FLOORPLAN_MARGIN      = 10
-export FLOORPLAN_CORE_SIZE  ?=
+export FLOORPLAN_CORE_SIZE  ?= 2165.76 1443.96
 
 export SCAN_FLOP_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                          sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
@@ -159,6 +159,7 @@ export CLOCK_TREE_INVERTER    = sg13g2_inv_8
 # Global route
 # ==================================================================
 
+export SRAM_ANTENNA_CELL     = sg13g2_antennanp
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 

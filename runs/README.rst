@@ -32,6 +32,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 6    Sign-off         0.000     0.000     +0.161    +0.061    -         0      1,311,826     54.0   ``clock_shift_hold.rst``
 7    Sign-off         0.000     0.000     +0.604    +0.025    -         0      1,308,377     53.9   ``clock_setup_margin.rst``
 8    Sign-off         0.000     0.000     +0.576    +0.053    0         0      1,309,525     54.0   ``clock_trunk_final.rst``
+9    Sign-off         0.000     0.000     +0.374    +0.042    0         0      1,303,050     53.7   ``test_clock_mux.rst``
+10   Sign-off         0.000     0.000     +0.397    +0.046    0         0      1,309,351     53.9   ``sram_antenna.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -40,7 +42,10 @@ left on each, and detailed routing closed without a marker. The
 overflow of runs 4, 6 and 7 was not kept. Run 4 was built in a scratch
 copy of the placed design up to the final report. Runs 5 to 8 reached
 GDS and were checked with ``signoff run --only clocks,slack,electrical``
-only.
+only. Run 9 is the first whole rebuild from synthesis at the pinned
+thread count and had a whole sign-off (commit ``e31296b``), which failed
+only antenna on one net. Run 10 adds the SRAM input diodes and was
+checked with ``signoff run --only antenna,routing,slack,clocks,electrical,placement``.
 
 2. Stages
 =========
