@@ -224,24 +224,25 @@ figures are given in the following table.
 =======  =========  ==================  ===================
 Rail     Limit      Block's own drop    Left to the chip
 =======  =========  ==================  ===================
-``VDD``  3%         see README          see README
-``VSS``  3%         see README          see README
+``VDD``  3%         0.023% (run 9)      2.97%
+``VSS``  3%         0.026% (run 9)      2.97%
 =======  =========  ==================  ===================
 
 9. Power
 ========
 
 Power is measured from testbench activity on the routed netlist, for
-the three workloads of the specification. The figures are given in the
-following table.
+the three workloads of the specification, at the typical corner with
+the kit's Liberty (an estimate). The idle figure misses its target by
+0.2 points. The figures are given in the following table.
 
 =====================  ============================  ==================  ==========
 Workload               Standard-cell power (mW)      Share of full load  Target
 =====================  ============================  ==================  ==========
-Full load              see README                    100%
-Two lanes busy         see README                    see README          40% at most
-Idle                   see README                    see README          15% at most
-Flops behind a gate    see README                                        85% at least
+Full load              31.50 (run 10)                100%
+Two lanes busy         11.64 (run 10)                37.0%               40% at most
+Idle                   4.78 (run 10)                 15.2%               15% at most
+Flops behind a gate    96.5% of 11,957 flops                             85% at least
 =====================  ============================  ==================  ==========
 
 10. Integration rules
