@@ -13,7 +13,8 @@ Sequential Verifier: Design Review Record
 The plan was reviewed against the requirements before design work
 began, in readings that had no part in writing it. Each finding below
 was shown with a failing case and the plan was fixed. A second reading
-of the plan added findings R2-1 to R2-3. The last column names the
+of the plan added findings R2-1 to R2-3, and a reading of the routed
+layout's power and outline added R3-1 and R3-2. The last column names the
 testbench run, model check or flow run that covers the finding. A row
 marked *open* has no such run yet.
 
@@ -128,3 +129,13 @@ The findings are listed in the following table.
      - medium
      - ``scan_en`` left free in the shift constraints, so D paths between the two trees are timed on ``clk``
      - Sign-off timing in mode ``shift`` (hold met at every corner)
+   * - R3-1
+     - In idle the always-running clock trunk reaches a dozen gates and 15 ungated registers in every lane across the lane band, and idle power is 15.2% of full load on the routed layout
+     - high
+     - One lane gate at each lane's clock entry, enabled whenever a register of the lane can change, ahead of the lane's own gates; the trunk ends at the eight lane gates
+     - Lane gate check in every bench run, seen failing once on a lane gate without the context loads (``make check-lane-gate-bad``); power workloads on the routed layout (``make power POWER_STAGE=final``)
+   * - R3-2
+     - The die that the integrator receives is 2,185.92 x 1,466.64 um, 1.490 times as wide as tall, where only the core is 1.5
+     - medium
+     - The die is widened by whole sites beside the core to within one site of 1.5 times its height; the core keeps its size
+     - Floorplan check ``die aspect`` in CI, seen failing on the bad floorplan case (``make check-floorplan-bad``)

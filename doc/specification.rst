@@ -421,6 +421,19 @@ Clock          Period    Domain
 ``ring_clk``   50 ns     Register-ring slave, asynchronous to ``clk``
 =============  ========  =================================================
 
+Clock gating has two levels in the lanes. Each lane has one lane gate
+at its clock entry, and every register of the lane is clocked through
+it, directly or through the lane's own gates (input, mix, sum, result
+chain, NCO, context and accumulator gates). The lane gate is enabled in
+every cycle in which a register of the lane can change: while a context
+is loaded, slewed or held, while the lane runs or a group is in its
+pipeline, at each marker and close on the sample bus, and while the
+result chain shifts. An idle lane therefore takes no clock below its
+lane gate, and the always-running clock ends at the eight lane gates
+and at the gates and ungated registers of the other units. A gate
+inside a lane must never be enabled while the lane gate is off, and
+the RTL reports that case in simulation.
+
 9.2 Resets
 ----------
 
@@ -484,8 +497,8 @@ Instance        Macro                                Size (um)        Contents
 =============
 
 The data flow runs west to east and the floorplan follows it. The
-outline is a rectangle 1.5 times as wide as it is tall, sized for 52%
-utilization, where utilization is standard-cell and macro area over
+die and the core are rectangles 1.5 times as wide as they are tall,
+and the core is sized for 52% utilization, where utilization is standard-cell and macro area over
 core area, measured after placement with scan flops and before the
 clock tree. The macros take 377,550 um2.
 
@@ -561,11 +574,21 @@ Macro area (um2)                             377,549
 Core area at 52% (um2)                       3,122,468
 Core height, 382 rows of 3.78 um (um)        1,443.96
 Core width, 1.5 times the height (um)        2,165.76
-Die, with a 10 um margin (um)                2,185.92 x 1,466.64
-Die area (um2)                               3,205,958
-Utilization after placement                  51.9%
+Core offset in the die, x and y (um)         17.28, 11.34
+Die (um)                                     2,200.32 x 1,466.64
+Die area (um2)                               3,227,077
 ===========================================  ==================
 
-The height is the square root of the core area over 1.5, rounded to
-whole rows, and the width is 1.5 times the height, rounded to whole
-sites of 0.48 um.
+The core height is the square root of the core area over 1.5, rounded
+to whole rows, and the core width is 1.5 times the height, rounded to
+whole sites of 0.48 um. The core starts three rows (11.34 um) above the
+die's south edge, which leaves at least 10 um below and above it. The
+die is then widened to 1.5 times its height, in whole sites on each
+side of the core, so that its width is within one site (0.36 um over)
+of 1.5 times its height.
+
+The lane clock gate of section 9.1 was added after the freeze. The
+power report of the routed layout showed the always-running clock
+trunk reaching every gate and ungated register across the lane band in
+idle, which took idle power to 15.2% of full load. The gate adds eight
+cells and leaves the core size unchanged.

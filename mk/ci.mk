@@ -43,6 +43,7 @@ ci-model:
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

@@ -42,24 +42,6 @@ module correlator_lane (
   assign close_group  = bus_valid & bus_close;
   assign take_group   = bus_valid & (bus_marker ? start : lane_running);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_running <= 1'b0;
-    end else if (marker_group) begin
-      lane_running <= start;
-    end else if (close_group) begin
-      lane_running <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_active <= 1'b0;
-    end else begin
-      lane_active <= lane_running | shadow_loaded;
-    end
-  end
-
   // stage flags
   logic valid_input;
   logic start_input;
@@ -73,7 +55,52 @@ module correlator_lane (
   logic close_result;
   logic served_result;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ------------------------------------------------------------------
+  // Lane clock gate
+  // ------------------------------------------------------------------
+
+  // Every register of the lane is clocked through this gate, and the
+  // lane's own gates below it. It is enabled in each cycle in which a
+  // register of the lane can change: while a context loads, slews or is
+  // held, while the lane runs or a group is in its pipeline, at the
+  // markers and closes of the sample bus, and while the result chain
+  // shifts. An idle lane's clock stops here.
+  logic lane_enable;
+  logic lane_clock;
+
+  assign lane_enable = ctx_load | shadow_loaded | lane_running | lane_active |
+                       marker_group | close_group | chain_shift |
+                       valid_input | start_input | close_input |
+                       valid_mix | start_mix | close_mix |
+                       valid_sum | start_sum | close_sum |
+                       close_result | served_result;
+
+  clock_gate lane_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_running <= 1'b0;
+    end else if (marker_group) begin
+      lane_running <= start;
+    end else if (close_group) begin
+      lane_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_active <= 1'b0;
+    end else begin
+      lane_active <= lane_running | shadow_loaded;
+    end
+  end
+
+  always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
       valid_input   <= 1'b0;
       start_input   <= 1'b0;
@@ -115,7 +142,7 @@ module correlator_lane (
   logic [10:1] shadow_prn_mask;
 
   lane_context shadow (
-    .clk            (clk),
+    .clk            (lane_clock),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .load           (ctx_load),
@@ -147,7 +174,7 @@ module correlator_lane (
 
   // operand isolation
   clock_gate input_gate (
-    .clk         (clk),
+    .clk         (lane_clock),
     .enable      (lane_active),
     .test_enable (scan_en),
     .gated_clk   (input_clock)
@@ -172,7 +199,7 @@ module correlator_lane (
   logic [3:0]      noise_chips;
 
   carrier_nco carrier (
-    .clk                (clk),
+    .clk                (lane_clock),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .start              (start_input),
@@ -183,7 +210,7 @@ module correlator_lane (
   );
 
   code_nco code (
-    .clk                 (clk),
+    .clk                 (lane_clock),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .start               (start_input),
@@ -221,7 +248,7 @@ module correlator_lane (
   end
 
   clock_gate mix_gate (
-    .clk         (clk),
+    .clk         (lane_clock),
     .enable      (valid_input),
     .test_enable (scan_en),
     .gated_clk   (mix_clock)
@@ -278,7 +305,7 @@ module correlator_lane (
   assign noise_quadrature_next  = despread(mix_noise_chips, mix_quadrature);
 
   clock_gate sum_gate (
-    .clk         (clk),
+    .clk         (lane_clock),
     .enable      (valid_mix),
     .test_enable (scan_en),
     .gated_clk   (sum_clock)
@@ -308,7 +335,7 @@ module correlator_lane (
   logic [23:0] noise_quadrature;
 
   lane_accumulator prompt (
-    .clk            (clk),
+    .clk            (lane_clock),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .accumulate     (valid_sum),
@@ -320,7 +347,7 @@ module correlator_lane (
   );
 
   lane_accumulator noise (
-    .clk            (clk),
+    .clk            (lane_clock),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .accumulate     (valid_sum),
@@ -340,7 +367,7 @@ module correlator_lane (
   // Every lane loads at the close, so a lane that sat out the epoch
   // shows no result rather than an old one.
   clock_gate chain_gate (
-    .clk         (clk),
+    .clk         (lane_clock),
     .enable      (close_result | chain_shift),
     .test_enable (scan_en),
     .gated_clk   (chain_clock)
@@ -358,5 +385,27 @@ module correlator_lane (
       chain_out       <= chain_in;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Gate nesting check
+  // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // No gate inside the lane may be enabled while the lane gate is off,
+  // since its registers would then miss the edge that it lets through.
+  logic [11:0] inner_enables;
+
+  assign inner_enables = {input_gate.enable, mix_gate.enable, sum_gate.enable, chain_gate.enable,
+                          shadow.data_gate.enable, shadow.slew_gate.enable,
+                          carrier.context_gate.enable, carrier.phase_gate.enable,
+                          code.context_gate.enable, code.code_gate.enable,
+                          prompt.sum_gate.enable, noise.sum_gate.enable};
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !lane_gate.enable && inner_enables != '0) begin
+      $error("lane gate: inner gates %b enabled while the lane gate is off", inner_enables);
+    end
+  end
+`endif
 
 endmodule
