@@ -121,7 +121,7 @@ check-floorplan: place
 
 # The check must fail on a floorplan that breaks the plan. This target
 # passes only when the check ran to its end and found each planted fault.
-BAD_FLOORPLAN_FAULTS = "macro rec_bank0 orientation" "macro llr_bank0: not found" "utilization" \
+BAD_FLOORPLAN_FAULTS = "macro rec_bank0 orientation" "macro llr_bank0: not found" "utilization" "die aspect" \
                        "keep-out rec_bank0" "port smp_valid" "port clk" "scan chain 0 end" \
                        "scan enable" "signal layers" "grid VDD:" "grid VSS"
 

@@ -3,8 +3,8 @@
 # Core outline sized from the netlist
 # ------------------------------------------------------------------
 
-# The core is a rectangle FLOORPLAN_ASPECT times as wide as tall, whose
-# area gives FLOORPLAN_UTILIZATION for the standard cells after placement
+# The core is a rectangle FLOORPLAN_ASPECT times as wide as tall, as is the
+# die around it, and the core's area gives FLOORPLAN_UTILIZATION for the standard cells after placement
 # (with scan flops, before the clock tree) plus the macros.
 
 set block [ord::get_db_block]
@@ -81,14 +81,27 @@ if {$core_width < $edge_need} {
   error "core width $core_width um leaves no room for the edge macros ($edge_need um)"
 }
 
-# The core starts on the site and row grid of the die.
-set core_x0 [expr {$site_width * ceil($margin / $site_width)}]
+# The core starts on the site and row grid of the die, at least the
+# margin inside it. The die that the integrator receives is FLOORPLAN_ASPECT
+# times as wide as tall to within one site: the space beside the core is
+# widened (or the space above and below it, for a core wider than that)
+# by whole sites and rows, and the core keeps the size that the netlist
+# gave it.
 set core_y0 [expr {$row_height * ceil($margin / $row_height)}]
+set die_height [expr {$core_height + 2 * $core_y0}]
+set side [expr {($aspect * $die_height - $core_width) / 2}]
+if {$side >= $margin} {
+  set core_x0 [expr {$site_width * round($side / $site_width)}]
+} else {
+  set core_x0 [expr {$site_width * ceil($margin / $site_width)}]
+  set die_width [expr {$core_width + 2 * $core_x0}]
+  set core_y0 [expr {$row_height * round(($die_width / $aspect - $core_height) / 2 / $row_height)}]
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
 set ::env(CORE_AREA) [list $core_x0 $core_y0 $core_x1 $core_y1]
 set ::env(DIE_AREA)  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]

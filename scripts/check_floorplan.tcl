@@ -148,6 +148,17 @@ run_check utilization {
 
   set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
   report [expr {abs($aspect - 1.5) <= 0.01}] "core aspect" [format "%.3f wide to tall (plan 1.5)" $aspect]
+
+  # The integrator receives the die: its width is 1.5 times its height
+  # to within one site.
+  set die [$block getDieArea]
+  set die_width  [expr {[um [$die xMax]] - [um [$die xMin]]}]
+  set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+  set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set excess [expr {$die_width - 1.5 * $die_height}]
+  report [expr {abs($excess) <= $site_width + 1e-6}] "die aspect" \
+    [format "%.2f x %.2f um, %.4f wide to tall, %.2f um from 1.5 times the height (limit one site, %.2f um)" \
+       $die_width $die_height [expr {$die_width / $die_height}] $excess $site_width]
 }
 
 # ==================================================================
