@@ -98,6 +98,19 @@ power: $(POWER_ACTIVITY)
 	  status=$$?; grep -E '^(PASS|FAIL|power_workloads:)|^ *(workload|idle|two_lanes|full) ' $(POWER_WORK)/power.log; \
 	  exit $$status
 
+# The same check, with each workload's power also split by unit and by
+# group (clock network, registers, logic, leakage, SRAMs) into
+# breakdown.txt.
+.PHONY: power-breakdown
+power-breakdown: $(POWER_ACTIVITY)
+	POWER_LAYOUT=$(POWER_LAYOUT) $(POWER_LAYOUT_ENV) POWER_REPORT=$(POWER_WORK)/power.rpt \
+	  POWER_IDLE=$(POWER_WORK)/idle.saif POWER_TWO_LANES=$(POWER_WORK)/two_lanes.saif \
+	  POWER_FULL=$(POWER_WORK)/full.saif POWER_BREAKDOWN=$(POWER_WORK)/breakdown.txt \
+	  $(call run_layout_script,scripts/power_workloads.tcl) > $(POWER_WORK)/breakdown.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|power_workloads:|breakdown:)' $(POWER_WORK)/breakdown.log; \
+	  test -s $(POWER_WORK)/breakdown.txt || { echo "power-breakdown: no breakdown written"; exit 1; }; \
+	  cat $(POWER_WORK)/breakdown.txt; exit $$status
+
 # The check must fail on activity that breaks the targets or cannot be
 # read. This target passes only when the check ran to its end and found
 # the planted faults: the full-load activity given as the idle one, and

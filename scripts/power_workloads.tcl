@@ -212,6 +212,114 @@ proc annotate {workload path} {
 }
 
 # ==================================================================
+# Breakdown by unit and group
+# ==================================================================
+
+# With POWER_BREAKDOWN set, each workload's power is also split by unit
+# (the first level of the instance names) and by group: the clock
+# network (clock buffers, gates and muxes from the clock ports to the
+# register clock pins), registers, other logic, leakage of all cells,
+# and the SRAM macros. Cells that no unit names, such as the buffers of
+# timing repair and the clock tree, count as "top".
+
+# Cells of the clock network, traced from every clock port
+proc clock_network_cells {} {
+  set network [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend nets {*}[get_nets -quiet -of_objects $source]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property [get_property $cell liberty_cell] name]
+      set port [get_property $pin lib_pin_name]
+      set follow 0
+      if {[regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} $master] && $port eq "A"} { set follow 1 }
+      if {[regexp {^sg13g2_s?lgcp} $master] && $port eq "CLK"} { set follow 1 }
+      if {[regexp {^sg13g2_mux2} $master] && $port in {A0 A1}} { set follow 1 }
+      if {!$follow} continue
+      dict set network [get_full_name $cell] 1
+      foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend nets {*}[get_nets -quiet -of_objects $out]
+      }
+    }
+  }
+  return $network
+}
+
+proc getdef {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
+proc unit_of {name} {
+  set first [lindex [split [string map {\\ {}} $name] ./] 0]
+  if {[regexp {^g_lane\[(\d+)\]$} $first -> lane]} { return "lane $lane" }
+  switch -- $first {
+    u_statistics    { return "statistics" }
+    u_scheduler     { return "scheduler" }
+    u_verdict_queue { return "verdict queue" }
+    u_ring          { return "ring slave" }
+    u_sample_port   { return "sample port" }
+    u_broadcast     { return "broadcast" }
+    default         { return "top" }
+  }
+}
+
+set breakdown_file [expr {[info exists ::env(POWER_BREAKDOWN)] ? $::env(POWER_BREAKDOWN) : ""}]
+set breakdown_cells {}
+set breakdown_groups {clock registers logic leakage macro}
+if {$breakdown_file ne ""} {
+  set clock_cells [clock_network_cells]
+  puts "breakdown: [dict size $clock_cells] cells in the clock network"
+  foreach cell [get_cells *] {
+    set lib_cell [get_property $cell liberty_cell]
+    if {$lib_cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[get_property $cell is_macro]} {
+      set group macro
+    } elseif {[dict exists $clock_cells $name]} {
+      set group clock
+    } elseif {[get_property $lib_cell is_sequential]} {
+      set group registers
+    } else {
+      set group logic
+    }
+    lappend breakdown_cells [list $cell [unit_of $name] $group]
+  }
+}
+
+# $(workload) -> dict of unit -> dict of group -> mW
+proc breakdown {} {
+  global breakdown_cells breakdown_groups
+  set table [dict create]
+  foreach entry $breakdown_cells {
+    lassign $entry cell unit group
+    lassign [sta::instance_power $cell [sta::cmd_corner]] internal switching leakage total
+    if {$group eq "macro"} {
+      dict set table $unit macro [expr {[getdef [getdef $table $unit {}] macro 0.0] + 1e3 * $total}]
+      continue
+    }
+    set row [getdef $table $unit {}]
+    dict set row $group [expr {[getdef $row $group 0.0] + 1e3 * ($internal + $switching)}]
+    dict set row leakage [expr {[getdef $row leakage 0.0] + 1e3 * $leakage}]
+    dict set table $unit $row
+  }
+  return $table
+}
+
+set breakdown_tables [dict create]
+
+# ==================================================================
 # Power of each workload
 # ==================================================================
 
@@ -234,6 +342,40 @@ foreach workload $workloads {
   set total [dict get $groups Total]
   set macro [dict get $groups Macro]
   dict set figures $workload [list $total $macro [expr {$total - $macro}]]
+  if {$breakdown_file ne ""} { dict set breakdown_tables $workload [breakdown] }
+}
+
+if {$breakdown_file ne ""} {
+  set handle [open $breakdown_file w]
+  puts $handle [format "%-10s %-14s %9s %9s %9s %9s %9s %9s" workload unit clock_mw registers_mw logic_mw leakage_mw cells_mw macro_mw]
+  set units {}
+  for {set lane 0} {$lane < 64} {incr lane} { lappend units "lane $lane" }
+  lappend units statistics scheduler "verdict queue" "ring slave" "sample port" broadcast top
+  foreach workload $workloads {
+    if {![dict exists $breakdown_tables $workload]} continue
+    set table [dict get $breakdown_tables $workload]
+    set sums [dict create]
+    foreach unit $units {
+      if {![dict exists $table $unit]} continue
+      set row [dict get $table $unit]
+      set values {}
+      set cells 0.0
+      foreach group $breakdown_groups {
+        set value [getdef $row $group 0.0]
+        lappend values $value
+        if {$group ne "macro"} { set cells [expr {$cells + $value}] }
+        dict set sums $group [expr {[getdef $sums $group 0.0] + $value}]
+      }
+      lassign $values clock registers logic leakage macro
+      puts $handle [format "%-10s %-14s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $workload [string map {" " _} $unit] \
+        $clock $registers $logic $leakage $cells $macro]
+    }
+    set cells [expr {[dict get $sums clock] + [dict get $sums registers] + [dict get $sums logic] + [dict get $sums leakage]}]
+    puts $handle [format "%-10s %-14s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $workload all \
+      [dict get $sums clock] [dict get $sums registers] [dict get $sums logic] [dict get $sums leakage] $cells [dict get $sums macro]]
+  }
+  close $handle
+  puts "breakdown: written to $breakdown_file"
 }
 
 # ==================================================================
