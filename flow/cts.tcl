@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 # millimetre from the registers it clocks. Each gate is moved to the
 # mean position of its loads, so that its subtree starts among them.
 # The enable path grows, and the repair after the tree takes that up.
-set moved 0
+# A gate that clocks other gates (a lane gate) is moved after them, so
+# that it lands at the centre of their new places.
+set leaf_gates {}
+set parent_gates {}
 foreach gate [get_cells -filter is_clock_gate==1] {
   set inst [sta::sta_to_db_inst $gate]
   set output "NULL"
@@ -25,6 +28,23 @@ foreach gate [get_cells -filter is_clock_gate==1] {
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
+  set drives_gates 0
+  foreach iterm [[$output getNet] getITerms] {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {[$iterm isInputSignal] && $cell ne "" && [get_property $cell is_clock_gate]} {
+      set drives_gates 1
+    }
+  }
+  if {$drives_gates} {
+    lappend parent_gates [list $inst $output]
+  } else {
+    lappend leaf_gates [list $inst $output]
+  }
+}
+
+set moved 0
+foreach entry [concat $leaf_gates $parent_gates] {
+  lassign $entry inst output
 
   set sum_x 0
   set sum_y 0
@@ -49,7 +69,7 @@ foreach gate [get_cells -filter is_clock_gate==1] {
 }
 
 detailed_placement
-puts "Clock gates: $moved moved beside their registers"
+puts "Clock gates: $moved moved beside their registers, [llength $parent_gates] of them beside the gates they clock"
 
 # ==================================================================
 # SRAM clock pins off the tree

@@ -166,6 +166,44 @@ if {![llength $trunk_gates]} {
 }
 puts "Clock trunk: [llength $trunk_gates] gates, [llength $ungated_pins] ungated register pins"
 
+# Gates clocked by other gates (those inside a lane, below its lane
+# gate), found through the buffers of each gate's own subtree
+proc ::gates_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [::net_loads $net] {
+      set kind [::clock_cell_kind [[$load getInst] getMaster]]
+      if {$kind eq "gate"} {
+        lappend found [$load getInst]
+      } elseif {$kind eq "buffer"} {
+        set output [::inst_output [$load getInst]]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set all_gates $trunk_gates
+set parent_gates [dict create]
+set pending $trunk_gates
+while {[llength $pending]} {
+  set gate [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set inner [::gates_below [[::inst_output $gate] getNet]]
+  if {[llength $inner]} {
+    dict set parent_gates $gate 1
+    lappend all_gates {*}$inner
+    lappend pending {*}$inner
+  }
+}
+puts "Clock gates: [llength $all_gates] in all, [dict size $parent_gates] of them clocking other gates"
+
 # ==================================================================
 # Gate subtrees balanced
 # ==================================================================
@@ -181,12 +219,14 @@ estimate_parasitics -placement
 set gate_pads 0
 for {set round 1} {$round <= $pad_rounds} {incr round} {
   set latest [dict create]
-  foreach gate $trunk_gates {
+  set pin_arrivals [dict create]
+  foreach gate $all_gates {
     set arrivals {}
     foreach pin [::registers_below [[::inst_output $gate] getNet] $register_pins] {
       set arrival [::clock_arrival $pin]
       if {$arrival ne ""} {
         lappend arrivals $arrival
+        dict lappend pin_arrivals $gate [list $pin $arrival]
       }
     }
     if {[llength $arrivals]} {
@@ -200,9 +240,30 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       [lindex $sorted 0] [lindex $sorted end] $target]
   }
 
+  # Below a gate that clocks other gates, only the early leaves of its
+  # own registers are padded, since a buffer at the gate would delay the
+  # inner gates as well.
   set inserted 0
   dict for {gate arrival} $latest {
     if {$arrival >= $target - $::env(CTS_PAD_TOLERANCE)} {
+      continue
+    }
+    if {[dict exists $parent_gates $gate]} {
+      set leaves [dict create]
+      foreach entry [dict get $pin_arrivals $gate] {
+        lassign $entry pin pin_arrival
+        dict lappend leaves [[$pin getNet] getName] [list [::sta_pin $pin] $pin_arrival]
+      }
+      dict for {leaf entries} $leaves {
+        set leaf_latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+        if {$leaf_latest >= $target - $::env(CTS_PAD_TOLERANCE)} {
+          continue
+        }
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
+          -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
+        set_dont_touch $pad
+        incr inserted
+      }
       continue
     }
     set net [get_nets [[[::inst_output $gate] getNet] getName]]
