@@ -80,7 +80,7 @@
       "+test=two_lanes",
       "+test=noise_floor",
       "+test=backpressure",
-      "+test=epochs",
+      "+test=epochs +then=round_robin",
       "+test=config",
       "+test=slots",
       "+test=ring",
