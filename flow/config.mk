@@ -147,9 +147,16 @@ export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 # share of the gates, within the tolerance (ns). Ungated registers on
 # port paths are padded to within CTS_PORT_SKEW (ns) of the mean.
 export CTS_PAD_BUFFER        = sg13g2_buf_2
+export CTS_LEAF_PAD_BUFFER   = sg13g2_buf_4
+export CTS_DELAY_CELL        = sg13g2_dlygate4sd1_1
+export CTS_PAD_ROUNDS        = 16
 export CTS_GATE_TARGET_SHARE = 0.95
 export CTS_PAD_TOLERANCE     = 0.05
 export CTS_PORT_SKEW         = 0.3
+
+# In shift the ring registers and the ungated registers are padded to
+# within CTS_SHIFT_SKEW (ns) of the mean arrival of clk.
+export CTS_SHIFT_SKEW        = 0.9
 
 # Drivers of the SRAM clock leaves and of the trees of small clocks
 export CLOCK_TREE_BUFFER      = sg13g2_buf_8

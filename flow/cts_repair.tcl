@@ -213,7 +213,8 @@ puts "Clock gates: [llength $all_gates] in all, [dict size $parent_gates] of the
 # only while the gate is enabled, up to the latest arrival of most
 # gates. The gates above that target are left as they are.
 set pad_cell $::env(CTS_PAD_BUFFER)
-set pad_rounds 8
+set leaf_pad_cell $::env(CTS_LEAF_PAD_BUFFER)
+set pad_rounds $::env(CTS_PAD_ROUNDS)
 estimate_parasitics -placement
 
 set gate_pads 0
@@ -242,7 +243,8 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
 
   # Below a gate that clocks other gates, only the early leaves of its
   # own registers are padded, since a buffer at the gate would delay the
-  # inner gates as well.
+  # inner gates as well. A leaf pad drives a whole leaf, so it is a
+  # stronger cell than the pads behind gates.
   set inserted 0
   dict for {gate arrival} $latest {
     if {$arrival >= $target - $::env(CTS_PAD_TOLERANCE)} {
@@ -259,7 +261,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
         if {$leaf_latest >= $target - $::env(CTS_PAD_TOLERANCE)} {
           continue
         }
-        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
+        set pad [insert_buffer -buffer_cell $leaf_pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
           -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
         set_dont_touch $pad
         incr inserted
@@ -282,14 +284,70 @@ puts [format "Gate subtrees: %d buffers in %d rounds, latest register %.3f to %.
   $gate_pads $round [lindex $sorted 0] [lindex $sorted end]]
 
 # ==================================================================
-# Ungated registers at the ports
+# Ungated registers
 # ==================================================================
 
 # Ungated registers hang on the trunk and see the clock earlier than
-# the gated ones by the gate and its subtree. Hold repair covers that
-# inside the block, but port budgets count from the mean arrival, so
-# an ungated register on a port path gets buffers in front of its
-# clock pin until it is within CTS_PORT_SKEW of the mean.
+# the gated ones by the gate and its subtree. In scan shift every
+# register is a port register, so each ungated one is brought to within
+# CTS_SHIFT_SKEW of the mean arrival. Port budgets count from the mean
+# arrival too, so an ungated register on a port path in operation is
+# then brought to within CTS_PORT_SKEW. The first round gives an early
+# leaf a buffer of its own in front of its registers; later rounds put
+# delay cells ahead of that buffer, which switch every cycle but cost
+# less power than a chain of buffers.
+set main_pins [all_registers -clock $main_clock -clock_pins]
+
+proc ::pad_early_registers {pins skew name main_pins rounds pad_cell} {
+  set block [ord::get_db_block]
+  set pads 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    foreach pin $main_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival > -1e9} {
+        lappend arrivals $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    # Early registers grouped by the net that clocks them
+    set early [dict create]
+    foreach pin $pins {
+      set arrival [::clock_arrival $pin]
+      if {$arrival ne "" && $arrival < $mean - $skew} {
+        dict lappend early [[$pin getNet] getName] [::sta_pin $pin]
+      }
+    }
+    if {$round == 1} {
+      puts [format "%s registers: %d, %d more than %.2f ns before the mean of %.3f ns" \
+        $name [llength $pins] [tcl::mathop::+ 0 {*}[lmap group [dict values $early] {llength $group}]] $skew $mean]
+    }
+    if {![dict size $early]} {
+      break
+    }
+    dict for {net group} $early {
+      set driver [[::net_driver [$block findNet $net]] getInst]
+      if {[string match "${name}_clock_pad*" [$driver getName]]} {
+        set driver_cell [get_cells [$driver getName]]
+        set input [get_pins -of_objects $driver_cell -filter "direction == input"]
+        unset_dont_touch $driver_cell
+        set pad [insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $input \
+          -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]
+        set_dont_touch $driver_cell
+      } else {
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins $group \
+          -buffer_name ${name}_clock_pad -net_name ${name}_clock_padded]
+      }
+      set_dont_touch $pad
+      incr pads
+    }
+    estimate_parasitics -placement
+  }
+  puts "$name registers: $pads cells in front of them in [expr {$round - 1}] rounds"
+}
+
+::pad_early_registers $ungated_pins $::env(CTS_SHIFT_SKEW) ungated $main_pins $pad_rounds $leaf_pad_cell
 
 # Inputs reach every register through reset, scan enable and test mode,
 # so only registers whose D pin an input reaches count as port
@@ -310,44 +368,7 @@ foreach pin $ungated_pins {
     lappend port_pins $pin
   }
 }
-
-set main_pins [all_registers -clock $main_clock -clock_pins]
-set port_pads 0
-for {set round 1} {$round <= $pad_rounds} {incr round} {
-  set arrivals {}
-  foreach pin $main_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > -1e9} {
-      lappend arrivals $arrival
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-  # Early port registers grouped by the net that clocks them
-  set early [dict create]
-  foreach pin $port_pins {
-    set arrival [::clock_arrival $pin]
-    if {$arrival ne "" && $arrival < $mean - $::env(CTS_PORT_SKEW)} {
-      dict lappend early [[$pin getNet] getName] [::sta_pin $pin]
-    }
-  }
-  if {$round == 1} {
-    puts [format "Port registers: %d ungated, %d more than %.2f ns before the mean of %.3f ns" \
-      [llength $port_pins] [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] \
-      $::env(CTS_PORT_SKEW) $mean]
-  }
-  if {![dict size $early]} {
-    break
-  }
-  dict for {net pins} $early {
-    set pad [insert_buffer -buffer_cell $pad_cell -load_pins $pins \
-      -buffer_name port_clock_pad -net_name port_clock_padded]
-    set_dont_touch $pad
-    incr port_pads
-  }
-  estimate_parasitics -placement
-}
-puts "Port registers: $port_pads buffers in front of ungated port registers"
+::pad_early_registers $port_pins $::env(CTS_PORT_SKEW) port $main_pins $pad_rounds $leaf_pad_cell
 
 # ==================================================================
 # SRAM clock pins on register leaves
@@ -510,6 +531,49 @@ foreach file $::env(SHIFT_SDC_FILES) {
   source $file
 }
 set_propagated_clock [all_clocks]
+
+# The ring registers take clk from the root through the mux, ahead of
+# every gate, and reached them 1.5 ns before the mean arrival of clk in
+# shift. Buffers on the mux's clk input, which only shift uses, bring
+# them to within CTS_SHIFT_SKEW (ns) of the mean.
+lassign [lindex $::test_clock_mux_pins 0] mux_name mux_pin_name
+set mux_pin [::sta_pin [[$block findInst $mux_name] findITerm $mux_pin_name]]
+set ring_pins [::registers_below [[::inst_output [$block findInst $mux_name]] getNet] $register_pins]
+set shift_pads 0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set ring_arrivals {}
+  foreach pin $ring_pins {
+    set arrival [::clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend ring_arrivals $arrival
+    }
+  }
+  if {![llength $ring_arrivals]} {
+    error "cts_repair: no clock reaches the ring registers in shift"
+  }
+  set earliest [tcl::mathfunc::min {*}$ring_arrivals]
+  if {$round == 1} {
+    puts [format "Shift clock: ring registers from %.3f ns, mean %.3f ns" $earliest $mean]
+  }
+  if {$earliest >= $mean - $::env(CTS_SHIFT_SKEW)} {
+    break
+  }
+  set pad [insert_buffer -buffer_cell $pad_cell -load_pins $mux_pin \
+    -buffer_name test_clock_pad -net_name test_clock_padded]
+  set_dont_touch $pad
+  incr shift_pads
+  estimate_parasitics -placement
+}
+puts [format "Shift clock: %d buffers on the mux's clk input, ring registers from %.3f ns, mean %.3f ns" \
+  $shift_pads $earliest $mean]
 
 # Ring inputs with the wider hold margin
 set_input_delay {*}[at_mean_arrival $main_clock_name] -min -$::env(CTS_SHIFT_PORT_MARGIN) \
