@@ -7,7 +7,7 @@
 # gives the whole list of misses. The target fails if any of them did.
 
 SIGNOFF_CHECKS = signoff-run check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff
-SIGNOFF_POWER  = power
+SIGNOFF_POWER  = power-breakdown
 
 .PHONY: signoff
 signoff: gds

@@ -11,10 +11,14 @@ patience = 3
 # Files
 # ------------------------------------------------------------------
 
+# The flow's build folder; -D flow=FOLDER judges another build.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/sprt_verifier.v"
-def   = "build/flow/results/ihp-sg13g2/sprt_verifier/base/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/sprt_verifier/base/6_final.gds"
+synth = "$flow/synth/sprt_verifier.v"
+def   = "$flow/results/ihp-sg13g2/sprt_verifier/base/6_final.def"
+gds   = "$flow/results/ihp-sg13g2/sprt_verifier/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
