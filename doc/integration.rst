@@ -93,7 +93,8 @@ Layout          No shape on TopMetal2.
 3. Outline and pins
 ===================
 
-The block is a rectangle of 2185.92 x 1466.64 um with its origin at the
+The block is a rectangle of 2200.32 x 1466.64 um (1.5 times as wide as
+tall, 3,227,077 um2) with its origin at the
 south-west corner. It has 270 signal pins and the two supply pins, and
 the edges below hold in orientation N. The signal pins are grouped by edge as
 the following table shows. The span runs from the first to the last
@@ -103,12 +104,12 @@ shape.
 =====  ===================================================  =========  ===========================
 Edge   Ports                                                Layer      Pin centres (um)
 =====  ===================================================  =========  ===========================
-West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 164.2 to 218.8
-West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 721.1 to 735.4
+West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 169.3 to 223.9
+West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 730.4 to 744.7
 East   ``vrd_valid``, ``vrd_data``, ``vrd_ready``           Metal3     y = 832.9 to 887.5
-North  ``ring_in_valid``, ``ring_in_data``                  Metal2     x = 63.8 to 109.9
-North  ``ring_out_valid``, ``ring_out_data``                Metal2     x = 2076.0 to 2122.1
-South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 934.6 to 1388.6
+North  ``ring_in_valid``, ``ring_in_data``                  Metal2     x = 70.6 to 116.6
+North  ``ring_out_valid``, ``ring_out_data``                Metal2     x = 2083.7 to 2129.8
+South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 942.2 to 1446.2
 =====  ===================================================  =========  ===========================
 
 Signals inside the block use Metal1 to Metal5, which the abstract
@@ -126,8 +127,8 @@ obstruction on that layer. The straps are given in the following table.
 =======  =========  ======  =========  =========  ===================
 Pin      Layer      Straps  Width      Pitch      First strap at x
 =======  =========  ======  =========  =========  ===================
-``VSS``  TopMetal1  58      3.00 um    37.80 um   18.03 um
-``VDD``  TopMetal1  57      3.00 um    37.80 um   24.03 um
+``VSS``  TopMetal1  58      3.00 um    37.80 um   25.23 um
+``VDD``  TopMetal1  57      3.00 um    37.80 um   31.23 um
 =======  =========  ======  =========  =========  ===================
 
 The block draws nothing on TopMetal2. The kit's rule TM2.bR (5 um

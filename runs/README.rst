@@ -10,12 +10,14 @@ Layout runs
 1. Runs
 =======
 
-Each run starts from the placed design of the same netlist (56,616
-cells after synthesis, 11,957 flops, ``LANES`` = 8) and is built with
-``make layout-finish gds``. Slacks are in ns from the flow's final
-report on extracted parasitics, with the constraints' uncertainty and
-derates. Setup is given at the slow corner and hold at the fast one,
-which bind. Overflow is counted in tracks at global routing and DRC in
+Runs 1 to 10 start from the placed design of the frozen netlist (56,616
+cells after synthesis, 11,957 flops, ``LANES`` = 8), and runs 11 and 12
+from that of the netlist with the lane clock gates (56,790 cells). Each
+is built with ``make layout-finish gds``. Slacks are in ns on extracted
+parasitics, with the constraints' uncertainty and derates, from the
+sign-off where the run had one and otherwise from the flow's final
+report. Setup is given at the slow corner and hold at the worst corner
+and mode. Overflow is counted in tracks at global routing and DRC in
 router markers after detailed routing.
 
 The runs are listed in the table below.
@@ -34,6 +36,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 8    Sign-off         0.000     0.000     +0.576    +0.053    0         0      1,309,525     54.0   ``clock_trunk_final.rst``
 9    Sign-off         0.000     0.000     +0.374    +0.042    0         0      1,303,050     53.7   ``test_clock_mux.rst``
 10   Sign-off         0.000     0.000     +0.397    +0.046    0         0      1,309,351     53.9   ``sram_antenna.rst``
+11   Sign-off         0.000     0.000     +0.516    +0.015    29        0      1,364,066     55.7   ``lane_clock_gate.rst``
+12   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``clock_leaf_pads.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -46,6 +50,12 @@ only. Run 9 is the first whole rebuild from synthesis at the pinned
 thread count and had a whole sign-off (commit ``e31296b``), which failed
 only antenna on one net. Run 10 adds the SRAM input diodes and was
 checked with ``signoff run --only antenna,routing,slack,clocks,electrical,placement``.
+Run 11 adds the lane clock gates and the 1.5:1 die (commits ``cf926c6``
+to ``3af29b3``), rebuilt from synthesis. Its global routing left 29
+tracks of overflow on 29 gcell edges, which detailed routing closed.
+Run 12 pads the early clock leaves (commit ``ac0d4ad``) and starts from
+the placed design of run 11. Its global routing left 37 tracks of
+overflow, which detailed routing closed without a marker.
 
 2. Stages
 =========
@@ -87,4 +97,12 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 6    4.495       11.312      31.092      14.5        36.4
 7    4.494       11.331      31.085      14.5        36.5
 8    4.494       11.327      31.093      14.5        36.4
+9    4.78        11.64       31.50       15.2        37.0
+10   4.784       11.649      31.487      15.2        37.0
+11   3.457       11.104      32.966      10.5        33.7
+12   4.068       11.852      33.933      12.0        34.9
 ===  ==========  ==========  ==========  ==========  ==========
+
+Run 9 is given as the README of its commit recorded it, to two
+decimals. Run 10 was measured again on its routed layout for the
+breakdown by unit in ``lane_clock_gate.rst``.
