@@ -136,6 +136,15 @@ between TopMetal2 lines where one is wider than 5 um and they run side
 by side for more than 50 um) therefore holds trivially inside the block,
 and the chip's TopMetal2 over it must meet the rule on its own.
 
+The chip feeds both rails from horizontal TopMetal2 straps laid across
+the block, with TopVia2 cuts wherever a strap crosses a TopMetal1 strap
+of its own net. Every VDD strap lies 6 um east of a VSS strap, so each
+chip strap meets a strap of its net every 37.8 um along the block. The
+chip's straps can lie at any height within the outline. A strap wider
+than 5 um that runs beside another TopMetal2 line for more than 50 um
+must keep 5 um from it, which sets the gap of a VDD and VSS strap pair
+and the space to any chip signal on TopMetal2 over the block.
+
 5. Clocks and port budgets
 ==========================
 
@@ -225,26 +234,41 @@ figures are given in the following table.
 =======  =========  ==================  ===================
 Rail     Limit      Block's own drop    Left to the chip
 =======  =========  ==================  ===================
-``VDD``  3%         0.023% (run 9)      2.97%
-``VSS``  3%         0.026% (run 9)      2.97%
+``VDD``  3%         0.030% (0.36 mV)    2.97%
+``VSS``  3%         0.030% (0.36 mV)    2.97%
 =======  =========  ==================  ===================
+
+These figures come from the sign-off of run 13, at the power of the
+``workload`` run of the testbench (35.0 mW, typical corner).
 
 9. Power
 ========
 
-Power is measured from testbench activity on the routed netlist, for
-the three workloads of the specification, at the typical corner with
-the kit's Liberty (an estimate). The idle figure misses its target by
-0.2 points. The figures are given in the following table.
+Power is measured from testbench activity on the routed netlist with
+its extracted parasitics, for the three workloads of the
+specification, at the typical corner (1.20 V, 25 C) with the kit's
+Liberty. The figures are estimates: the activity comes from a
+simulation without cell delays, so glitch power is left out, and the
+SRAM figures rest on the internal-power tables of the SRAM models. The
+figures of run 13 are given in the following table.
 
-=====================  ============================  ==================  ==========
-Workload               Standard-cell power (mW)      Share of full load  Target
-=====================  ============================  ==================  ==========
-Full load              31.50 (run 10)                100%
-Two lanes busy         11.64 (run 10)                37.0%               40% at most
-Idle                   4.78 (run 10)                 15.2%               15% at most
-Flops behind a gate    96.5% of 11,957 flops                             85% at least
-=====================  ============================  ==================  ==========
+=====================  ===============  ==============  ==================  ==============
+Workload               Standard cells   SRAMs (mW)      Share of full load  Target
+                       (mW)                             (standard cells)
+=====================  ===============  ==============  ==================  ==============
+Full load              33.93            0.021           100%
+Two lanes busy         11.85            0.006           34.9%               40% at most
+Idle                   4.07             0.001           12.0%               15% at most
+=====================  ===============  ==============  ==================  ==============
+
+In idle the always-running clock network at the top level takes
+2.47 mW, the dwell scheduler 0.56 mW and the statistics unit 0.47 mW.
+An idle lane takes 0.007 mW behind its lane gate. Of the 11,957 flops,
+11,654 (97.5%) are clocked through a clock gate (85% at least).
+
+The sign-off's own power check measured 35.03 mW in total on the
+``workload`` run (mode ``func``, typical corner), of which 8.98 mW in
+the clock network and 0.02 mW in the SRAMs.
 
 10. Integration rules
 =====================

@@ -38,6 +38,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 10   Sign-off         0.000     0.000     +0.397    +0.046    0         0      1,309,351     53.9   ``sram_antenna.rst``
 11   Sign-off         0.000     0.000     +0.516    +0.015    29        0      1,364,066     55.7   ``lane_clock_gate.rst``
 12   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``clock_leaf_pads.rst``
+13   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_run13.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -55,7 +56,12 @@ to ``3af29b3``), rebuilt from synthesis. Its global routing left 29
 tracks of overflow on 29 gcell edges, which detailed routing closed.
 Run 12 pads the early clock leaves (commit ``ac0d4ad``) and starts from
 the placed design of run 11. Its global routing left 37 tracks of
-overflow, which detailed routing closed without a marker.
+overflow, which detailed routing closed without a marker. Its whole
+sign-off passed, and its figures were recorded in ``signoff.csv``.
+Run 13 is ``make signoff`` from a clean checkout of commit ``c106bb6``,
+rebuilt from synthesis. It gave run 12's layout and figures again,
+SIGNOFF PASS with 30 checks (the record check among them) and every
+project check passed.
 
 2. Stages
 =========
@@ -101,6 +107,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 10   4.784       11.649      31.487      15.2        37.0
 11   3.457       11.104      32.966      10.5        33.7
 12   4.068       11.852      33.933      12.0        34.9
+13   4.068       11.852      33.933      12.0        34.9
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
