@@ -286,3 +286,24 @@ The chip must observe the following rules.
 * The block is timed with its timing views at each corner, or flat
   with the netlist, the parasitics of each corner and the ``_final``
   constraints of each mode.
+
+11. Limits of the hand-off
+==========================
+
+The following was not checked, or rests on estimates.
+
+* Power is a typical-corner estimate from activity without cell
+  delays. Glitch power is left out, and the SRAM power comes from the
+  internal-power tables of the kit's SRAM models.
+* The SRAMs are black boxes to LVS and to scan. Their BIST is tied off
+  and not tested.
+* The slow and fast parasitics scale the nominal extraction by 1.12
+  and 0.88, since the kit's extraction rules hold one model.
+* The timing views cover the functional mode only. Scan shift is
+  timed flat at chip level.
+* The IR drop is the block's own, with every TopMetal1 strap fed as an
+  ideal supply. The drop of the chip's TopMetal2 grid comes on top.
+* No metal density fill was inserted; the rows hold filler cells
+  only. Any fill that the chip adds over the block must stay off
+  Metal1 to TopMetal1 inside the outline, and fill on TopMetal2 must
+  keep TM2.bR against the chip's straps.

@@ -39,6 +39,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 11   Sign-off         0.000     0.000     +0.516    +0.015    29        0      1,364,066     55.7   ``lane_clock_gate.rst``
 12   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``clock_leaf_pads.rst``
 13   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_run13.txt``
+14   Release          0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_release.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -61,7 +62,11 @@ sign-off passed, and its figures were recorded in ``signoff.csv``.
 Run 13 is ``make signoff`` from a clean checkout of commit ``c106bb6``,
 rebuilt from synthesis. It gave run 12's layout and figures again,
 SIGNOFF PASS with 30 checks (the record check among them) and every
-project check passed.
+project check passed. Run 14 is the release sign-off (``signoff run
+--release``) of run 13's layout. It passed the same 30 checks. It left
+out the kit's extra DRC rules, which a release of over 10,000 cells
+does not run, and the density rules, which it does not check; the
+extra rules had passed in run 13.
 
 2. Stages
 =========

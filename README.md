@@ -19,12 +19,26 @@ netlist, SPEF, SDC and notes.
 
 ## Status
 
+This is release 1.0 of the block. Its design, constraints, flow and
+sign-off configuration are those of commit `c106bb6`; later commits up
+to the release change only documents.
+
 Run 13, `make signoff` from a clean checkout of commit `c106bb6`, ended
 **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
 not applicable) and every project check passed: floorplan, scan shift,
 four-state reset, TopMetal2, clock report, gated flops, hand-off views
-and the power workloads. `signoff/pending` is empty. Later commits
-change only documents.
+and the power workloads. `signoff/pending` is empty. The release
+sign-off of the same layout (run 14, `signoff run --release`) also
+passed its 30 checks; it left out the kit's extra DRC rules, which it
+does not run above 10,000 cells (they passed in run 13), and the
+density rules. The block is signed off.
+
+The hand-off views (`make handoff`, part of `make signoff`) are the
+GDS with the SRAMs merged (93 MB), the LEF abstract (176 kB), Liberty
+timing views at the slow, typical and fast corners (2.6 MB together),
+the final netlist (13 MB), SPEF at the three corners (286 MB together)
+and the SDC of both modes as committed and as read on the final layout.
+Their check passed in run 13.
 
 The RTL was frozen at `edef809`. One change followed, with its reason
 from the power report: a clock gate for each lane ahead of the lane's
