@@ -577,6 +577,7 @@ Core width, 1.5 times the height (um)        2,165.76
 Core offset in the die, x and y (um)         17.28, 11.34
 Die (um)                                     2,200.32 x 1,466.64
 Die area (um2)                               3,227,077
+Utilization after placement                  52.0%
 ===========================================  ==================
 
 The core height is the square root of the core area over 1.5, rounded
