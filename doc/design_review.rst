@@ -14,9 +14,13 @@ The plan was reviewed against the requirements before design work
 began, in readings that had no part in writing it. Each finding below
 was shown with a failing case and the plan was fixed. A second reading
 of the plan added findings R2-1 to R2-3, and a reading of the routed
-layout's power and outline added R3-1 and R3-2. The last column names the
-testbench run, model check or flow run that covers the finding. A row
-marked *open* has no such run yet.
+layout's power and outline added R3-1 and R3-2. A reading of the epoch
+rules for a marker in every cycle of an epoch added R4-1 and R4-2. A
+reading of the specification and the interface specification alone,
+for markers at any cycle, added R5-1 to R5-16. The last column names
+the testbench run, model check or flow run that covers the finding. A
+row marked *open* has no such run yet, and a part marked *not covered*
+is reached by no case.
 
 The findings are listed in the following table.
 
@@ -139,3 +143,93 @@ The findings are listed in the following table.
      - medium
      - The die is widened by whole sites beside the core to within one site of 1.5 times its height; the core keeps its size
      - Floorplan check ``die aspect`` in CI, seen failing on the bad floorplan case (``make check-floorplan-bad``)
+   * - R4-1
+     - A marker that cuts an epoch between cycle 40 and cycle 800 started the next epoch with the contexts complete at that time. Which ones are complete depends on each candidate's code phase (a lane slews four chips a cycle) and on SRAM port timing, which the host cannot see, so the outcome could not be predicted or checked, and the model refused such cuts. At cycle 100 the release 1.0 RTL starts lane 0 alone, at cycle 799 all eight lanes
+     - medium
+     - A cut before cycle 800 starts the next epoch with no services. The selected candidates are dropped and stay active, with no verdict, void count or noise-floor update. From cycle 800 every selected service starts. The RTL is corrected by the ECO of release 1.1
+     - Bench ``cuts_loading`` (k = 100, 799, 800, 1,022, a restart armed) and ``cuts_traffic`` (k = 300 and 850), failing on the release 1.0 RTL and passing on the ECO (``make eco-bench-release``, sign-off bench of the ECO)
+   * - R4-2
+     - A marker during the selection's first pass aborts the search in the RTL and the round-robin pointer stays, while the specification moves it for every epoch that reaches cycle 40. The next selection takes the same candidates again
+     - low
+     - The pointer moves as the complete first pass decides, also when a marker cuts the search. The RTL is corrected by the ECO of release 1.1
+     - Bench ``cuts_selection`` (k = 40, 41 and 50) and ``cuts_traffic`` (k = 45), failing on the release 1.0 RTL and passing on the ECO (``make eco-bench-release``, sign-off bench of the ECO)
+   * - R5-1
+     - A candidate at 1 kHz Doppler that is active when E wraps from 65,535 to 0 without a restart is served 42.52 chips away from its true code phase
+     - high
+     - The 16-bit E and the phase formed from it are kept. The interface now obliges the host to have no candidate active across the wrap and to restart the stream with each replay of the snapshot (Interface, section 3, row 29), and the model refuses a case that breaks it
+     - *Not covered*. A wrap takes 65,536 epochs
+   * - R5-2
+     - Section 5.2 formed Y and read the noise floor when the epoch starts, section 6.4 at cycle 40 after the writes of the epoch before. With K2 = 288 the two readings give LLRs 288 apart
+     - medium
+     - Section 5.2 reads the LLR word and the noise floor at cycle 40, after every write of the results of the epoch before, as the model does
+     - Bench ``two_lanes`` (two candidates served in every epoch, each service using the LLR word written by the one before) and ``backpressure`` (a result admitted at cycle 32)
+   * - R5-3
+     - A cut at k = 500 of an epoch with a discarded service counts 8 voids by section 3.2 and 7 by sections 6.2 and 6.6
+     - medium
+     - Section 3.2 counts only the services that are not discarded
+     - Bench ``cuts_loading``, discard scene (k = 500 with four discarded services, VOID_COUNT up by 4)
+   * - R5-4
+     - Held was not defined. An initialization could start before an admitted result's noise-floor write lands, and a low ``vrd_ready`` could keep INIT_BUSY set and indirect writes refused for ever
+     - medium
+     - Section 6.1 defines a held result, from the selection of its service until its LLR word and noise floor are written, and states that verdicts in the queue are not held, as the model and the statistics pipeline do
+     - Bench ``reinit`` (writes refused while a held chain waits behind a full queue, accepted once the results are written). *Not covered*: an idle block with verdicts still waiting in the queue
+   * - R5-5
+     - A discarded service had no point at which its lane lets go, so in a cut epoch its slot was never freed
+     - medium
+     - Section 6.1: a lane holds its service until the service's chain position passes or a marker cuts its epoch, whichever comes first, also when the service is discarded
+     - Bench ``cuts_loading``, discard scene (ACTIVE_COUNT 8 at cycle 300 of the cut epoch, 4 after the cut) and ``slots`` (a candidate that ends while its next service runs)
+   * - R5-6
+     - A HALT or NF_INIT transfer that completes at cycle 41, while the search runs, either cancels the selection or keeps it
+     - medium
+     - Section 6.2: HALT and a pending initialization are taken as they stand at cycle 40, a selection made then is completed and run, and a later request waits for it. The completion cycle itself stays behind interface row 5
+     - Bench ``cuts_loading``, HALT scene (HALT written after a selection whose services still run and are void at the cut) and ``reinit`` (NF_INIT waits for running and loaded lanes)
+   * - R5-7
+     - A RESTART transfer that completes in the cycle of a marker applies to that marker or to the next, and completion was not tied to a compute cycle
+     - medium
+     - Section 8.1 defines completion as the cycle in which the compute side takes the data. No change of behaviour, because that cycle cannot be seen at the ports and interface row 4 keeps writes 200 cycles clear of markers
+     - Model refusal of row 4. *Not covered* as a race
+   * - R5-8
+     - Command bits across transfers had no rule: RESTART followed by another write, two RESTARTs, and a compute or ring reset during a RESTART transfer
+     - medium
+     - Section 8.1: each command is carried by one transfer, commands written meanwhile go with the next one, the transfer after a compute reset carries only unsent commands, and a command cut by a ring reset takes effect in full or not at all, as the configuration crossing does
+     - Bench ``cuts_loading``, last scene (two RESTART writes 40 cycles apart give one epoch 0) and ``resets`` (a ring reset in each of 10 ring cycles after NF_INIT leaves the old or the new floor). *Not covered*: a compute reset after RESTART
+   * - R5-9
+     - With all 512 slots in use and ``cand_valid`` high, the candidate is refused, lost or written over a slot
+     - medium
+     - Section 6.1: ``cand_ready`` is low while every slot is in use. Interface row 26 keeps the host from offering then, and the model refuses such a case
+     - *Not covered*: an offer into a full pool. Bench ``slots``, ``round_robin`` and ``cuts_traffic`` fill all 512 slots and offer only into freed ones
+   * - R5-10
+     - Markers at cycles 0, 40 and 80: the pointer of a cut search is needed by the next snapshot 40 cycles later, and the first pass had no bound
+     - low
+     - Section 6.2 bounds the first pass at 6 x LANES + 3 cycles. A cut search runs on to the end of its first pass, and the next search and its snapshot begin in the cycle after, at cycle L = 6 x LANES + 4 of the new epoch at the latest. Interface row 25 keeps offers clear of the moved snapshot, and the model refuses a case that breaks it. The RTL is corrected by the ECO of release 1.1
+     - Bench ``cuts_selection`` (k = 40, 41 and 50) and ``cuts_traffic`` (k = 45) for the pointer. *Not covered*: the moved snapshot, which row 25 keeps every case away from
+   * - R5-11
+     - ``smp_valid`` low for 15 cycles after the marker and a cut at cycle 35, the 20th group: k = 35 by section 3.3 and k = 20 by the note in section 6.6
+     - low
+     - Section 6.6 counts k in ``clk`` cycles, with or without a group, as the model does
+     - Bench ``cuts_early``, last scene (cut at cycle 35 after 15 empty cycles, with a held chain that admits all 8 results of the epoch before in cycles 25 to 32)
+   * - R5-12
+     - A result admitted in the cycle of the cutting marker is admitted by section 6.6 and void by one reading of section 3.2
+     - low
+     - Both sections read "in cycle k or earlier"
+     - Bench ``cuts_early`` (k = 32, the held chain admits its last result in the cycle of the marker)
+   * - R5-13
+     - A void epoch 0 after a restart closes and the next epoch is cut at k = 2 before the chain starts: its 8 voids are counted at the cut, at their positions, or at both
+     - low
+     - Section 6.5 counts every void service exactly once, at the deadline or cut that voids its position where that comes first
+     - Bench ``cuts_loading``, last scene (void epoch 0 with 8 services, the next epoch cut at k = 2, VOID_COUNT up by 24 over the three epochs)
+   * - R5-14
+     - ``rst_n`` released 0.1 ns before a ``clk`` edge: a marker two edges later falls in cycle 2 or cycle 3
+     - low
+     - Section 3.2 states that the release can be seen one edge later. Interface row 30 gives the outcomes and has a stream source send its first marker at cycle 4 or later
+     - *Not covered*. The case files start after configuration, so a marker near the reset release needs a directed sequence in the bench
+   * - R5-15
+     - STATUS.HALTED was not defined: with HALT set after cycle 40 and 8 lanes running it reads 1 or 0
+     - low
+     - Interface section 2.2 defines HALTED as the HALT bit in force on the compute side, as the RTL and the model give it
+     - Bench ``reinit`` (STATUS read under HALT while results are held, HALTED 1 with IDLE 0)
+   * - R5-16
+     - Section 7 gave the latency as at most 26 cycles, while the chain gives 12 + LANES (20 at 8 lanes, 24 at 12)
+     - low
+     - Section 7 gives 12 + LANES and names 26 as the limit that it meets
+     - Verdict timing check of every bench run and ``FIGURE verdict_latency`` (20 at LANES = 8)

@@ -83,22 +83,34 @@ group), so its results never wait for the next marker or for
 
 * A marker that arrives before the current epoch has closed cuts that
   epoch short. The cut epoch is void: none of its services is written,
-  and each is counted in ``VOID_COUNT``. Results of the epoch before it
-  that are not yet admitted when the marker arrives are void and
-  counted too. The marker starts the next epoch as usual, with the
-  contexts that are complete at that time.
+  and each one that is not discarded (section 6.2) is counted in
+  ``VOID_COUNT``. Results of the epoch before it that are not admitted
+  in the cycle of the marker or earlier are void and counted too. The
+  marker starts the next epoch as usual. Whether that epoch has
+  services, and what becomes of the results and the selection in
+  flight, depends on the cycle of the marker, as section 6.6 gives.
 * Groups that arrive after an epoch has closed and before the next
   marker, and groups before the first marker after a compute reset,
   are dropped and counted in ``DROP_COUNT``.
+* After a compute reset the sample port takes groups from cycle 3,
+  where cycle 1 is the ``clk`` cycle that ends with the first rising
+  edge at which ``rst_n`` is high. Groups in earlier cycles, markers
+  included, are ignored and not counted, because the port is still in
+  reset behind its synchronizer. ``rst_n`` is asynchronous, so a
+  release close to a ``clk`` edge can be seen one edge later, and every
+  cycle number then moves by one.
 * Gaps in ``smp_valid`` inside an epoch are allowed. Cycles without a
   group do not advance any NCO or accumulator.
 
 The stream epoch number ``E`` (16 bits, wrapping) is 0 for the epoch
 started by the first marker after a compute reset and grows by one at
-every later marker. A stream restart command (section 8) makes the
-first marker after its transfer start epoch 0 again. The epoch started
-by that marker is void for every lane, because its contexts were built
-for the old count.
+every later marker, cutting or not. A stream restart command
+(section 8) makes the first marker after its transfer start epoch 0
+again. The code phase of section 4.2 is formed from this 16-bit
+value, so a candidate that is active when ``E`` wraps from 65,535 to 0
+is served at the phase of epoch 0 and not at its true phase. The
+epoch started by that marker is void for every lane,
+because its contexts were built for the old count.
 
 3.3 Timing reference
 --------------------
@@ -236,13 +248,15 @@ in its LLR word, which is cleared at intake. The noise floor ``N``
 (32-bit unsigned) is held per noise-floor entry. With the service's
 ``K1`` and ``K2`` (16-bit unsigned):
 
-    Y     = (LLR << 8) - K2 * N          formed when the epoch starts
+    Y     = (LLR << 8) - K2 * N          formed at cycle 40 of the epoch
     LLR'  = sat32((Y + K1 * P) >>> 8)    equal to sat32(LLR + ((K1 * P - K2 * N) >>> 8))
     N'    = N + ((Pn - N) >>> 4)
     count' = count + 1
 
-The LLR of every lane uses the noise floor as it stood before any
-update of that epoch (the value read when the epoch started). The
+The LLR word and the noise floor are read at cycle 40 after the
+epoch's marker, after every write of the results of the epoch before
+(section 6.4). The LLR of every lane therefore uses the noise floor as
+it stood before any update by the results of its own epoch. The
 noise-floor updates of one epoch apply in processing order, each on the
 value left by the one before, so two lanes on one entry in one epoch
 have a defined result.
@@ -266,8 +280,21 @@ The block holds up to 512 candidates in slots. Slot bit 8 selects the
 bank (``rec_bank0`` and ``llr_bank0`` for slots 0 to 255). Intake takes
 the lowest free slot. A candidate becomes active at most 16 cycles
 after its transfer, once its record and cleared LLR word are written.
+``cand_ready`` is low while every slot is in use, and a transfer then
+waits until a slot is freed. Intake does not depend on the sample
+stream, so a candidate offered while the stream is stopped is taken
+into a slot and waits for the selection after the next marker.
+
 A slot is freed when its candidate has ended and no lane or result
-still holds it.
+still holds it. A lane holds its service from the marker that starts
+the service's epoch until the service's position passes in the result
+chain (section 6.5), or until a marker cuts that epoch if that comes
+first. This holds for a discarded service too. A result is held from
+the selection of its service until its LLR word and noise floor are
+written, or until it is void, discarded or dropped. Verdicts waiting
+in the verdict queue or the output register are not held, so a low
+``vrd_ready`` keeps no slot in use and does not delay an
+initialization or an indirect write.
 
 6.2 Selection
 -------------
@@ -287,14 +314,43 @@ first pass (unchanged if the first pass took none). It is 0 after a
 compute reset. Lanes are filled in index order, lane 0 first. No
 selection is made while ``HALT`` is set, while a noise-floor
 initialization is pending or running, or for an epoch cut short before
-cycle 40.
+cycle 40. ``HALT`` and a pending initialization are taken as they
+stand at cycle 40. A selection made then is completed and its
+services are loaded and run, and a ``HALT`` or an initialization
+request that arrives later waits for them (section 8.2). Every other
+epoch that reaches cycle 40 has its selection, and the pointer moves
+with it, even where a marker cuts the epoch before the search has
+ended (section 6.6).
+
+The search reads the snapshot one slot after another and normally
+begins at cycle 40. It visits each active slot in three cycles, and
+its first pass visits at most 2 x ``LANES`` + 1 slots (the served ones
+it skips, those it takes and the wrap), so the first pass ends at most
+6 x ``LANES`` + 3 cycles after cycle 40.
+
+When a marker cuts an epoch during the first pass of its search, the
+search runs on to the end of that pass without loading a lane, keeps
+the served flags of the cut epoch until then, and moves the pointer
+at its end. The selection of the epoch started by that marker is
+still decided at its cycle 40 (``HALT`` and initialization), but the
+search and the snapshot register are busy until that pass ends, so
+its snapshot is taken and its search begins in the cycle after, at
+cycle ``L`` of the new epoch at the latest, where
+
+    L = 6 x LANES + 4 (52 at LANES = 8)
+
+for a cut at cycle 40. If the new epoch is cut in turn before its own
+first pass has ended, the selection after it waits in the same way
+and can begin later than cycle ``L``.
 
 A service of epoch e+1 that was selected while the same candidate was
 served in epoch e is discarded if the service of epoch e ends the
 candidate. A discarded service produces no verdict, no write and no
-void count. A void or discarded service updates no noise floor. A
-candidate counts as served in an epoch when a lane holds it in that
-epoch, even where a stream restart makes the epoch void.
+void count, also in an epoch that a stream restart makes void. A void,
+discarded or dropped service updates no noise floor. A candidate counts
+as served in an epoch when a lane holds it in that epoch, even where a
+stream restart makes the epoch void. A dropped service (section 6.6) is
+held by no lane.
 
 6.3 Loading
 -----------
@@ -302,9 +358,9 @@ epoch, even where a stream restart makes the epoch void.
 The loader reads each selected record, computes ``d`` and ``p(E+1)``
 and sends the context to its lane, which slews its own shadow G1 and
 G2 registers from all ones by ``n`` chips, four chips a cycle. Every
-context is complete by cycle 800 after the marker of epoch e. A lane
-whose shadow context is not complete at the next marker stays idle for
-that epoch, and its candidate stays active.
+context is complete by cycle 800 after the marker of epoch e, so every
+selected service starts at the next marker, unless that marker cuts
+epoch e before cycle 800 (section 6.6).
 
 6.4 Epoch schedule
 ------------------
@@ -312,16 +368,16 @@ that epoch, and its candidate stays active.
 The following table gives the work done in epoch e+1 for the results
 of epoch e.
 
-=============================  ============================================================
+=============================  ====================================================================
 Cycle                          Work
-=============================  ============================================================
+=============================  ====================================================================
 t_c + 7 onwards                Results of epoch e enter the statistics unit, nearest lane first
 up to 32 after marker e+1      Last cycle in which a result of epoch e is admitted
 33 after marker e+1            Every result of epoch e not yet admitted is void and counted
 40 after marker e+1            Prefetch of LLR words and noise floors for epoch e+1, Y formed
-40 after marker e+1            Selection for epoch e+2 starts
+40 after marker e+1            Selection for epoch e+2 starts (later after some cuts, section 6.2)
 800 after marker e+1           Contexts for epoch e+2 complete
-=============================  ============================================================
+=============================  ====================================================================
 
 The deadline at cycle 32 leaves the writes of every admitted result
 done before the prefetch at cycle 40 reads the same words.
@@ -333,7 +389,10 @@ The result chain presents the lanes from lane ``LANES``-1 down to lane
 0, one position a cycle, starting at cycle t_c+7. A position of a lane
 that had no service, whose service was discarded, or whose epoch is
 void (after a stream restart) passes in one cycle without a queue
-entry, and a void service is counted then. A lane with a service is admitted in a
+entry, and a void service is counted then. Every void service is
+counted exactly once, so a service whose position a deadline or a cut
+voids before it has passed is counted at that time and not again. A
+lane with a service is admitted in a
 cycle only when the verdict queue can take a verdict:
 
     held + in_flight < LANES
@@ -346,6 +405,71 @@ flight, whether or not it ends its candidate. An admitted result's
 verdict is written to the queue 6 cycles after admission, and appears
 on ``vrd_valid`` in the same cycle if the queue and the output register
 are empty (latency 13 cycles from t_c for lane ``LANES``-1).
+
+6.6 Epochs cut short
+--------------------
+
+Here a marker in cycle k after the marker of epoch e+1 cuts that epoch
+(k counts ``clk`` cycles, so k = 1 is the cycle right after the
+marker, whether or not it carries a group). The cutting marker starts
+epoch e+2 like any other marker: ``E`` counts on, and a configuration
+or a stream restart whose transfer has completed applies to it
+(section 8.1). Every service of epoch e+1 is void and counted in
+``VOID_COUNT``, except a service discarded by a result of epoch e,
+which is not counted. A cut drops no group and leaves ``DROP_COUNT``
+unchanged.
+
+The rest of the outcome depends on k, as the following table shows.
+
+============  ===============================================  ====================================  ======================
+k             Results of epoch e                               Selection in epoch e+1                Services of epoch e+2
+============  ===============================================  ====================================  ======================
+1 to 32       Admitted in cycle k or earlier as in section     None                                  None
+              6.5. Every result not admitted by then is void
+              and counted
+33 to 39      Admitted or void by the deadline                 None                                  None
+40 to 799     Admitted or void by the deadline                 Made, and the pointer moves. Every    None
+                                                               candidate taken is dropped
+800 or later  Admitted or void by the deadline                 Made, and the pointer moves           Every one selected
+============  ===============================================  ====================================  ======================
+
+The selection of a cut epoch is the one of section 6.2, taken from the
+snapshot at cycle 40, and the pointer moves as its complete first pass
+decides, even where the marker arrives during the search. A marker
+that arrives during that first pass delays the search of the epoch
+that it starts (section 6.2). A dropped
+service produces no verdict, no write, no void count and no
+noise-floor update. Its candidate stays active with its LLR word
+unchanged and is not served in epoch e+2. A cut before cycle 800 thus
+starts epoch e+2 with no services, whichever contexts were complete,
+because the completion of each one depends on its code phase and on
+SRAM port timing, which the host cannot see.
+
+Results of epoch e admitted in cycle k or earlier are processed in full: their
+verdicts leave, and their LLR words and noise floors are written. Such
+a result can end a candidate that holds a service of epoch e+1, and
+that service is then discarded and not counted. An epoch that a marker
+started by cutting has no results of the epoch before it, because a
+cut epoch never closes.
+
+The following cases follow from the same rules.
+
+* With ``HALT`` set, or a noise-floor initialization pending or running,
+  at cycle 40, no selection is made, so epoch e+2 has no services for
+  any k and the pointer stays. A cut neither starts nor stops an
+  initialization, which waits as usual until no lane is running or
+  loaded and no result is held.
+* With a stream restart armed, the cutting marker starts epoch 0, which
+  is void (section 3.2). For k of 800 or more its services are void and
+  each is counted once, as section 6.5 gives.
+* Markers close together, such as three markers in consecutive
+  groups, cut each epoch in turn. A marker that cuts an epoch begun by
+  a cut before cycle 800 finds no services and no results before it,
+  so it changes no count.
+* The first marker after a compute reset starts epoch 0 with no
+  services, and groups taken before it are dropped. No selection is
+  made before the initialization that follows the reset has ended
+  (section 8.2).
 
 7. Verdicts
 ===========
@@ -366,7 +490,8 @@ Bits       Width  Field
 
 The verdict latency of an epoch is the number of cycles from t_c to the
 cycle in which the epoch's first verdict is on ``vrd_valid``. It is at
-most 26 cycles when ``vrd_ready`` is high (12 + ``LANES`` at most).
+most 12 + ``LANES`` cycles when ``vrd_ready`` is high, which meets the
+limit of 26 cycles at every allowed lane count.
 
 8. Configuration and register ring
 ==================================
@@ -386,6 +511,19 @@ the configuration in force at the marker that started its epoch, even
 where the work ends in the next epoch. ``HALT`` and the commands take
 effect when the transfer completes.
 
+A transfer completes in the ``clk`` cycle in which the compute side
+takes its data. That cycle moves with the phase of the two clocks and
+cannot be seen at the ports, so the interface specification (section
+3) keeps configuration and command writes clear of markers and
+selections. Each command bit is carried by one transfer only.
+Commands written before a transfer starts are merged into it, and
+commands written while a transfer is under way are carried by the
+next one, so ``RESTART`` written twice before one marker restarts the
+count once. The transfer after a compute reset carries only commands
+that were not yet sent. A ring reset discards commands not yet sent,
+and a command whose transfer a ring reset interrupts either takes
+effect in full or has none.
+
 8.2 Commands
 ------------
 
@@ -396,7 +534,11 @@ configuration transfer that follows a compute reset, so it uses the
 ring's value and not a default. An initialization first stops new
 selections and waits until no lane is running or loaded and no result
 is held, then takes 256 cycles. ``cand_ready`` is low from the request
-until it ends.
+until it ends. If the stream stops inside an epoch, its lanes keep
+running and the initialization stays pending. A request that arrives
+while an initialization is pending or running restarts it from the
+first entry with the ``NF_START`` value that came with the later
+request.
 
 8.3 Indirect SRAM access
 ------------------------
@@ -406,7 +548,15 @@ Reads are served in free port cycles at any time. A write is accepted
 only while ``HALT`` is in force and no lane is running or loaded and no
 result is held. Otherwise it is refused and ``MEM_STATUS.REFUSED`` is
 set. The SRAM ports are shared with this priority: statistics unit,
-loader, intake, ring.
+loader, intake, ring. The noise-floor initialization also comes before
+the ring, so a noise-floor access waits while it runs.
+
+A write to the record or LLR word of a slot in use changes that
+candidate. The active and allocated bits are kept in flops and are not
+touched, and the next selection, load and prefetch read the written
+words. ``MEM_RDATA_LO`` and ``MEM_RDATA_HI`` are loaded only when a read
+succeeds, so they keep the data of the last successful read through a
+write or a refused access. They are 0 after a ring reset.
 
 9. Clocks, resets and test
 ==========================
