@@ -115,9 +115,14 @@ CHECK_FLOORPLAN_ENV = SCAN_SYNC_LIST=$(SCAN_SYNC_LIST) SCAN_CHAINS=$(SCAN_CHAINS
                       MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
                       CHECK_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)"
 
+# A layout checked without its flow stages (the ECO's) sets
+# FLOORPLAN_STAGE empty and names its DEF and utilization.
+FLOORPLAN_STAGE ?= place
+FLOORPLAN_DEF   ?= $(PLACED_DEF)
+
 .PHONY: check-floorplan
-check-floorplan: place
-	$(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(PLACED_DEF) $(call run_check_script,scripts/check_floorplan.tcl)
+check-floorplan: $(FLOORPLAN_STAGE)
+	$(CHECK_FLOORPLAN_ENV) CHECK_DEF=$(FLOORPLAN_DEF) $(call run_check_script,scripts/check_floorplan.tcl)
 
 # The check must fail on a floorplan that breaks the plan. This target
 # passes only when the check ran to its end and found each planted fault.

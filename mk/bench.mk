@@ -4,7 +4,9 @@
 # ------------------------------------------------------------------
 
 BENCH_DIR   := $(abspath build/bench)
-BENCH_RUNS  := workload idle two_lanes noise_floor backpressure epochs config slots ring resets code_phase reinit
+# A run named FIRST:NEXT plays case NEXT after case FIRST, as +then does
+BENCH_RUNS  := workload idle two_lanes noise_floor backpressure epochs:round_robin config slots ring resets \
+               code_phase reinit
 BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
                --top-module sprt_verifier_tb
 
@@ -19,8 +21,9 @@ bench:
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_BUILD) -Mdir $(BENCH_DIR)/obj -f tb/files.f -f tb/kit_models.f > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -20 $(BENCH_DIR)/build.log; exit 1; }
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/Vsprt_verifier_tb +test=$$run > $(BENCH_DIR)/$$run.log 2>&1; \
+	@failed=0; for pair in $(BENCH_RUNS); do \
+	  run=$${pair%%:*}; next=$${pair#$$run}; \
+	  $(BENCH_DIR)/obj/Vsprt_verifier_tb +test=$$run $${next:++then=$${next#:}} > $(BENCH_DIR)/$$run.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q "lane gate:" $(BENCH_DIR)/$$run.log; \
 	  then echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \

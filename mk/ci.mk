@@ -7,8 +7,9 @@ CI_FLOW_BUILD = build/ci/flow
 CI_THREADS    = 4
 CI_SIGNOFF    = signoff/$(DESIGN).toml
 CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
-CI_STEPS      = ci-model ci-function ci-flow ci-equivalence ci-early
-CI_TOOLS     += signoff openroad yosys verilator git python3
+CI_SIGNOFF_ECO = signoff/$(DESIGN)_eco.toml
+CI_STEPS      = ci-model ci-function ci-eco-function ci-flow ci-equivalence ci-early
+CI_TOOLS     += signoff openroad yosys verilator git patch python3
 
 # ==================================================================
 # Steps
@@ -44,6 +45,11 @@ ci-model:
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
+
+# The patched copy of the ECO: its design, bench, coverage and mutants
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-source
+	signoff run $(CI_SIGNOFF_ECO) -j $(CI_THREADS) --only design,bench,coverage,mutants --out build/signoff/ci-eco-function
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

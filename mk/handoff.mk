@@ -6,9 +6,11 @@
 HANDOFF_DIR     := $(abspath build/handoff)
 HANDOFF_THREADS ?= 2
 
-HANDOFF_LAYOUT := $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF    := $(FLOW_RESULTS)/6_final.def
-HANDOFF_GDS    := $(FLOW_RESULTS)/6_final.gds
+# The views are those of the ECO layout, which is the one handed over.
+HANDOFF_DEPENDS ?= eco-gds
+HANDOFF_LAYOUT  := $(ECO_RESULTS)/6_final.odb
+HANDOFF_DEF     := $(ECO_RESULTS)/6_final.def
+HANDOFF_GDS     := $(ECO_RESULTS)/6_final.gds
 
 HANDOFF_FOLDERS = gds lef lib verilog spef sdc work check
 
@@ -57,7 +59,7 @@ handoff_constraints = HANDOFF_LIBERTY="$(LIB_FILES)" HANDOFF_LAYOUT=$(HANDOFF_LA
   $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_constraints.tcl) \
   > $(HANDOFF_DIR)/work/constraints_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/constraints_$(1).log; exit 1; }
 
-handoff-views:
+handoff-views: $(HANDOFF_DEPENDS)
 	@for file in $(HANDOFF_LAYOUT) $(HANDOFF_DEF) $(HANDOFF_GDS); do \
 	  test -f $$file || { echo "handoff: no final layout file $$file"; exit 1; }; \
 	done

@@ -12,6 +12,11 @@ FINISH_HOOKS = $(addprefix flow/,final_report.tcl stage_summary.tcl)
 
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
+# Stages that the reports and checks of the final layout wait for. A
+# layout built elsewhere (the ECO's) sets them empty.
+LAYOUT_FINISHED ?= $(STAMPS)/finish.done
+LAYOUT_GDS      ?= $(STAMPS)/gds.done
+
 # ==================================================================
 # Clock tree
 # ==================================================================
@@ -103,7 +108,7 @@ clock_report = CLOCK_REPORT_CORNER=$(1) \
   $(call run_layout_script,scripts/clock_report.tcl) > $(5:.rpt=_$(1).log) 2>&1
 
 .PHONY: clock-report
-clock-report: $(STAMPS)/finish.done
+clock-report: $(LAYOUT_FINISHED)
 	@rm -f $(CLOCK_REPORT)
 	@$(foreach corner,$(CORNERS),$(call clock_report,$(corner),$(FLOW_RESULTS)/6_final.odb,$(FUNC_SDC),$(FLOW_RESULTS)/6_final.spef,$(CLOCK_REPORT)) || \
 	  { tail -5 $(CLOCK_REPORT:.rpt=_$(corner).log); exit 1; };)
@@ -140,7 +145,7 @@ SMALL_IMAGE  = $(FLOW_REPORTS)/layout_image.png
 # The viewer's picture is cut to 1,200 pixels and 32 colours, which
 # keeps it under 300 kB for the documents.
 .PHONY: image
-image: $(STAMPS)/finish.done
+image: $(LAYOUT_FINISHED)
 	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT_IMAGE=$(LAYOUT_IMAGE) \
 	  $(call draw_layout,flow/final_image.tcl)
 	convert $(LAYOUT_IMAGE) -resize 1200x -colors 32 PNG8:$(SMALL_IMAGE)
@@ -156,5 +161,5 @@ SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-run
-signoff-run: $(STAMPS)/gds.done
+signoff-run: $(LAYOUT_GDS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

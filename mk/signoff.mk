@@ -3,20 +3,40 @@
 # Whole sign-off with the project's own checks
 # ------------------------------------------------------------------
 
-# Every check runs even when an earlier one fails, so that one call
-# gives the whole list of misses. The target fails if any of them did.
+# Both layouts are built and signed off: the frozen release database
+# and its ECO. The project's own checks judge the ECO layout, which is
+# the one handed over. Every check runs even when an earlier one fails,
+# so that one call gives the whole list of misses.
 
-SIGNOFF_CHECKS = signoff-run check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff
+SIGNOFF_RUNS   = signoff-run signoff-run-eco
+SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff
 SIGNOFF_POWER  = power-breakdown
 
-.PHONY: signoff
-signoff: gds
+# The ECO layout is checked as built, without the flow's stages. The
+# tree and the repairs of the release layout brought its utilization
+# from 52.0 % after placement to this figure (spec section 13).
+ECO_UTILIZATION = 55.4
+ECO_CHECK_VARS  = FLOW_BUILD=$(ECO_BUILD) LAYOUT_FINISHED= LAYOUT_GDS= FLOORPLAN_STAGE= \
+                  FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def CHECK_UTILIZATION=$(ECO_UTILIZATION) \
+                  POWER_STAGE=final HANDOFF_DEPENDS=
+
+.PHONY: signoff signoff-checks
+signoff: gds eco-gds
 	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "signoff: $$run"; \
+	  $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; \
 	done; \
-	echo "signoff: $(SIGNOFF_POWER) on the routed layout"; \
-	$(MAKE) --no-print-directory $(SIGNOFF_POWER) POWER_STAGE=final || failed="$$failed $(SIGNOFF_POWER)"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed signoff-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# The project's checks and power on the ECO layout
+signoff-checks: eco-gds
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_POWER); do \
+	  echo "signoff: $$check on the ECO layout"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every check passed"
