@@ -743,3 +743,29 @@ power report of the routed layout showed the always-running clock
 trunk reaching every gate and ungated register across the lane band in
 idle, which took idle power to 15.2% of full load. The gate adds eight
 cells and leaves the core size unchanged.
+
+14. Release 1.1
+===============
+
+Release 1.0 left the outcome of a marker between cycle 40 and cycle
+800 undecided in the model, and its RTL kept the round-robin pointer
+where a marker cut the selection's first pass. Release 1.1 decides
+every marker position (section 6.6) and corrects the RTL as a
+functional ECO of the routed release 1.0 database, so the outline,
+the pins and the place of every start cell stay as they are. The
+following table lists the registers that the change adds.
+
+================================================  ===============================================
+Register                                          Function
+================================================  ===============================================
+``u_scheduler.u_selector.cut_pass``               The running first pass was cut by a marker, so
+                                                  it takes no lanes and loads nothing
+``u_scheduler.u_selector.start_pending``          A selection decided at cycle 40 waits for the
+                                                  cut first pass to end
+================================================  ===============================================
+
+Each new register has a clock gate of its own and is a scan flop in
+one of the eight chains. The pointer, the search state, the served
+flags, the snapshot, the chosen slots, the loader's start and the
+start mask take new logic. The ECO's cells and figures are recorded
+with the runs.

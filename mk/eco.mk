@@ -17,7 +17,9 @@ ECO_REPORTS   = $(ECO_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 ECO_LOGS      = $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
 ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_ENDPOINTS = eco/cones.txt
-ECO_START     = $(FLOW_RESULTS)/6_final.odb
+RELEASE_BUILD   = build/flow
+RELEASE_RESULTS = $(abspath $(RELEASE_BUILD))/results/$(PLATFORM)/$(DESIGN)/base
+ECO_START     = $(RELEASE_RESULTS)/6_final.odb
 ECO_CONES     = $(ECO_WORK)/eco/cones.tcl
 ECO_SIGNOFF   = signoff/$(DESIGN)_eco.toml
 

@@ -130,3 +130,38 @@ handoff-check-bad:
 	 grep -q "^handoff_check_views: [0-9]* passed, 3 failed$$" $(HANDOFF_BAD_DIR)/views.log || \
 	  { echo "handoff-check-bad: the run did not end on exactly the missing pin"; exit 1; }
 	@echo "handoff-check-bad: the missing pin $(HANDOFF_BAD_PIN) was found"
+
+# ==================================================================
+# Abstract against release 1.0
+# ==================================================================
+
+# The release's abstract is written the same way from its own layout,
+# and the ECO's must have the same outline, pins and obstructions.
+HANDOFF_RELEASE_DIR = $(abspath build/handoff-release)
+
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare:
+	@test -f $(RELEASE_RESULTS)/6_final.odb || { echo "handoff-compare: no release layout"; exit 1; }
+	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(addprefix $(HANDOFF_RELEASE_DIR)/,lef verilog spef work)
+	@HANDOFF_LAYOUT=$(RELEASE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) HANDOFF_FILL_CELLS="$(FILL_CELLS)" \
+	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_CAPACITANCE_SCALES="$(HANDOFF_CAPACITANCE_SCALES)" \
+	  $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_views.tcl) \
+	  > $(HANDOFF_RELEASE_DIR)/work/views.log 2>&1 || { tail -20 $(HANDOFF_RELEASE_DIR)/work/views.log; exit 1; }
+	python3 scripts/compare_abstracts.py $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_DIR)/lef/$(DESIGN).lef
+
+# An abstract with one pin moved by a site must fail on the pin shapes.
+handoff-compare-bad:
+	@test -f $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef || { echo "handoff-compare-bad: run make handoff-compare first"; exit 1; }
+	@mkdir -p $(HANDOFF_RELEASE_DIR)/bad
+	@awk -v pin=$(HANDOFF_BAD_PIN) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } \
+	  inside && $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
+	  $(HANDOFF_DIR)/lef/$(DESIGN).lef > $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef
+	@if python3 scripts/compare_abstracts.py $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef \
+	     > $(HANDOFF_RELEASE_DIR)/bad/compare.log 2>&1; \
+	  then echo "handoff-compare-bad: the check passed a moved pin"; exit 1; fi
+	@cat $(HANDOFF_RELEASE_DIR)/bad/compare.log
+	@grep -q "^FAIL pin shapes: 1 pins differ.*(first $(HANDOFF_BAD_PIN))" $(HANDOFF_RELEASE_DIR)/bad/compare.log && \
+	 grep -q "^compare_abstracts: [0-9]* passed, 1 failed$$" $(HANDOFF_RELEASE_DIR)/bad/compare.log || \
+	  { echo "handoff-compare-bad: the run did not end on exactly the moved pin"; exit 1; }
+	@echo "handoff-compare-bad: the moved pin $(HANDOFF_BAD_PIN) was found"

@@ -9,7 +9,7 @@
 # so that one call gives the whole list of misses.
 
 SIGNOFF_RUNS   = signoff-run signoff-run-eco
-SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff
+SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff handoff-compare
 SIGNOFF_POWER  = power-breakdown
 
 # The ECO layout is checked as built, without the flow's stages. The
