@@ -199,7 +199,7 @@ foreach entry $::eco_registers {
     [$inst findITerm SCD] connect $previous
     [$sibling findITerm SCD] connect [[$inst findITerm Q] getNet]
     eco_touch $previous
-    set chain_added($sibling_name) $name
+    lappend chain_added($sibling_name) $name
   }
   lassign [$sibling getLocation] x y
   $inst setLocation $x $y
@@ -554,12 +554,14 @@ array set chain_first {}
 array set chain_last {}
 foreach line [split [string trim [read $order_in]] "\n"] {
   regexp {^(\S+) (.*)$} $line -> chain flop
-  if {[info exists chain_added([string map {\\ {}} $flop])]} {
-    set flop_name [string map {\\ {}} $flop]
-    puts $order_out "$chain $chain_added($flop_name)"
-    incr chain_length($chain)
-    if {![info exists chain_first($chain)]} {
-      set chain_first($chain) $chain_added($flop_name)
+  set flop_name [string map {\\ {}} $flop]
+  if {[info exists chain_added($flop_name)]} {
+    foreach added $chain_added($flop_name) {
+      puts $order_out "$chain $added"
+      incr chain_length($chain)
+      if {![info exists chain_first($chain)]} {
+        set chain_first($chain) $added
+      }
     }
   }
   puts $order_out "$chain $flop"
