@@ -42,8 +42,11 @@ ci-model:
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
 
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
+# The frozen release keeps its lock, design and bench checks; coverage
+# and mutants are judged on the patched copy of the ECO, whose RTL it
+# becomes.
 ci-function:
-	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-function
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
 
 # The patched copy of the ECO: its design, bench, coverage and mutants
