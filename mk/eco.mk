@@ -167,3 +167,18 @@ eco-bench-release: eco-source
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_RELEASE_BENCH)/$$name.log | tail -1)" = "BENCH PASS" ]; \
 	  then echo "PASS $$name"; else echo "FAIL $$name: $$(grep -m1 'BENCH FAIL' $(ECO_RELEASE_BENCH)/$$name.log)"; fi; \
 	done
+
+# ==================================================================
+# Picture of the new cells
+# ==================================================================
+
+ECO_IMAGE = $(ECO_REPORTS)/eco_cells.png
+
+.PHONY: eco-image
+eco-image: $(ECO_STAMPS)/gds.done
+	@awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' \
+	  $(RELEASE_RESULTS)/6_final.def > $(ECO_REPORTS)/start_cells.txt
+	ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_START_CELLS=$(ECO_REPORTS)/start_cells.txt ECO_IMAGE=$(ECO_IMAGE) \
+	  $(call draw_layout,flow/eco_image.tcl)
+	convert $(ECO_IMAGE) -resize 800x -colors 32 PNG8:$(ECO_IMAGE:.png=_small.png)
+	@ls -l $(ECO_IMAGE:.png=_small.png)
