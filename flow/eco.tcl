@@ -154,10 +154,47 @@ proc ::eco_driver_of_inst {inst} {
 
 source $::env(ECO_CONES)
 
+# Scan chains of the start database, by flop, as the stitching wrote
+# them. A new register joins the shortest chain, ahead of that chain's
+# flop nearest to it, so that the chains stay balanced.
+array set chain_of {}
+array set chain_members {}
+set handle [open $::env(ECO_SCAN_ORDER)]
+foreach line [split [string trim [read $handle]] "\n"] {
+  regexp {^(\S+) (.*)$} $line -> chain flop
+  set flop [string map {\\ {}} $flop]
+  set chain_of($flop) $chain
+  lappend chain_members($chain) $flop
+}
+close $handle
+
+proc ::eco_scan_neighbour {near} {
+  global block chain_members
+  set shortest ""
+  foreach chain [lsort -integer [array names chain_members]] {
+    if {$shortest eq "" || [llength $chain_members($chain)] < [llength $chain_members($shortest)]} {
+      set shortest $chain
+    }
+  }
+  lassign [$near getLocation] x y
+  set best "NULL"
+  set best_distance 0
+  foreach name $chain_members($shortest) {
+    set flop [$block findInst $name]
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  lappend chain_members($shortest) "added"
+  return $best
+}
+
 # New registers and clock gates take the master, clock, reset and scan
 # enable of a sibling of the same clock and reset. A clock from a new
-# gate replaces the sibling's. New registers join the sibling's scan
-# chain just ahead of it.
+# gate replaces the sibling's.
 array set net_map {}
 array set chain_added {}
 set new_registers {}
@@ -194,12 +231,13 @@ foreach entry $::eco_registers {
     eco_touch $net
   }
   if {[$inst findITerm SCD] ne "NULL"} {
-    set previous [[$sibling findITerm SCD] getNet]
-    [$sibling findITerm SCD] disconnect
+    set next [eco_scan_neighbour $sibling]
+    set previous [[$next findITerm SCD] getNet]
+    [$next findITerm SCD] disconnect
     [$inst findITerm SCD] connect $previous
-    [$sibling findITerm SCD] connect [[$inst findITerm Q] getNet]
+    [$next findITerm SCD] connect [[$inst findITerm Q] getNet]
     eco_touch $previous
-    lappend chain_added($sibling_name) $name
+    lappend chain_added([string map {\\ {}} [$next getName]]) $name
   }
   lassign [$sibling getLocation] x y
   $inst setLocation $x $y
