@@ -14,3 +14,18 @@ sprt_verifier,setup_slack_ns,0.385867
 sprt_verifier,synth_cells,56790
 sprt_verifier,timed_endpoints,84088
 sprt_verifier,wire_length_um,4.02828e+06
+sprt_verifier-eco,bench_lane_epoch_cycles,1023
+sprt_verifier-eco,bench_verdict_latency,20
+sprt_verifier-eco,cell_area_um2,1.35648e+06
+sprt_verifier-eco,core_area_um2,3.12727e+06
+sprt_verifier-eco,die_area_um2,3.22708e+06
+sprt_verifier-eco,excepted_endpoints,24626
+sprt_verifier-eco,exceptions,15
+sprt_verifier-eco,hold_slack_ns,0.069275
+sprt_verifier-eco,max_delays_ns,97.3
+sprt_verifier-eco,period_ns,7.3
+sprt_verifier-eco,power_mw,35.0604
+sprt_verifier-eco,setup_slack_ns,0.351169
+sprt_verifier-eco,synth_cells,56834
+sprt_verifier-eco,timed_endpoints,84108
+sprt_verifier-eco,wire_length_um,4.05313e+06
