@@ -202,7 +202,7 @@ The findings are listed in the following table.
      - Markers at cycles 0, 40 and 80: the pointer of a cut search is needed by the next snapshot 40 cycles later, and the first pass had no bound
      - low
      - Section 6.2 bounds the first pass at 6 x LANES + 3 cycles. A cut search runs on to the end of its first pass, and the next search and its snapshot begin in the cycle after, at cycle L = 6 x LANES + 4 of the new epoch at the latest. Interface row 25 keeps offers clear of the moved snapshot, and the model refuses a case that breaks it. The RTL is corrected by the ECO of release 1.1
-     - Bench ``cuts_selection`` (k = 40, 41 and 50) and ``cuts_traffic`` (k = 45) for the pointer. *Not covered*: the moved snapshot, which row 25 keeps every case away from
+     - Bench ``cuts_selection`` (k = 40, 41 and 50, a full-length first pass cut at k = 40 whose next search begins at cycle 52, a waiting selection that starts as a cut pass, and markers in the cycles around the pass's last decision) and ``cuts_traffic`` (k = 45). *Not covered*: an offer inside the window of interface row 25, which that row forbids
    * - R5-11
      - ``smp_valid`` low for 15 cycles after the marker and a cut at cycle 35, the 20th group: k = 35 by section 3.3 and k = 20 by the note in section 6.6
      - low

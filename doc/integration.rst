@@ -23,7 +23,8 @@ Specification*, called the Block Specification below, and its ports in
 2.1 Files
 ---------
 
-``make handoff`` builds every view from the final layout of the flow
+``make handoff`` builds every view from the final layout of release
+1.1, the functional ECO of the routed release 1.0 layout (section 12),
 into ``build/handoff/`` and then checks them. The views are listed in
 the following table.
 
@@ -215,8 +216,9 @@ Port               Dir  Width  Use
 ``scan_out``       out  8      Chain outputs, bit n ends chain n
 =================  ===  =====  ====================================================
 
-The chains hold 1,494 or 1,495 flops each, so one load takes 1,495
-shift cycles (59.8 us at 25 MHz). Both resets must be held high while
+The chains hold 1,494 or 1,495 flops each (seven of 1,495 and one of
+1,494 since release 1.1), so one load takes 1,495 shift cycles
+(59.8 us at 25 MHz). Both resets must be held high while
 shifting, because the bypass lets them reach the flops directly. The
 SRAMs are not covered by scan. Their BIST inputs are tied off inside
 the block.
@@ -238,8 +240,9 @@ Rail     Limit      Block's own drop    Left to the chip
 ``VSS``  3%         0.030% (0.36 mV)    2.97%
 =======  =========  ==================  ===================
 
-These figures come from the sign-off of run 13, at the power of the
-``workload`` run of the testbench (35.0 mW, typical corner).
+These figures come from the sign-off of the release 1.1 layout in run
+17, at the power of the ``workload`` run of the testbench (35.1 mW,
+typical corner). Release 1.0 gave the same drop.
 
 9. Power
 ========
@@ -250,24 +253,25 @@ specification, at the typical corner (1.20 V, 25 C) with the kit's
 Liberty. The figures are estimates: the activity comes from a
 simulation without cell delays, so glitch power is left out, and the
 SRAM figures rest on the internal-power tables of the SRAM models. The
-figures of run 13 are given in the following table.
+figures of the release 1.1 layout in run 17 are given in the following
+table, with release 1.0's (run 13) for comparison.
 
-=====================  ===============  ==============  ==================  ==============
-Workload               Standard cells   SRAMs (mW)      Share of full load  Target
-                       (mW)                             (standard cells)
-=====================  ===============  ==============  ==================  ==============
-Full load              33.93            0.021           100%
-Two lanes busy         11.85            0.006           34.9%               40% at most
-Idle                   4.07             0.001           12.0%               15% at most
-=====================  ===============  ==============  ==================  ==============
+=====================  ===============  ==============  ==================  ==============  ==============
+Workload               Standard cells   SRAMs (mW)      Share of full load  Release 1.0     Target
+                       (mW)                             (standard cells)    (mW, share)
+=====================  ===============  ==============  ==================  ==============  ==============
+Full load              33.96            0.021           100%                33.93
+Two lanes busy         11.88            0.006           35.0%               11.85, 34.9%    40% at most
+Idle                   4.09             0.001           12.1%               4.07, 12.0%     15% at most
+=====================  ===============  ==============  ==================  ==============  ==============
 
 In idle the always-running clock network at the top level takes
-2.47 mW, the dwell scheduler 0.56 mW and the statistics unit 0.47 mW.
-An idle lane takes 0.007 mW behind its lane gate. Of the 11,957 flops,
-11,654 (97.5%) are clocked through a clock gate (85% at least).
+2.48 mW, the dwell scheduler 0.57 mW and the statistics unit 0.47 mW.
+An idle lane takes 0.007 mW behind its lane gate. Of the 11,959 flops,
+11,656 (97.5%) are clocked through a clock gate (85% at least).
 
-The sign-off's own power check measured 35.03 mW in total on the
-``workload`` run (mode ``func``, typical corner), of which 8.98 mW in
+The sign-off's own power check measured 35.06 mW in total on the
+``workload`` run (mode ``func``, typical corner), of which 9.00 mW in
 the clock network and 0.02 mW in the SRAMs.
 
 10. Integration rules
@@ -303,7 +307,49 @@ The following was not checked, or rests on estimates.
   timed flat at chip level.
 * The IR drop is the block's own, with every TopMetal1 strap fed as an
   ideal supply. The drop of the chip's TopMetal2 grid comes on top.
+* The ECO netlist of release 1.1 is proved equal to the synthesized
+  netlist of the patched RTL. Against the RTL itself, 99 of 37,146
+  compare points (registers behind the statistics unit's multipliers,
+  which the ECO did not touch) rest on 20,000 random cycles.
 * No metal density fill was inserted; the rows hold filler cells
   only. Any fill that the chip adds over the block must stay off
   Metal1 to TopMetal1 inside the outline, and fill on TopMetal2 must
   keep TM2.bR against the chip's straps.
+
+12. Release 1.1
+===============
+
+Release 1.1 corrects the block where an epoch marker cuts an epoch
+between cycle 40 and cycle 800. In release 1.0 a marker during the
+selection's first pass left the round-robin pointer where it was, so
+the next selection took the same candidates again, and a cut after the
+first context had completed started the next epoch with the lanes
+whose contexts happened to be complete. The outcome of a marker in
+every cycle is now given in the Block Specification, section 6.6, and
+the host's obligations around it in the interface specification,
+section 3 (row 25 keeps offers clear of a delayed snapshot).
+
+The change was made as a functional ECO of the routed release 1.0
+layout: 541 cells were added, 398 removed, none moved or resized, and
+1,282 nets were routed again (run 17). The outline, the pins and the place of
+every other cell are unchanged, which the sign-off's frozen check
+holds. The masks are given in the following table.
+
+================================  =====================================================
+Masks                             State in release 1.1
+================================  =====================================================
+Base layers (Activ to Cont)       Changed where cells were added or removed
+Metal1 to Metal5, Via1 to Via4    Changed along the rerouted nets
+TopVia1, TopMetal1                Unchanged (grid straps and supply pins)
+TopMetal2                         Nothing drawn, as before
+================================  =====================================================
+
+The chip must take the GDS, the netlist, the parasitics and the timing
+views again. The abstract has the same outline, pins, obstructions and
+antenna figures as release 1.0's (``make handoff-compare``), so the
+chip's floorplan and routing are unaffected. The constraints are
+unchanged. The two registers that the ECO adds are scan flops in
+chains 5 and 6, which now hold 1,495 flops each, and the longest chain
+is still 1,495 flops. Power rose by less than 0.1 mW in each workload
+(section 9).
+

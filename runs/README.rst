@@ -40,6 +40,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 12   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``clock_leaf_pads.rst``
 13   Sign-off         0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_run13.txt``
 14   Release          0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_release.txt``
+16   Sign-off, ECO    0.000     0.000     +0.351    +0.069    -         0      1,356,480     55.4   ``eco_release_1_1.rst``
+17   Release, ECO     0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -67,6 +69,20 @@ project check passed. Run 14 is the release sign-off (``signoff run
 out the kit's extra DRC rules, which a release of over 10,000 cells
 does not run, and the density rules, which it does not check; the
 extra rules had passed in run 13.
+
+Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
+routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
+from a clean checkout of commit ``bec76f2``: it rebuilt run 13's layout
+and signed it off again (SIGNOFF PASS, the same figures as run 13),
+built the ECO layout and signed it off with its own configuration
+(SIGNOFF PASS, 30 checks), and ran the project's checks on the ECO
+layout, of which only the floorplan check failed, on the balance of
+the scan chains. Its figures were recorded in ``signoff.csv``. Run 17
+builds both layouts from a clean checkout of commit ``fca1bef``, with
+each new register stitched into the shortest chain, and is the release
+sign-off (``signoff run --release``) of the ECO layout followed by the
+project's checks. The ECO stage's incremental global route reports no
+overflow figure of its own, so that column is left empty.
 
 2. Stages
 =========
@@ -113,6 +129,8 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 11   3.457       11.104      32.966      10.5        33.7
 12   4.068       11.852      33.933      12.0        34.9
 13   4.068       11.852      33.933      12.0        34.9
+16   4.094       11.878      33.962      12.1        35.0
+17   4.094       11.878      33.962      12.1        35.0
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two

@@ -15,96 +15,111 @@ dwell. It is a flat block on IHP SG13G2 with five SRAM macros, clocked
 at 137 MHz, and is handed to chip integration as GDS, LEF, Liberty,
 netlist, SPEF, SDC and notes.
 
-![Routed layout, run 13](doc/layout_image.png)
+![Routed layout of release 1.1](doc/layout_image.png)
 
 ## Status
 
-This is release 1.0 of the block. Its design, constraints, flow and
-sign-off configuration are those of commit `c106bb6`; later commits up
-to the release change only documents.
+This is release 1.1 of the block. Its design, ECO, scripts and
+sign-off configurations are those of commit `fca1bef`, with the
+sign-off record of `8411a25`; later commits change only documents. It
+is release 1.0 (commit `cfa400a`, layout of `c106bb6`) with a
+functional ECO on its routed database that corrects what happens when an epoch marker cuts
+an epoch between cycle 40 and cycle 800 (specification, sections 6.6
+and 14; [eco/README.rst](eco/README.rst)). The RTL, tests and layout
+scripts of release 1.0 are unchanged in the repository, so `make`
+still builds release 1.0's routed database, and `make eco` applies
+the patch in `eco/` to a copy and changes that database.
 
-Run 13, `make signoff` from a clean checkout of commit `c106bb6`, ended
-**SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and faults
-not applicable) and every project check passed: floorplan, scan shift,
-four-state reset, TopMetal2, clock report, gated flops, hand-off views
-and the power workloads. `signoff/pending` is empty. The release
-sign-off of the same layout (run 14, `signoff run --release`) also
-passed its 30 checks; it left out the kit's extra DRC rules, which it
-does not run above 10,000 cells (they passed in run 13), and the
-density rules. The block is signed off.
+- **Run 16**, `make signoff` from a clean checkout of `bec76f2`: release
+  1.0's configuration ended **SIGNOFF PASS** (29 checks; frozen,
+  rebuilt, levels, faults not applicable; its figures equal run 13's),
+  and the ECO's configuration ended **SIGNOFF PASS** (30 checks, the
+  frozen check against release 1.0's database among them). Of the
+  project's checks on the ECO layout only the floorplan check failed,
+  on scan balance: both new registers had joined one chain (1,496
+  flops against 1,494). That was fixed in `fca1bef`.
+- **Run 17**, clean checkout of `fca1bef`: both layouts rebuilt, then
+  `signoff run signoff/sprt_verifier_eco.toml --release` on the ECO
+  layout: **SIGNOFF PASS** (31 checks, the record check among them;
+  rebuilt, levels, faults not applicable). It left out the kit's extra
+  DRC rules, which it does not run above 10,000 cells (they passed on
+  run 16's ECO layout), and the density rules. Then
+  every project check on the ECO layout passed: floorplan, scan shift,
+  four-state reset, TopMetal2, clock report, gated flops, hand-off
+  views and their comparison with release 1.0, and the power workloads.
 
-The hand-off views (`make handoff`, part of `make signoff`) are the
-GDS with the SRAMs merged (93 MB), the LEF abstract (176 kB), Liberty
-timing views at the slow, typical and fast corners (2.6 MB together),
-the final netlist (13 MB), SPEF at the three corners (286 MB together)
-and the SDC of both modes as committed and as read on the final layout.
-Their check passed in run 13.
+Release 1.0's configuration was not signed off again in run 17: its
+RTL, scripts and layout are unchanged since run 16, which passed.
+`signoff/pending` is empty. The block is signed off in release 1.1.
 
-The RTL was frozen at `edef809`. One change followed, with its reason
-from the power report: a clock gate for each lane ahead of the lane's
-own gates (specification, sections 9.1 and 13). The die was then made
-1.5 times as wide as tall around the frozen core.
+The hand-off views (`make handoff`) come from the ECO layout. The LEF
+abstract has the same outline, pins, obstructions and antenna figures
+as release 1.0's (`make handoff-compare`). The chip must take the GDS,
+netlist, SPEF and Liberty views again; the constraints are unchanged.
 
 ## Targets and results
 
-Figures come from run 13 (commit `c106bb6`), from the sign-off's report
-and from the project's checks in the same `make signoff`. Power figures
-are typical-corner estimates from testbench activity without cell
-delays. The bench figures come from the bench check of the same run.
+Figures come from run 17 on the ECO layout (commit `fca1bef`), from
+the release sign-off's report and from the project's checks in the
+same run; power figures are typical-corner estimates from testbench
+activity without cell delays.
 
 | Target | Requirement | Result |
 |---|---|---|
-| Compute clock, setup at slow, 5% OCV, 0.22 ns uncertainty | 7.30 ns | +0.386 ns (WNS 0, TNS 0 in every mode and corner) |
-| Hold, every corner and mode, 50 ps uncertainty | >= 0 | +0.070 ns (shift, fast); func fast +0.074 ns |
-| Scan shift at 25 MHz | >= 0 | setup +15.76 ns at slow, hold +0.070 ns at fast |
+| Compute clock, setup at slow, 5% OCV, 0.22 ns uncertainty | 7.30 ns | +0.272 ns (WNS 0, TNS 0 in every mode and corner); release 1.0 +0.386 ns |
+| Hold, every corner and mode, 50 ps uncertainty | >= 0 | +0.069 ns (shift, fast); func fast +0.073 ns |
+| Scan shift at 25 MHz | >= 0 | setup +15.76 ns at slow, hold +0.069 ns at fast |
 | Port budgets and skew at port registers | as specified | pass (sdc and clocks checks) |
 | Clock slew at register pins, typical | <= 150 ps | 105.5 ps |
 | Verdict latency | <= 26 cycles | 20 cycles |
 | Throughput | 1,023 cycles per lane-epoch | 1,023 |
-| Utilization after placement | 52% | 52.0% (55.4% after routing) |
-| Outline | 1.5:1, die area <= 3,230,000 um2 | 2,200.32 x 1,466.64 um, 3,227,077 um2 |
-| Static IR drop | <= 3% per rail | 0.030% (VDD and VSS) |
-| Idle power / full load | <= 15% | 12.0% (4.07 of 33.93 mW) |
-| Two lanes busy / full load | <= 40% | 34.9% (11.85 of 33.93 mW) |
-| Flops behind clock gates | >= 85% | 97.5% (11,654 of 11,957) |
-| DRC (kit deck, main and extra rules), LVS, antenna | clean | clean |
-| Coverage, lines and branches | >= 90% | 99.7%, 98.5% |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 |
-| Equivalence, final netlist to RTL | proved | proved (99 of 37,140 points by 20,000 random cycles) |
+| Utilization after placement | 52% | 52.0% (release 1.0's placement; 55.5% after routing and the ECO) |
+| Outline | 1.5:1, die area <= 3,230,000 um2 | 2,200.32 x 1,466.64 um, 3,227,077 um2 (unchanged) |
+| Static IR drop | <= 3% per rail | 0.030% (VDD 0.0297%, VSS 0.0298%) |
+| Idle power / full load | <= 15% | 12.1% (4.09 of 33.96 mW; release 1.0 12.0%) |
+| Two lanes busy / full load | <= 40% | 35.0% (11.88 of 33.96 mW; release 1.0 34.9%) |
+| Flops behind clock gates | >= 85% | 97.5% (11,656 of 11,959) |
+| DRC (kit deck, main rules), LVS, antenna | clean | clean |
+| Coverage, lines and branches | >= 90% | 99.7%, 98.7% (patched RTL) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (patched RTL) |
+| ECO size (own goals) | added <= 600, removed <= 450, moved 0, resized 0, rerouted nets <= 1,500 | 541 added, 398 removed, 0 moved, 0 resized, 1,282 nets rerouted |
 
-The standard-cell power in run 13 was 4.07 mW idle, 11.85 mW with two
-lanes busy and 33.93 mW at full load; the SRAMs add 0.001, 0.006 and
-0.021 mW by their models. Before the lane gates (run 10) idle was
-15.2% of full load.
+The two equivalence checks stand apart. The ECO netlist is **proved**
+equal to the synthesized netlist of the patched RTL (every output and
+all 11,959 registers' next states, clocks and resets). Against the
+patched RTL, 99 of 37,146 compare points rest on 20,000 random cycles
+rather than a proof: the registers behind the statistics unit's
+multipliers, which the ECO did not touch.
 
-The block has 56,790 cells after synthesis (74,622 placed after the
-clock tree and repair). The plan's size of about 32,000 cells was
-corrected at first synthesis (specification, section 12): the
-scheduler holds the 512 slots three times in flops and the statistics
-unit two epochs of per-lane registers, far above the plan's estimates
-for those units. `LANES` = 8 is kept because a trial at 6 lanes missed
-the two-lane power target. This is a corrected estimate, not a met
-target.
+The block has 56,834 cells after synthesis of the patched RTL (56,790
+in release 1.0) and 74,765 standard cells in the ECO layout (74,622
+in release 1.0). The plan's size of
+about 32,000 cells was corrected at first synthesis (specification,
+section 12): the scheduler holds the 512 slots three times in flops and
+the statistics unit two epochs of per-lane registers. `LANES` = 8 is
+kept because a trial at 6 lanes missed the two-lane power target. This
+is a corrected estimate, not a met target.
 
 ## Open items and known limits
 
 - Mutant survivors (the bars are met): a second SHIFT limit behind the
-  first, two lost resets on pipeline flops that are read only with a
-  reset valid bit or copied from a reset flop, the marker-cycle limit
-  after a compute reset (its early events meet only reset values), the
-  term `!selecting` stuck at 1 in the noise-floor initialization's quiet
-  condition, a lane's result flag stuck at 1, which only holds its lane
-  gate open, and the sample port's clock enable stuck at 1. Each was
-  judged to change no port behaviour; for the marker-cycle limit and the
-  lane's result flag this was confirmed by comparing the port traces of
-  the real and the mutated RTL over several runs.
-- The specification does not say what the round-robin pointer holds
-  when an early marker cuts a selection still in progress. The model
-  moves it at cycle 40; the RTL moves it when the first pass ends. No
-  case cuts an epoch in that window.
+  first, two lost resets on pipeline flops, the marker-cycle limit
+  after a compute reset, `!selecting` stuck at 1 in the noise-floor
+  initialization's quiet condition, a lane's result flag stuck at 1,
+  the sample port's clock enable stuck at 1, and, new in release 1.1,
+  `!cut_pass` stuck at 1 in lane 3's choice, which writes lane 3's
+  chosen slot during a cut first pass while that lane is marked idle.
+  Each was judged to change no port behaviour.
+- Not reached by any case: a marker in the first cycles after a
+  compute reset release, a wrap of the 16-bit stream epoch count, an
+  offer into a full slot pool, and an offer inside the window in which
+  a cut first pass delays the next snapshot (review findings R5-1,
+  R5-9, R5-10, R5-14). The interface
+  specification states each as an obligation or a race.
+- CI took 22 minutes in its last full run on a loaded machine, over
+  the 20-minute aim; the frozen release's coverage and mutants were
+  then left to the ECO's copy.
 - The flow has run at `LANES` = 8 only (review finding DR-15).
-- The padding that brings the trunk's ungated registers near the mean
-  clock arrival costs about 0.6 mW in idle (run 12 record).
 - Power leaves out glitches, and the SRAM power rests on the models'
   internal-power tables.
 
@@ -112,26 +127,27 @@ target.
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | The test command: model self test and case regeneration, sign-off function checks with the lane-gate fault, flow through placement with its checks, equivalence of the placed netlist, early sign-off |
-| `make bench` | Every testbench run on the RTL, with Verilator |
-| `make place` | Synthesis, floorplan, grid, scan, placement |
-| `make layout-finish gds image` | Clock tree, routing, fill, final report, GDS, picture |
-| `make signoff` | The layout from a clean checkout to GDS, the whole sign-off and every project check |
-| `make power-breakdown POWER_STAGE=final` | The three power workloads on the routed layout, by unit and by group |
-| `make handoff` | The integrator's views in `build/handoff/` |
-| `python3 model/generate.py` | Rebuilds every test case from its description |
+| `make ci` (or `bash .ci/run`) | The test command: model self test and case regeneration, the release's lock, design and bench with the lane-gate fault, the ECO copy's design, bench, coverage and mutants, flow through placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make bench` | Every testbench run on the release RTL, with Verilator |
+| `make place`, `make layout-finish gds` | Release 1.0's layout, to placement or to GDS |
+| `make eco` | The patched copy, its synthesis and the ECO on release 1.0's routed database, to GDS |
+| `make eco-bench-release` | The patched bench and cases on the release RTL (three runs fail: the reason for the ECO) |
+| `make signoff` | Both layouts from a clean checkout, both sign-offs and every project check on the ECO layout |
+| `make handoff` | The integrator's views of the ECO layout in `build/handoff/` |
+| `python3 model/generate.py` | Rebuilds every test case of the release from its description |
 
 The project needs the sign-off command `signoff`, the synthesis,
 router, simulator and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys, Verilator, KLayout and the IHP SG13G2 kit
-(`$PDK_ROOT`). `build/` is created by the build.
+(`$FLOW_HOME`), Yosys, Verilator, KLayout, `patch` and the IHP SG13G2
+kit (`$PDK_ROOT`). `build/` is created by the build.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the block specification, with floorplan, clocking, sizes and the frozen outline
-- [doc/interface.rst](doc/interface.rst): ports, words, ring frames and registers
+- [doc/specification.rst](doc/specification.rst): the block specification, with floorplan, clocking, sizes, the frozen outline and release 1.1
+- [doc/interface.rst](doc/interface.rst): ports, words, ring frames, registers, and the host's obligations and races
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator
+- [eco/README.rst](eco/README.rst): the functional ECO of release 1.1
 - [runs/README.rst](runs/README.rst): the table of layout runs and a record of each
-- [tests/cases/README.rst](tests/cases/README.rst), [tb/README.rst](tb/README.rst): test cases and testbench
+- [tests/cases/README.rst](tests/cases/README.rst), [tb/README.rst](tb/README.rst): test cases and testbench of the release (the patch in `eco/` extends both)
