@@ -116,9 +116,10 @@ is a corrected estimate, not a met target.
   a cut first pass delays the next snapshot (review findings R5-1,
   R5-9, R5-10, R5-14). The interface
   specification states each as an obligation or a race.
-- CI took 22 minutes in its last full run on a loaded machine, over
-  the 20-minute aim; the frozen release's coverage and mutants were
-  then left to the ECO's copy.
+- CI took 22 minutes with coverage and mutants run on both the frozen
+  release and the ECO's copy, over the 20-minute aim. With those two
+  checks left to the ECO's copy it took 15 minutes in a fresh clone of
+  `fca1bef` with an empty HOME (6 steps passed).
 - The flow has run at `LANES` = 8 only (review finding DR-15).
 - Power leaves out glitches, and the SRAM power rests on the models'
   internal-power tables.
