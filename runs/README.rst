@@ -42,6 +42,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 14   Release          0.000     0.000     +0.386    +0.070    37        0      1,355,212     55.4   ``excerpts/signoff_release.txt``
 16   Sign-off, ECO    0.000     0.000     +0.351    +0.069    -         0      1,356,480     55.4   ``eco_release_1_1.rst``
 17   Release, ECO     0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
+18   Sign-off, ECO    0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -81,7 +82,11 @@ the scan chains. Its figures were recorded in ``signoff.csv``. Run 17
 builds both layouts from a clean checkout of commit ``fca1bef``, with
 each new register stitched into the shortest chain, and is the release
 sign-off (``signoff run --release``) of the ECO layout followed by the
-project's checks. The ECO stage's incremental global route reports no
+project's checks. Run 18 is ``make signoff`` from a clean checkout of
+commit ``8411a25`` (the same build inputs with the recorded figures): both
+configurations passed, the ECO's 31 checks with the kit's extra DRC
+rules, and every project check passed, with run 17's figures. The ECO
+stage's incremental global route reports no
 overflow figure of its own, so that column is left empty.
 
 2. Stages

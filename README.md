@@ -48,8 +48,13 @@ the patch in `eco/` to a copy and changes that database.
   four-state reset, TopMetal2, clock report, gated flops, hand-off
   views and their comparison with release 1.0, and the power workloads.
 
-Release 1.0's configuration was not signed off again in run 17: its
-RTL, scripts and layout are unchanged since run 16, which passed.
+- **Run 18**, `make signoff` from a clean checkout of `8411a25` (the
+  build inputs of `fca1bef` and the recorded figures): release 1.0's
+  configuration **SIGNOFF PASS** (30 checks, the record among them),
+  the ECO's configuration **SIGNOFF PASS** (31 checks, the record
+  among them, the kit's extra DRC rules included), and every project
+  check on the ECO layout passed. Its figures equal run 17's.
+
 `signoff/pending` is empty. The block is signed off in release 1.1.
 
 The hand-off views (`make handoff`) come from the ECO layout. The LEF
