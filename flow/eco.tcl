@@ -82,10 +82,11 @@ proc ::eco_touch {net} {
   }
 }
 
+# A later ECO names its cells apart from those of the one before.
 set ::eco_serial 0
 proc ::eco_new_net {} {
   global block
-  set name "eco_net_[incr ::eco_serial]"
+  set name "$::env(ECO_NAMES)_net_[incr ::eco_serial]"
   set net [odb::dbNet_create $block $name]
   $net setSigType SIGNAL
   return $net
@@ -97,7 +98,7 @@ proc ::eco_new_inst {master_name} {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set name "eco_cell_[incr ::eco_serial]"
+  set name "$::env(ECO_NAMES)_cell_[incr ::eco_serial]"
   return [odb::dbInst_create $block $master $name]
 }
 
