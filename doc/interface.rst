@@ -72,8 +72,8 @@ later. One frame can enter in every ring cycle.
 -------------
 
 The registers are listed in the following table. Status registers are
-a snapshot of the compute side that is refreshed continuously and is at
-most 12 ring cycles old.
+a snapshot of the compute side that crosses to the ring continuously,
+and a read returns a value of the window of row 21 in section 3.2.
 
 =======  ================  ====  ============  ==================================================================
 Address  Name              Type  Reset         Contents
@@ -97,52 +97,150 @@ Address  Name              Type  Reset         Contents
 0x1B     ``MEM_COMMAND``   WO    reads 0       [0] READ, [1] WRITE (WRITE wins); an error response while BUSY
 0x1C     ``MEM_RDATA_LO``  RO    0             Read data, bits 31:0
 0x1D     ``MEM_RDATA_HI``  RO    0             Read data, bits 63:32
-0x1E     ``MEM_STATUS``    RO    0             [0] BUSY, [1] DONE, [2] REFUSED; DONE and REFUSED clear at the next MEM_COMMAND
+0x1E     ``MEM_STATUS``    RO    0             [0] BUSY, [1] DONE, [2] REFUSED; DONE and REFUSED clear when an access starts
 =======  ================  ====  ============  ==================================================================
 
-``IDLE`` means that no lane is running or loaded and no result is
-held, as the Block Specification, section 6.1 defines them. ``HALTED``
-is the ``HALT`` bit in force on the compute side. It follows the
-completion of the bit's transfer, whether or not lanes still run. ``INIT_BUSY`` is set while a noise-floor initialization is
-pending or running. ``VOID_COUNT``, ``DROP_COUNT`` and the status are
+``IDLE`` means that the block is quiet: no lane is running or loaded,
+no result is held (Block Specification, section 6.1), and no selection
+or loading runs. ``HALTED`` is the ``HALT`` bit in force on the compute
+side, whether or not lanes still run. ``INIT_BUSY`` is set while a
+noise-floor initialization is pending or running, and from the
+assertion of a compute reset until the initialization that follows it
+has ended. ``VOID_COUNT``, ``DROP_COUNT`` and the status are
 compute-side values and clear at a compute reset. The configuration
 registers (0x01 to 0x08) are ring-side and clear at a ring reset. A
-memory select of 5 to 7 is refused.
+``MEM_COMMAND`` write with a memory select of 5 to 7 sets ``REFUSED``
+at once. One with neither command bit set, or one answered with an
+error response, changes no ``MEM_STATUS`` bit.
 
 3. Obligations and races
 ========================
 
 Some requests meet on one resource, or cross between ``ring_clk`` and
-``clk`` at a time that depends on the phase of the two clocks. The
-following table lists each such case with its outcome where the design
+``clk`` at a time that depends on the phase of the two clocks. Each
+such case is one of three classes. A request in the ``clk`` domain is
+modelled: its outcome is fixed to the cycle. A request that crosses
+the clocks is a race: its outcome is one of a few, which are listed. An
+obligation remains only where the block gives no usable outcome, and
+the host or the stream source must then keep it. Cycles are ``clk``
+cycles, and cycles after a compute reset are numbered as in the Block
+Specification, section 3.2. The cycle of a ring frame is the one in
+which the host presents it, and a quiet cycle is one in which the
+condition of ``STATUS.IDLE`` (section 2.2) holds.
+
+3.1 Crossings
+-------------
+
+A ring write acts on the compute side through one of two four-phase
+handshakes with two-flop synchronizers. The configuration transfer
+carries every ring-side configuration register and the ``COMMAND``
+bits in one word, and the compute side loads all of them at one
+``clk`` edge. The memory access crossing carries one ``MEM_COMMAND``
+and returns its result. The time at which a write takes effect
+therefore depends on the phase of the two clocks, but it lies in a
+window that holds for any phase, as the following table gives.
+
+The edge of a frame is the ``ring_clk`` edge that takes it. A
+synchronizer whose first stage resolves late adds one edge, which the
+latest figure includes. The last column gives the window in ``clk``
+cycles after the stated cycle c of a frame in the testbench, which
+presents a frame a quarter ring period after a ring edge, at the first
+such point after the ``clk`` edge that ends cycle c (``ring_clk``
+50 ns, ``clk`` 7.3 ns). W1 and W2 each span one ring period and the
+late edge.
+
+====  ======================================  =============================================  ===========
+Name  Crossing                                Takes effect                                   Testbench
+====  ======================================  =============================================  ===========
+W1    Configuration register or ``COMMAND``   In the cycle that starts with the third clk    22 to 30
+                                              edge after the second ring edge after the
+                                              edge of the frame, or with the fourth
+W2    ``MEM_COMMAND`` reaches the compute     In the cycle that starts with the third clk    15 to 23
+      side                                    edge after the first ring edge after the edge
+                                              of the frame, or with the fourth
+W3    ``MEM_STATUS.BUSY`` clears              7 to 10 ring cycles after the edge of the      53 to 81,
+                                              frame, plus the cycles that the access waits   plus the
+                                              for its port                                   wait
+====  ======================================  =============================================  ===========
+
+A write takes effect in cycle k when cycle k is the first whose logic
+sees the new value. An epoch takes the configuration in force in the
+cycle after its marker, and a restart acts at a marker when it has
+taken effect by the marker's own cycle. The selection at cycle 40 sees
+``HALT`` and ``INIT_BUSY`` of cycle 40.
+
+The handshake of a configuration transfer lasts up to 12 ring cycles
+from the edge of its frame. A write whose frame is taken during that
+time is queued and sent when the handshake ends. It takes effect no
+earlier than its own W1 and no earlier than the write before it. It
+takes effect no later than the end of its own W1 or 12 ring cycles and
+4 ``clk`` cycles after the edge of the previous frame, whichever is
+later (in the testbench, 78 cycles after the end of the window of the
+previous write). Because every transfer carries all the registers,
+writes take effect in order, and an epoch never sees part of a write
+or a write without the writes before it.
+
+An ``NF_INIT`` command holds selections and sets ``INIT_BUSY`` from
+the cycle after it takes effect. The run starts in the first quiet
+cycle from then on, writes one entry in every cycle and ends 257
+cycles after its start, when ``INIT_BUSY`` clears. ``cand_ready``
+falls in the second cycle after the command takes effect and rises in
+the cycle after the end.
+
+A compute reset asks the ring side for a transfer of the ring
+registers from the assertion of ``rst_n``, and keeps asking until the
+compute side has taken one, so a transfer follows every reset of at
+least the minimum length (Block Specification, section 9.2). For a
+reset of L ``clk`` cycles it takes effect in a cycle k0 from 24 - L to
+39 - L, but not before cycle 6, and the latest cycle is never below 7
+(k0 is 16 to 31 for L = 8). Until k0 the compute side holds the
+register defaults. ``INIT_BUSY`` is set and ``cand_ready`` is low from
+the assertion, and the pool shows slot 0 free from cycle 1. The
+initialization starts in cycle k0 + 1 and ends in cycle k0 + 258, and
+``cand_ready`` rises in cycle k0 + 259.
+
+3.2 Cases
+---------
+
+The following table lists each case with its outcome where the design
 fixes it, the allowed outcomes where the order is free, or the
-obligation that the host or the stream source must keep. Cycles are
-``clk`` cycles. The cycle of a ring frame is the one in which the host
-presents it, and a quiet cycle is one in which ``STATUS.IDLE`` holds.
+obligation that the host or the stream source must keep.
 
 ===  ==============================  ==========  ============================================  ==============================================
 Row  Condition                       Class       Outcome or obligation                         Reason
 ===  ==============================  ==========  ============================================  ==============================================
-1    Candidate offered from cycle    Obligation  No offer in that window. A candidate that     The transfer waits for ``cand_ready`` and
-     16 to cycle 40 after a marker               must join the selection at cycle 40 is        activation waits for the record and LLR ports,
-                                                 offered before cycle 16.                      so a candidate becomes active up to 16 cycles
-                                                                                               after the offer, on either side of the
-                                                                                               snapshot.
-2    Candidate offered within 40     Obligation  No offer within 40 cycles of the cycle in     Intake takes the lowest free slot. The slot is
-     cycles of a slot being freed                which an ended candidate's slot is freed.     freed a few cycles after the verdict is
-                                                                                               written, and the search for it takes two more.
-                                                                                               The slot taken sets the round-robin order of
-                                                                                               later selections.
+1    Candidate offered near the      Modelled    The candidate joins the snapshot of a         Offers, the snapshot and the ports that delay
+     snapshot of a selection                     selection that starts in cycle s if it        activation are all in the clk domain.
+                                                 became active in cycle s-1 or earlier and
+                                                 its ending verdict was not written before s,
+                                                 and the next selection otherwise (Block
+                                                 Specification, section 6.1.4). Activation
+                                                 follows the transfer by 1 to ``LANES`` + 1
+                                                 cycles (section 6.1.3).
+2    Candidate offered near a slot   Modelled    The transfer takes the slot that the pool     As row 1. The slot taken sets the round-robin
+     being freed                                 shows in its own cycle, which is the result   order of later selections, so the order is
+                                                 of the two-step search of the Block           fixed exactly.
+                                                 Specification, section 6.1.2 after the last
+                                                 change of the allocation. After releases in
+                                                 consecutive cycles the slot shown can be one
+                                                 freed two cycles before, or one that is no
+                                                 longer the lowest free slot. Releases are
+                                                 issued one a cycle in the order of section
+                                                 6.1.5.
 3    Candidate offered while the     Modelled    Taken into a slot as usual (Block             Intake does not depend on the stream.
      stream is stopped or after it               Specification, section 6.1).
-4    Configuration or ``COMMAND``    Obligation  No such write in that window.                 A configuration applies at the first marker
-     write from 200 cycles before a                                                            after its transfer, which ends up to 200
-     marker to 60 cycles after it                                                              cycles after the write by the phase of the two
-                                                                                               clocks. ``HALT`` and the commands act at the
-                                                                                               selection at cycle 40.
-5    ``HALT`` written from 200       Obligation  No ``HALT`` write in that window.             ``HALT`` acts when its transfer ends, up to
-     cycles before to 20 cycles                                                                200 cycles after the write, so the selection
-     after cycle 40 after a marker                                                             may or may not run.
+4    Configuration or ``COMMAND``    Race        The write is in force for the epoch of a      The configuration crosses in a handshake
+     write near a marker                         marker if it takes effect (W1) no later       whose end moves with the phase of the two
+                                                 than the cycle after the marker, and from     clocks. The epoch latches all registers of
+                                                 the next marker otherwise. ``RESTART`` makes  one transfer at one edge.
+                                                 the marker start epoch 0 if it takes effect
+                                                 no later than the marker's cycle, and the
+                                                 next marker otherwise. Writes take effect in
+                                                 order.
+5    ``HALT`` written near the       Race        The selection is skipped if the write that    As row 4. ``HALT`` is read in cycle 40.
+     selection at cycle 40                       sets ``HALT`` takes effect (W1) in cycle 40
+                                                 or earlier, and runs otherwise. A write that
+                                                 clears ``HALT`` acts the other way round.
 6    Discarded service in an epoch   Modelled    No verdict, no write and no void count        The discard flag is set before the chain runs
      that a stream restart makes                 (Block Specification, section 6.2).           and the chain skips the count for it.
      void
@@ -152,29 +250,44 @@ Row  Condition                       Class       Outcome or obligation          
 8    ``NF_INIT`` while lanes can     Modelled    The initialization stays pending,             It waits for the block to be quiet (Block
      never drain, because the                    ``INIT_BUSY`` stays set and ``cand_ready``    Specification, section 8.2).
      stream stops inside an epoch                stays low.
-9    Selection near the end of an    Obligation  No active candidate, or no cycle 40 after a   The start follows the transfer of the command,
-     initialization while                        marker, from 256 cycles after the first       so the end moves with the phase of the two
-     candidates are active                       quiet cycle after the ``NF_INIT`` write to    clocks, and the selection runs only after it.
-                                                 500 cycles after the first quiet cycle that
-                                                 is 200 cycles or more after it.
-10   Candidate offered during an     Obligation  No offer from 24 cycles before the            ``cand_ready`` is low until the end, which
-     initialization                              ``NF_INIT`` write until the end of row 9. A   moves with the phase, so the transfer and the
-                                                 host waits for ``INIT_BUSY`` clear.           selection that takes the candidate move with
-                                                                                               it.
-11   Indirect noise-floor write      Obligation  No noise-floor write from 20 cycles before    The indirect write and the initialization's
-     during an initialization                    the ``NF_INIT`` write until the end of row    write of the same entry can land in either
-                                                 9.                                            order.
-12   ``MEM_COMMAND`` while the       Obligation  The host waits for ``MEM_STATUS.BUSY``        A command while BUSY is answered with an error
-     previous access may be busy                 clear. An access ends within 300 cycles, and  response and dropped. The access crosses both
-                                                 a noise-floor read that meets an              clocks and waits for a free port, so its end
-                                                 initialization within 300 cycles of its end.  moves with the phase.
-13   Indirect write while ``HALT``   Obligation  ``HALT`` is not written from 200 cycles       The write is accepted or refused in the cycle
-     may change                                  before ``MEM_COMMAND`` until the access       in which it reaches the compute side, which
-                                                 ends.                                         moves with the phase.
-14   Indirect write under ``HALT``   Obligation  ``IDLE`` does not change from 20 cycles       As row 13.
-     while ``IDLE`` may change                   before ``MEM_COMMAND`` until the access
-                                                 ends. A host writes once ``STATUS`` shows
-                                                 ``IDLE``.
+9    Selection near the end of an    Race        The selection at cycle 40 runs if the run     The run starts when the command has crossed
+     initialization                              has ended by cycle 40 (section 3.1), and is   and the block is quiet, so its end moves with
+                                                 skipped otherwise. In a block that is quiet   the phase.
+                                                 when the command takes effect, the end falls
+                                                 280 to 288 cycles after the stated cycle of
+                                                 the write in the testbench.
+10   Candidate offered during an     Race        The offer is taken when ``cand_ready``        ``cand_ready`` is low while ``INIT_BUSY`` is
+     initialization                              rises, in the cycle after the end of the      set, and the end moves with the phase.
+                                                 run, and takes the lowest free slot as
+                                                 usual. An offer before ``cand_ready`` falls
+                                                 is taken at once.
+11   Indirect noise-floor write      Race        The entry holds ``NF_START`` if the write     The run writes every entry, and the ring
+     during an initialization                    reaches the port before the first write of    waits for the port while the run holds it.
+                                                 the run, and the written value if it
+                                                 reaches it later, because it then waits for
+                                                 the run to end.
+12   ``MEM_COMMAND`` while the       Race        The command is answered with an error         ``BUSY`` clears when the handshake of the
+     previous access may be busy                 response and dropped if its frame is taken    access ends, which moves with the phase and
+                                                 while ``MEM_STATUS.BUSY`` is set (W3), the    with the port traffic.
+                                                 ring edge at which ``BUSY`` clears included.
+                                                 It then changes no ``MEM_STATUS`` bit.
+                                                 Otherwise it starts an access. A noise-floor
+                                                 read waits for the end of a running
+                                                 initialization.
+13   Indirect write while ``HALT``   Race        The write is accepted if ``HALT`` is in       The write is accepted or refused in the cycle
+     may change                                  force and the block is quiet in the cycle of  in which it reaches the compute side.
+                                                 W2, and refused otherwise. With no
+                                                 configuration transfer in its handshake
+                                                 (section 3.1), a ``CONTROL`` write whose
+                                                 frame is taken two or more ring cycles
+                                                 before the ``MEM_COMMAND`` frame is always
+                                                 in force by then, and one taken after it
+                                                 never is. A queued ``CONTROL`` write can
+                                                 take effect after W2.
+14   Indirect write under ``HALT``   Race        Accepted if the block is quiet in the cycle   As row 13. With ``HALT`` in force no selection
+     while ``IDLE`` may change                   of W2, refused otherwise. A host that writes  starts, so a quiet block stays quiet.
+                                                 once one ``STATUS`` read shows ``HALTED``
+                                                 and ``IDLE`` gets an accepted write.
 15   Indirect write to the record    Modelled    The candidate continues with the written      The write is accepted only in an idle block,
      or LLR word of a slot in use                words (Block Specification, section 8.3).     where no lane or result holds the words.
 16   ``MEM_STATUS`` or               Race        ``MEM_STATUS`` reads BUSY or the final        The end of the access moves with the phase.
@@ -192,50 +305,84 @@ Row  Condition                       Class       Outcome or obligation          
      entry
 20   Read of a word not written      Race        Any value.                                    SRAM contents are not defined at power-up and
      since power-up                                                                            no reset clears them.
-21   ``STATUS`` read while E         Race        Any value that E holds from 150 cycles        The status snapshot is up to 12 ring cycles
-     changes                                     before the read frame to 60 cycles after it.  old and crosses the clocks.
+21   ``STATUS`` read while E         Race        Any value that E holds from 150 cycles        The snapshot crosses the clocks in a handshake
+     changes                                     before the stated cycle of the read frame to  that repeats at least every 8 ring cycles. The
+                                                 60 cycles after it.                           window adds the entry delay of the frame and a
+                                                                                               margin.
 22   ``VOID_COUNT``, ``DROP_COUNT``  Race        Any value that the count holds in the window  As row 21.
      or ``ACTIVE_COUNT`` read while              of row 21.
      it changes
-23   Timed ring frames closer than   Obligation  A host that times frames against the stream   The windows of this table are counted from the
-     35 cycles                                   keeps them 35 cycles apart and in time        frame's stated cycle. A master that waits for
-                                                 order.                                        each response (up to three ring cycles) enters
-                                                                                               a closer frame late by an amount that moves
-                                                                                               with the phase.
+23   Timed ring frames closer than   Race        Every window of this table is counted from    A master that waits for each response enters
+     35 cycles                                   the edge that takes the frame. A frame        a closer frame late by an amount that moves
+                                                 entered late moves its windows by the         with the phase.
+                                                 delay. The testbench enters a frame two ring
+                                                 cycles or more after the one before.
 24   Ring frame in the last 60       Modelled    Served as any other frame.                    The ring slave does not depend on the stream.
      cycles of the stream or after
      it
-25   Candidate offered after a       Obligation  No offer from cycle 16 to cycle L + 16 after  The search of the cut epoch runs on to the end
-     marker that cuts an epoch from              that marker. Where the epoch that it starts   of its first pass, and the snapshot of the
-     cycle 40 to cycle 40 + L                    is cut in turn before the first pass of its   next selection is taken only then, at a cycle
-                                                 own search can end, the same holds after the  that depends on the pool (Block Specification,
-                                                 next marker, up to 16 cycles after the        section 6.2, which gives L).
-                                                 delayed search begins.
-26   Candidate offered while all     Obligation  No offer while every slot is in use.          The host sees a slot freed only through its
-     512 slots are in use                        ``cand_ready`` stays low and the transfer     verdict. The slot is freed close to the cycle
-                                                 waits until a slot is freed (Block            in which the verdict leaves, so row 2 applies
-                                                 Specification, section 6.1).                  to the offer that takes it.
-27   Services within 200 cycles of   Obligation  The first epoch with services starts 200      A configuration applies at the first marker
-     the stream start                            cycles or more after the stream starts, that  after its transfer, which ends up to 200
-                                                 is after the first group that follows the     cycles after the write. Its services are the
-                                                 last configuration write.                     first work that uses it.
-28   Selection within 200 cycles of  Obligation  No cycle 40 after a marker earlier than 200   As row 5. ``HALT`` acts when its transfer
-     the stream start with ``HALT``              cycles after the stream starts.               ends, so the selection may or may not run.
-     written before the stream
+25   Candidate offered after a       Modelled    The selection of the new epoch starts in the  As row 1. The end of the cut pass depends on
+     marker that cuts an epoch from              cycle after the last decision of the cut      the pool, which the model follows cycle by
+     cycle 40 to cycle 40 + L                    first pass if that is later than its cycle    cycle.
+                                                 40, and takes its snapshot then (section
+                                                 6.1.4). A candidate joins it as row 1 gives.
+26   Candidate offered while all     Modelled    ``cand_ready`` stays low and the offer is     As row 1. A valid and ready link needs no
+     512 slots are in use                        held. After the first release, in cycle f,    spacing rule from the host.
+                                                 it is taken in cycle f+4 into the slot shown
+                                                 then (section 6.1.2).
+27   Services in the first epochs    Modelled    A configuration written before the stream is  The transfer of the last write ends within 14
+     after the stream start                      in force at every marker when 14 ring cycles  ring cycles of its frame (section 3.1), and no
+                                                 or more pass from the frame of the last       selection runs after a compute reset until the
+                                                 write to the stream start, as in the          initialization has ended.
+                                                 testbench. After a compute reset it is in
+                                                 force at every selection (section 3.1).
+28   Selection with ``HALT``         Modelled    As row 27, ``HALT`` written before the        As row 27.
+     written before the stream                   stream holds every selection.
 29   Candidate active when E wraps   Obligation  No candidate is active at the 65,536th        The code phase is formed from the 16-bit E, so
      from 65,535 to 0                            marker after epoch 0. A host restarts the     after the wrap a service runs at the phase of
                                                  stream (``COMMAND.RESTART``) with each        epoch 0 and not at its true phase (Block
                                                  replay of the snapshot, before E wraps.       Specification, section 3.2).
-30   Groups in the first cycles      Race        Groups in cycles 1 and 2 after ``rst_n`` is   The sample port leaves reset behind its own
-     after a compute reset                       first sampled high are ignored and not        synchronizer. ``rst_n`` is asynchronous, and a
-                                                 counted, markers included. A group in cycle   release close to a ``clk`` edge can be seen
-                                                 3 is taken or ignored, and one from cycle 4   one edge later (Block Specification, section
-                                                 on is taken. A marker that is ignored is not  3.2).
-                                                 lost silently, because the groups up to the
+30   Groups in the first cycles      Race        Groups in cycles 1 and 2 are ignored and not  The sample port leaves reset behind its own
+     after a compute reset                       counted, markers included. A group in cycle   synchronizer. ``rst_n`` is asynchronous, and a
+                                                 3 is taken or ignored, and one from cycle 4   release close to a ``clk`` edge can be seen
+                                                 on is taken. A marker that is ignored is not  one edge later (Block Specification, section
+                                                 lost silently, because the groups up to the   3.2).
                                                  next marker are dropped and counted in
-                                                 ``DROP_COUNT``. A stream source that starts
-                                                 with the reset sends its first marker at
-                                                 cycle 4 or later.
+                                                 ``DROP_COUNT``.
+31   Indirect access that a ring or  Race        After a ring reset the compute side           Each side of the handshake returns to idle on
+     compute reset meets                         completes an access that it has taken, once,  its own reset. The compute side answers only a
+                                                 and returns no result. ``MEM_STATUS`` and     request that is still raised, and the ring
+                                                 ``MEM_RDATA`` read 0 until a new access       side keeps its request raised until it sees
+                                                 ends, and a new ``MEM_COMMAND`` waits until   the answer.
+                                                 the old access has ended, then runs as
+                                                 usual. After a compute reset, an access
+                                                 whose answer the ring side has not seen is
+                                                 taken again in cycle 6 or later. A read then
+                                                 returns the word, and a write is decided
+                                                 again as row 13 gives, whether or not it was
+                                                 done before the reset. An access whose
+                                                 answer the ring side has seen is not
+                                                 repeated.
+32   ``COMMAND`` frame taken before  Race        A command that the compute side has not       A compute reset clears the acknowledge, and
+     or during a compute reset                   taken before the reset is carried by the      the ring side keeps its request raised until
+                                                 transfer after the reset, which takes effect  it has seen the acknowledge, so the compute
+                                                 in k0 (section 3.1), or by the one after it   side can take the held word again.
+                                                 when it was written during the handshake of
+                                                 that transfer. One that it has taken, but
+                                                 whose handshake has not ended, is lost or
+                                                 taken again in k0. One whose handshake has
+                                                 ended is lost. A ``RESTART`` taken in k0
+                                                 acts at the first marker after k0 (row 4),
+                                                 which changes nothing that can be seen when
+                                                 it is the first marker after the reset.
+                                                 ``NF_INIT`` taken in k0 has no further
+                                                 effect.
+33   Status read soon after a ring   Race        A read of ``STATUS``, ``VOID_COUNT``,         The ring-side copies clear at a ring reset.
+     reset                                       ``DROP_COUNT`` or ``ACTIVE_COUNT`` whose      The first snapshot after the reset arrives 5
+                                                 frame is taken within 14 ring cycles of the   to 7 ring cycles after the rise and can hold
+                                                 rise of ``ring_rst_n`` returns 0 or any       values from before the reset, and the next one
+                                                 value that the register held from the         is current.
+                                                 assertion of ``ring_rst_n`` on. Later reads
+                                                 follow rows 21 and 22.
 ===  ==============================  ==========  ============================================  ==============================================
 
 4. PRN table

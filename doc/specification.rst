@@ -92,13 +92,14 @@ group), so its results never wait for the next marker or for
 * Groups that arrive after an epoch has closed and before the next
   marker, and groups before the first marker after a compute reset,
   are dropped and counted in ``DROP_COUNT``.
-* After a compute reset the sample port takes groups from cycle 3,
-  where cycle 1 is the ``clk`` cycle that ends with the first rising
-  edge at which ``rst_n`` is high. Groups in earlier cycles, markers
+* Cycles after a compute reset are numbered from cycle 1, the ``clk``
+  cycle that ends with the first rising edge at which ``rst_n`` is
+  high. The interface specification counts in the same way. The sample
+  port takes groups from cycle 3. Groups in earlier cycles, markers
   included, are ignored and not counted, because the port is still in
   reset behind its synchronizer. ``rst_n`` is asynchronous, so a
-  release close to a ``clk`` edge can be seen one edge later, and every
-  cycle number then moves by one.
+  release close to a ``clk`` edge can be seen one edge later, and the
+  port then takes groups from cycle 4.
 * Gaps in ``smp_valid`` inside an epoch are allowed. Cycles without a
   group do not advance any NCO or accumulator.
 
@@ -106,11 +107,11 @@ The stream epoch number ``E`` (16 bits, wrapping) is 0 for the epoch
 started by the first marker after a compute reset and grows by one at
 every later marker, cutting or not. A stream restart command
 (section 8) makes the first marker after its transfer start epoch 0
-again. The code phase of section 4.2 is formed from this 16-bit
-value, so a candidate that is active when ``E`` wraps from 65,535 to 0
-is served at the phase of epoch 0 and not at its true phase. The
-epoch started by that marker is void for every lane,
-because its contexts were built for the old count.
+again, and the epoch started by that marker is void for every lane,
+because its contexts were built for the old count. The code phase of
+section 4.2 is formed from this 16-bit value, so a candidate that is
+active when ``E`` wraps from 65,535 to 0 is served at the phase of
+epoch 0 and not at its true phase.
 
 3.3 Timing reference
 --------------------
@@ -248,18 +249,18 @@ in its LLR word, which is cleared at intake. The noise floor ``N``
 (32-bit unsigned) is held per noise-floor entry. With the service's
 ``K1`` and ``K2`` (16-bit unsigned):
 
-    Y     = (LLR << 8) - K2 * N          formed at cycle 40 of the epoch
+    Y     = (LLR << 8) - K2 * N          formed at the prefetch
     LLR'  = sat32((Y + K1 * P) >>> 8)    equal to sat32(LLR + ((K1 * P - K2 * N) >>> 8))
     N'    = N + ((Pn - N) >>> 4)
     count' = count + 1
 
-The LLR word and the noise floor are read at cycle 40 after the
-epoch's marker, after every write of the results of the epoch before
-(section 6.4). The LLR of every lane therefore uses the noise floor as
-it stood before any update by the results of its own epoch. The
-noise-floor updates of one epoch apply in processing order, each on the
-value left by the one before, so two lanes on one entry in one epoch
-have a defined result.
+The LLR word and the noise floor are read by the prefetch in the cycles
+that section 6.1.3 gives, after every write of the results of the epoch
+before (section 6.4). The LLR of every lane therefore uses the noise
+floor as it stood before any update by the results of its own epoch.
+The noise-floor updates of one epoch apply in processing order, each on
+the value left by the one before, so two lanes on one entry in one
+epoch have a defined result.
 
 5.3 Outcome
 -----------
@@ -278,10 +279,12 @@ and the candidate stays active. The LLR word is written in every case.
 
 The block holds up to 512 candidates in slots. Slot bit 8 selects the
 bank (``rec_bank0`` and ``llr_bank0`` for slots 0 to 255). Intake takes
-the lowest free slot. A candidate becomes active at most 16 cycles
-after its transfer, once its record and cleared LLR word are written.
-``cand_ready`` is low while every slot is in use, and a transfer then
-waits until a slot is freed. Intake does not depend on the sample
+the lowest free slot that the pool's search shows. A candidate
+becomes active at most ``LANES`` + 1 cycles after its transfer, once
+its record and cleared LLR word are written. ``cand_ready`` is low
+while every slot is in use, and a transfer then waits until a slot is
+freed. Sections 6.1.1 to 6.1.6 give the cycles of intake, activation
+and release exactly. Intake does not depend on the sample
 stream, so a candidate offered while the stream is stopped is taken
 into a slot and waits for the selection after the next marker.
 
@@ -295,6 +298,210 @@ written, or until it is void, discarded or dropped. Verdicts waiting
 in the verdict queue or the output register are not held, so a low
 ``vrd_ready`` keeps no slot in use and does not delay an
 initialization or an indirect write.
+
+6.1.1 Candidate link
+--------------------
+
+The candidate link takes at most one candidate every five cycles.
+Cycles are ``clk`` cycles numbered as in section 3.3, and the transfer
+cycle ``t`` is the cycle in which ``cand_valid`` and ``cand_ready`` are
+both high. A transfer writes the candidate word into an intake buffer
+together with the slot that the pool offers in that cycle, and the
+buffer is written to the slot's record word and LLR word in the cycles
+after it. ``cand_ready`` does not depend on ``cand_valid`` or on the
+sample stream.
+
+``cand_ready`` is high in cycle c exactly when all of the following
+hold:
+
+1. ``INIT_BUSY`` was clear in cycle c-1 on the compute side
+   (section 8.2). It is set from the assertion of a compute reset
+   until the initialization that follows the reset has ended;
+2. the last search of the pool complete by cycle c-1 found a free slot
+   (section 6.1.2);
+3. the candidate of the last transfer became active in cycle c-4 or
+   earlier, and there has been no transfer since.
+
+The link is therefore closed from the cycle after a transfer and opens
+again in the fourth cycle after the candidate becomes active. With no port conflict a
+candidate becomes active in cycle t+1 and the next transfer can come in
+cycle t+5. ``cand_ready`` falls at the assertion of a compute reset,
+without waiting for a ``clk`` edge, and condition 1 keeps it low until
+the initialization after the reset has ended.
+
+6.1.2 Slot taken
+----------------
+
+A slot is allocated at the end of the cycle in which its candidate
+becomes active, and is free again at the end of the cycle in which it
+is freed (section 6.1.5). Every cycle that changes the allocation
+starts a search of the pool in two steps, one cycle each. A change in
+cycle x starts a search that chooses the lowest group of 32 slots with
+a free slot as the pool stands after cycle x, then the lowest free slot
+of that group as the pool stands after cycle x+1. The search is
+complete in cycle x+3, and its slot and its free flag are shown from
+then until the next search is complete. After a compute reset the pool
+shows slot 0 free until the first search is complete. A transfer takes
+the slot shown in its own cycle.
+
+Because the link is closed for four cycles after a candidate becomes
+active, the changes near a transfer are releases only. After releases
+in consecutive cycles the slot shown can be one that was freed only two
+cycles before, or one that is no longer the lowest free slot. When all
+512 slots are in use, ``cand_ready`` is low and an offer is held. After
+the first release, in cycle f, the held offer is taken in cycle f+4
+into the slot shown then, when conditions 1 and 3 of section 6.1.1
+hold.
+
+6.1.3 Activation and port conflicts
+-----------------------------------
+
+The intake requests the record write and the LLR clear (count and LLR
+both 0) from cycle t+1. Each request is granted in the first cycle
+from t+1 in which no unit of higher priority uses the same bank, where
+the bank is bit 8 of the slot. The candidate becomes active (its
+allocated and active bits are set) at the end of the activation cycle
+``t_a``, in which the later of the two writes is done, so t_a = t+1
+without a conflict. The users of the two ports and their priority are given in
+the following table.
+
+==============  ============================================  ========  ==================================
+Port            User                                          Priority  Cycles
+==============  ============================================  ========  ==================================
+Record bank     Loader, read of the record of lane j          1         r_j (section 6.1.4)
+Record bank     Intake, record write                          2         From t+1 until granted
+Record bank     Indirect access (section 8.3)                 3         Any cycle left free
+LLR bank        Statistics unit, write of an admitted result  1         a+5 for a result admitted in a
+LLR bank        Statistics unit, prefetch read of lane i      1         40+2+n after the marker
+LLR bank        Intake, LLR clear                             2         From t+1 until granted
+LLR bank        Indirect access (section 8.3)                 3         Any cycle left free
+==============  ============================================  ========  ==================================
+
+The prefetch reads one lane a cycle in ascending lane order, and n
+counts the lanes before lane i that are read (n = 0 for the first).
+The lanes read are those that started at the marker and are not
+discarded, and no lane is read in an epoch that a stream restart makes
+void (section 3.2). The statistics unit issues both kinds of request
+in one port, so at most ``LANES`` LLR cycles in a row are taken, and a
+candidate becomes active at most ``LANES`` + 1 cycles after its
+transfer. The loader reads one record at a time, so it delays a record
+write by one cycle at most.
+
+6.1.4 Selection snapshot
+------------------------
+
+The snapshot of a selection is taken in its start cycle s and holds
+every candidate that became active in cycle s-1 or earlier and whose
+ending verdict was not written before cycle s. The verdict of a result
+admitted in cycle a is written in cycle a+5, the cycle that ends with
+its entry into the verdict queue (section 6.5), and a write in cycle s
+leaves the candidate in the snapshot. A candidate that becomes active
+in cycle s joins the next selection.
+
+The start cycle s is cycle 40 after the marker. A marker that cuts an
+epoch during the first pass of its search lets that pass run on
+(section 6.6), and the selection of the epoch that the marker starts
+then begins in the cycle after the last decision of that pass, if that
+is later than its own cycle 40. ``HALT`` and the initialization are
+still taken as they stand at cycle 40. If a further marker arrives in a
+cycle from that cycle 40 up to and including the delayed start, the
+delayed selection runs as a cut pass itself: it takes its snapshot and
+moves the pointer at the end of its first pass, but loads no lane.
+
+The search makes one decision every three cycles, the first in cycle
+s+3. The decisions are listed in the following table.
+
+=============================================  ==========================================================
+Decision                                       Outcome
+=============================================  ==========================================================
+Next snapshot slot at or above the position    Taken if its served flag matches the pass (first pass:
+                                               not served, second pass: served), otherwise skipped
+No slot left in the segment                    The first segment wraps to slot 0 (when the pointer is not
+                                               0), the second ends the pass
+Slot 511 decided                               The wrap or the end of the pass is decided together with it
+=============================================  ==========================================================
+
+A search ends at the decision that takes its ``LANES``-th slot, at the
+end of its second pass, or at the end of its first pass when it is a
+cut pass. The second pass starts again at the pointer. A marker in
+cycle m during the second pass ends the search in cycle m+1, and a
+marker during the first pass makes it a cut pass. The j-th slot taken
+(j = 0 for lane 0) is decided in cycle ``d_j``.
+
+The loader reads the record of lane j in cycle
+
+    r_0 = d_0 + 2,    r_j = max(d_j + 2, r_(j-1) + 26 + c_(j-1))
+
+where c_j is the number of corrections of 1,023 chips that the chip
+index of lane j needs. The loader forms
+``u = (E+1) * 4092 * d + fraction * 2^22`` (section 4.2, as a signed
+number), then ``h = (u >>> 32) + chip``, and adds or subtracts 1,023
+until h lies in 0 to 1,022. c_j is 0, 1 or 2. The context of lane j is
+written to the statistics unit in cycle r_j + 25 + c_j. A marker in
+cycle m stops the loader, so no record is read after cycle m+1 and no
+context is written from cycle m+1 on.
+
+6.1.5 Slot release
+------------------
+
+A slot is freed in a cycle f, and is free from cycle f+1. Releases are
+requested by the events of the following table, each in its cycle x,
+and wait in the statistics unit until they are issued. One release is
+issued per cycle, and a release issued in cycle y frees its slot in
+cycle f = y+1. A request made in cycle x can be issued from cycle x+1,
+so an unqueued release frees its slot in cycle x+2.
+
+======================================================  ==================================================
+Event in cycle x                                        Release requested for
+======================================================  ==================================================
+Verdict write (x = a+5) of a result that ends its       The slot of the result, when the candidate holds
+candidate                                               no service of the next epoch loaded before x
+Position of a discarded service passes in the result    The slot of the discarded service
+chain
+Deadline (cycle 33 after the marker), or the cycle      Every discarded service of the epoch whose results
+after a cutting marker                                  are being processed, whose position has not passed
+Cycle 40 after the marker                               Every discarded service that did not start at the
+                                                        marker (the marker cut its epoch before cycle 800)
+First cycle, from two cycles after a marker that cuts   Every discarded service of the cut epoch
+its epoch before cycle 40, in which no result admitted
+in the five cycles before is in flight
+======================================================  ==================================================
+
+A release waits in the entry of the lane that holds its service, which
+is the result's lane for a verdict write and the discarded service's
+lane otherwise. A request sets a flag of that entry, so the release of
+each service is requested once. The deadline and the cutting marker act
+on the epoch whose results are being processed, and the last event of
+the table on the cut epoch that runs after it.
+
+When the ending result's candidate holds a loaded service of the next
+epoch, that service is discarded in cycle x instead, and its slot is
+released by one of the later events. When no other release waits,
+the slot of a result admitted in cycle a is thus freed in cycle a+7.
+Otherwise it waits for the discarded service of the next epoch, which
+passes in the result chain about one epoch later.
+
+Waiting releases are issued in the following order:
+
+1. releases held by the next-epoch entries, lowest lane first. These
+   are the releases of a cut before cycle 40 and those moved at cycle
+   40 (item 3). If the loader writes the context of a lane whose entry
+   holds a waiting release, that release takes the issue of that cycle
+   and the others wait;
+2. then releases held by the current entries, lowest lane first;
+3. at cycle 40 after the marker every release still waiting in a
+   current entry moves to the next-epoch entry of its lane, keeping its
+   slot.
+
+6.1.6 Slots in use
+------------------
+
+``ACTIVE_COUNT`` counts allocated slots. It grows by one from the
+cycle after a candidate becomes active and falls by one from the cycle
+after a slot is freed. When both happen in one cycle it does not
+change. A candidate whose ending verdict has been written stays in the
+count until its slot is freed. An ``ACTIVE_COUNT`` read crosses to the
+ring as row 22 of the interface specification gives.
 
 6.2 Selection
 -------------
@@ -374,13 +581,13 @@ Cycle                          Work
 t_c + 7 onwards                Results of epoch e enter the statistics unit, nearest lane first
 up to 32 after marker e+1      Last cycle in which a result of epoch e is admitted
 33 after marker e+1            Every result of epoch e not yet admitted is void and counted
-40 after marker e+1            Prefetch of LLR words and noise floors for epoch e+1, Y formed
+40 + 2 + n after marker e+1    Prefetch reads of LLR words and noise floors for epoch e+1 (section 6.1.3)
 40 after marker e+1            Selection for epoch e+2 starts (later after some cuts, section 6.2)
 800 after marker e+1           Contexts for epoch e+2 complete
 =============================  ====================================================================
 
 The deadline at cycle 32 leaves the writes of every admitted result
-done before the prefetch at cycle 40 reads the same words.
+done before the prefetch reads the same words from cycle 42.
 
 6.5 Processing order and admission
 ----------------------------------
@@ -410,14 +617,13 @@ are empty (latency 13 cycles from t_c for lane ``LANES``-1).
 --------------------
 
 Here a marker in cycle k after the marker of epoch e+1 cuts that epoch
-(k counts ``clk`` cycles, so k = 1 is the cycle right after the
-marker, whether or not it carries a group). The cutting marker starts
-epoch e+2 like any other marker: ``E`` counts on, and a configuration
-or a stream restart whose transfer has completed applies to it
-(section 8.1). Every service of epoch e+1 is void and counted in
-``VOID_COUNT``, except a service discarded by a result of epoch e,
-which is not counted. A cut drops no group and leaves ``DROP_COUNT``
-unchanged.
+(k counts ``clk`` cycles, so k = 1 is the cycle right after the marker,
+whether or not it carries a group). The cutting marker starts epoch e+2
+like any other marker: ``E`` counts on, and a configuration or a stream
+restart applies to it as for any marker (section 8.1). Every service of
+epoch e+1 is void and counted in ``VOID_COUNT``, except a service
+discarded by a result of epoch e, which is not counted. A cut drops no
+group and leaves ``DROP_COUNT`` unchanged.
 
 The rest of the outcome depends on k, as the following table shows.
 
@@ -499,30 +705,30 @@ limit of 26 cycles at every allowed lane count.
 8.1 Configuration
 -----------------
 
-Configuration registers are written over the register ring (ring
-clock) and reach the compute clock by a configuration transfer, a
-four-phase handshake with the data held stable while the request is
-up. A transfer starts after every write to a configuration register or
-``COMMAND``, after a ring reset (with the defaults), and after a compute
-reset (with the ring registers as they are). A configuration applies at
-the first marker after its transfer completes. Every step of a service
-(its context, noise code, Y, shift, K1, thresholds and dwell limit) uses
-the configuration in force at the marker that started its epoch, even
-where the work ends in the next epoch. ``HALT`` and the commands take
-effect when the transfer completes.
+Configuration registers are written over the register ring (ring clock)
+and reach the compute clock by a configuration transfer, a four-phase
+handshake with the data held stable while the request is up. A transfer
+starts after every write to a configuration register or ``COMMAND``,
+after a ring reset (with the defaults), and after a compute reset (with
+the ring registers as they are). The cycle in which a transfer takes
+effect, and the markers and selections that it reaches, are given in
+the interface specification, section 3.1. Every step of a service (its
+context, noise code, Y, shift, K1, thresholds and dwell limit) uses the
+configuration in force at the marker that started its epoch, even where
+the work ends in the next epoch. ``HALT`` and the commands act from the
+cycle in which the transfer takes effect.
 
-A transfer completes in the ``clk`` cycle in which the compute side
-takes its data. That cycle moves with the phase of the two clocks and
-cannot be seen at the ports, so the interface specification (section
-3) keeps configuration and command writes clear of markers and
-selections. Each command bit is carried by one transfer only.
-Commands written before a transfer starts are merged into it, and
-commands written while a transfer is under way are carried by the
-next one, so ``RESTART`` written twice before one marker restarts the
-count once. The transfer after a compute reset carries only commands
-that were not yet sent. A ring reset discards commands not yet sent,
-and a command whose transfer a ring reset interrupts either takes
-effect in full or has none.
+The cycle in which a transfer takes effect moves with the phase of the
+two clocks and cannot be seen at the ports, so the interface
+specification (section 3.2) lists the allowed outcomes of a write near
+a marker or a selection. Each command bit is carried by one transfer
+only. Commands written before a transfer starts are merged into it, and
+commands written while a transfer is under way are carried by the next
+one, so ``RESTART`` written twice before one marker restarts the count
+once. A command that meets a compute reset acts as row 32 of the
+interface specification, section 3.2 gives. A ring reset discards
+commands not yet sent, and a command whose transfer a ring reset
+interrupts either takes effect in full or has none.
 
 8.2 Commands
 ------------
@@ -532,24 +738,25 @@ effect in full or has none.
 entries. The same initialization runs once after the first
 configuration transfer that follows a compute reset, so it uses the
 ring's value and not a default. An initialization first stops new
-selections and waits until no lane is running or loaded and no result
-is held, then takes 256 cycles. ``cand_ready`` is low from the request
-until it ends. If the stream stops inside an epoch, its lanes keep
-running and the initialization stays pending. A request that arrives
-while an initialization is pending or running restarts it from the
-first entry with the ``NF_START`` value that came with the later
-request.
+selections and waits until the block is quiet (section 8.3), then takes
+256 cycles. ``cand_ready`` is low from the request until it ends. If
+the stream stops inside an epoch, its lanes keep running and the
+initialization stays pending. A request that arrives while an
+initialization is pending or running restarts it from the first entry
+with the ``NF_START`` value that came with the later request.
 
 8.3 Indirect SRAM access
 ------------------------
 
 One indirect access at a time reaches any SRAM word over the ring.
 Reads are served in free port cycles at any time. A write is accepted
-only while ``HALT`` is in force and no lane is running or loaded and no
-result is held. Otherwise it is refused and ``MEM_STATUS.REFUSED`` is
-set. The SRAM ports are shared with this priority: statistics unit,
-loader, intake, ring. The noise-floor initialization also comes before
-the ring, so a noise-floor access waits while it runs.
+only while ``HALT`` is in force and the block is quiet, which means
+that no lane is running or loaded, no result is held and no selection
+or loading runs. ``STATUS.IDLE`` shows the same condition. Otherwise
+the write is refused and ``MEM_STATUS.REFUSED`` is set. The SRAM ports
+are shared with this priority: statistics unit, loader, intake, ring.
+The noise-floor initialization also comes before the ring, so a
+noise-floor access waits while it runs.
 
 A write to the record or LLR word of a slot in use changes that
 candidate. The active and allocated bits are kept in flops and are not
@@ -594,7 +801,8 @@ of each is given in the following table.
 ================  ===========================  =====================================================
 Reset             Minimum length               Reason
 ================  ===========================  =====================================================
-``rst_n``         4 ``clk`` cycles             Two synchronizer stages and the crossing flops
+``rst_n``         4 ``clk`` cycles             Two synchronizer stages and the crossing flops. The
+                                               request for the configuration is held until served
 ``ring_rst_n``    4 ``ring_clk`` cycles        Two synchronizer stages and the crossing flops
 ================  ===========================  =====================================================
 
@@ -609,10 +817,13 @@ transferred again, and the noise-floor initialization runs again before
 their defaults, drops any frame in the slave, and sends the defaults to
 the compute side. Each side of every handshake returns to idle on its
 own reset, and the crossing's data registers have no reset, so a reset
-of one side never changes data that the other side may be sampling. No
-port accepts a transfer while the logic behind it is in reset:
-``cand_ready`` and ``vrd_valid`` are low during a compute reset, and
-``ring_out_valid`` is low during a ring reset.
+of one side never changes data that the other side may be sampling.
+The interface specification, section 3.2 (rows 31 to 33) lists the
+outcomes of a request that a reset meets. No port accepts a transfer
+while the logic behind it is in reset. Each reset is asserted
+asynchronously, so ``cand_ready`` and ``vrd_valid`` fall at the
+assertion of ``rst_n`` and ``ring_out_valid`` at that of
+``ring_rst_n``, and each stays low while its reset lasts.
 
 9.3 Test
 --------
@@ -769,3 +980,25 @@ one of the eight chains. The pointer, the search state, the served
 flags, the snapshot, the chosen slots, the loader's start and the
 start mask take new logic. The ECO's cells and figures are recorded
 with the runs.
+
+15. Release 1.2
+===============
+
+Release 1.1 left sixteen cases of the interface specification
+(section 3.2) as obligations of the host or the stream source. Release
+1.2 gives the outcome of each request at any cycle. Requests in the
+``clk`` domain are modelled to the cycle (sections 6.1.1 to 6.1.6),
+requests that cross the clocks are races with listed outcomes
+(Interface, section 3.1), and only the wrap of E with candidates
+active remains an obligation.
+
+One RTL fault was found on the way. ``STATUS.IDLE`` showed that no
+lane was running or loaded and no result was held, but an indirect
+write is accepted only when no selection or loading runs either. A
+host that wrote ``MEM_COMMAND`` on seeing ``HALTED`` and ``IDLE`` in
+the cycles between a selection at cycle 40 and its first context write
+had its write refused. ``IDLE`` now shows the quiet condition of
+section 8.3, which the initialization and indirect writes wait for.
+The change is a functional ECO of the routed release 1.1 database, and
+it adds no register. The ECO's cells and figures are recorded with the
+runs.
