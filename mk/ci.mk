@@ -8,7 +8,8 @@ CI_THREADS    = 4
 CI_SIGNOFF    = signoff/$(DESIGN).toml
 CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
 CI_SIGNOFF_ECO = signoff/$(DESIGN)_eco.toml
-CI_STEPS      = ci-model ci-function ci-eco-function ci-flow ci-equivalence ci-early
+CI_SIGNOFF_ECO2 = signoff/$(DESIGN)_eco2.toml
+CI_STEPS      = ci-model ci-function ci-eco-function ci-eco2-function ci-flow ci-equivalence ci-early
 CI_TOOLS     += signoff openroad yosys verilator git patch python3
 
 # ==================================================================
@@ -42,17 +43,22 @@ ci-model:
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
 
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
-# The frozen release keeps its lock, design and bench checks; coverage
-# and mutants are judged on the patched copy of the ECO, whose RTL it
-# becomes.
+# The released configurations keep their lock and design checks. Bench,
+# coverage and mutants are judged on the newest patched copy, whose
+# testbench and cases the release's RTL is verified with.
 ci-function:
-	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design,bench --out build/signoff/ci-function
+	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design --out build/signoff/ci-function
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
 
-# The patched copy of the ECO: its design, bench, coverage and mutants
+# Release 1.1's patched copy
 ci-eco-function:
 	$(MAKE) --no-print-directory eco-source
-	signoff run $(CI_SIGNOFF_ECO) -j $(CI_THREADS) --only design,bench,coverage,mutants --out build/signoff/ci-eco-function
+	signoff run $(CI_SIGNOFF_ECO) -j $(CI_THREADS) --only lock,design --out build/signoff/ci-eco-function
+
+# Release 1.2's patched copy: its design, bench, coverage and mutants
+ci-eco2-function:
+	$(MAKE) --no-print-directory eco2-source
+	signoff run $(CI_SIGNOFF_ECO2) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

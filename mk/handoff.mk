@@ -6,11 +6,12 @@
 HANDOFF_DIR     := $(abspath build/handoff)
 HANDOFF_THREADS ?= 2
 
-# The views are those of the ECO layout, which is the one handed over.
-HANDOFF_DEPENDS ?= eco-gds
-HANDOFF_LAYOUT  := $(ECO_RESULTS)/6_final.odb
-HANDOFF_DEF     := $(ECO_RESULTS)/6_final.def
-HANDOFF_GDS     := $(ECO_RESULTS)/6_final.gds
+# The views are those of the newest ECO layout, release 1.2's, which
+# is the one handed over.
+HANDOFF_DEPENDS ?= eco2-gds
+HANDOFF_LAYOUT  := $(ECO2_RESULTS)/6_final.odb
+HANDOFF_DEF     := $(ECO2_RESULTS)/6_final.def
+HANDOFF_GDS     := $(ECO2_RESULTS)/6_final.gds
 
 HANDOFF_FOLDERS = gds lef lib verilog spef sdc work check
 
@@ -132,18 +133,19 @@ handoff-check-bad:
 	@echo "handoff-check-bad: the missing pin $(HANDOFF_BAD_PIN) was found"
 
 # ==================================================================
-# Abstract against release 1.0
+# Abstract against release 1.1
 # ==================================================================
 
-# The release's abstract is written the same way from its own layout,
-# and the ECO's must have the same outline, pins and obstructions.
+# The abstract of release 1.1, the layout handed over before, is
+# written the same way from its own layout, and the newest must have
+# the same outline, pins and obstructions.
 HANDOFF_RELEASE_DIR = $(abspath build/handoff-release)
 
 .PHONY: handoff-compare handoff-compare-bad
 handoff-compare:
-	@test -f $(RELEASE_RESULTS)/6_final.odb || { echo "handoff-compare: no release layout"; exit 1; }
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "handoff-compare: no release 1.1 layout"; exit 1; }
 	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(addprefix $(HANDOFF_RELEASE_DIR)/,lef verilog spef work)
-	@HANDOFF_LAYOUT=$(RELEASE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) HANDOFF_FILL_CELLS="$(FILL_CELLS)" \
+	@HANDOFF_LAYOUT=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) HANDOFF_FILL_CELLS="$(FILL_CELLS)" \
 	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_CAPACITANCE_SCALES="$(HANDOFF_CAPACITANCE_SCALES)" \
 	  $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_views.tcl) \
 	  > $(HANDOFF_RELEASE_DIR)/work/views.log 2>&1 || { tail -20 $(HANDOFF_RELEASE_DIR)/work/views.log; exit 1; }
