@@ -353,3 +353,87 @@ chains 5 and 6, which now hold 1,495 flops each, and the longest chain
 is still 1,495 flops. Power rose by less than 0.1 mW in each workload
 (section 9).
 
+
+13. Release 1.2
+===============
+
+Release 1.2 removes the timing rules that release 1.1 put on the host
+and the stream source. The acquisition engine may offer a candidate in
+any cycle, also into a full pool, and the firmware may write any
+register at any time. The interface specification, section 3.2, gives
+the outcome of each request, and the following tables summarize it for
+the designers of the chip's firmware and acquisition engine.
+
+13.1 Candidate link
+-------------------
+
+The link is an ordinary valid and ready handshake, and every outcome
+on it is fixed to the cycle. The main figures are given in the
+following table.
+
+==========================================  ==========================================================
+Event                                       Outcome
+==========================================  ==========================================================
+Offer with a free slot                      Taken when ``cand_ready`` is high, at most one every five
+                                            cycles
+Offer into a full pool                      ``cand_ready`` stays low, and the offer is taken four
+                                            cycles after the first slot is freed
+Offer near a selection                      Joins the selection if the candidate is active in the cycle
+                                            before the snapshot, one to ``LANES`` + 1 cycles after the
+                                            transfer, and the next one otherwise
+Offer during a noise-floor initialization   ``cand_ready`` is low until the cycle after its end
+Offer after a compute reset                 ``cand_ready`` is low until the initialization that follows
+                                            the reset has ended, about 290 cycles
+==========================================  ==========================================================
+
+13.2 Register writes
+--------------------
+
+A ring write reaches the compute side 22 to 30 ``clk`` cycles after
+its frame in the testbench's clocking, and at any phase within the
+window of the interface specification, section 3.1. The firmware
+therefore cannot place a write exactly against the stream, and the
+block takes it at one of two points, as the following table lists.
+
+=========================================  ===========================================================
+Write                                      Outcome
+=========================================  ===========================================================
+Configuration near a marker                Applies from that marker or from the next one
+``RESTART`` near a marker                  That marker or the next one starts epoch 0
+``HALT`` near cycle 40 of an epoch         The selection of that epoch runs or is skipped
+``NF_INIT``                                Runs once the block is quiet. A selection due before its
+                                           end is skipped, and offers wait for it
+Indirect write                             Accepted under ``HALT`` in a quiet block, refused otherwise.
+                                           A write sent once ``STATUS`` shows ``HALTED`` and ``IDLE``
+                                           is accepted
+``MEM_COMMAND`` as ``BUSY`` clears         Answered with an error response, or starts an access
+=========================================  ===========================================================
+
+Firmware that needs a write in force for a given epoch writes it in
+the epoch before, and firmware that needs an indirect write reads
+``MEM_STATUS`` after it and repeats a refused one. An indirect write
+that a compute reset meets can be done and still read ``REFUSED``
+(interface specification, section 3.2, row 31), so a repeated write of
+the same word is harmless and needs no other check.
+
+13.3 Remaining obligation
+-------------------------
+
+One obligation remains. No candidate may be active when the 16-bit
+epoch count E wraps from 65,535 to 0, because the code phase is formed
+from E and a service after the wrap runs at the phase of epoch 0. At
+1 kHz Doppler that is 42.5 chips from the true phase. Firmware that
+replays a snapshot for longer than 65,536 epochs writes
+``COMMAND.RESTART`` with each replay.
+
+13.4 Hand-off
+-------------
+
+The release 1.2 RTL change is a functional ECO of the routed release
+1.1 layout: the figures are recorded with the runs (section 12 gives
+the same measures for release 1.1). The outline, the pins and the
+place of every other cell are unchanged, and the abstract is held to
+release 1.1's (``make handoff-compare``), so the chip's floorplan and
+routing are unaffected. The chip must take the GDS, the netlist, the
+parasitics and the timing views again. The constraints and the scan
+chains are unchanged, since the ECO adds no register.
