@@ -17,7 +17,9 @@ of the plan added findings R2-1 to R2-3, and a reading of the routed
 layout's power and outline added R3-1 and R3-2. A reading of the epoch
 rules for a marker in every cycle of an epoch added R4-1 and R4-2. A
 reading of the specification and the interface specification alone,
-for markers at any cycle, added R5-1 to R5-16. The last column names
+for markers at any cycle, added R5-1 to R5-16, and a reading of the
+two documents alone for host requests at any cycle (release 1.2)
+added R6-1 to R6-19. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -172,7 +174,7 @@ The findings are listed in the following table.
      - Held was not defined. An initialization could start before an admitted result's noise-floor write lands, and a low ``vrd_ready`` could keep INIT_BUSY set and indirect writes refused for ever
      - medium
      - Section 6.1 defines a held result, from the selection of its service until its LLR word and noise floor are written, and states that verdicts in the queue are not held, as the model and the statistics pipeline do
-     - Bench ``reinit`` (writes refused while a held chain waits behind a full queue, accepted once the results are written). *Not covered*: an idle block with verdicts still waiting in the queue
+     - Bench ``reinit`` (writes refused while a held chain waits behind a full queue, accepted once the results are written) and ``reset_idle`` (an idle block with four verdicts waiting behind a low ``vrd_ready`` while HALT, NF_INIT and a compute reset arrive, and an indirect write accepted with the queue full)
    * - R5-5
      - A discarded service had no point at which its lane lets go, so in a cut epoch its slot was never freed
      - medium
@@ -192,17 +194,17 @@ The findings are listed in the following table.
      - Command bits across transfers had no rule: RESTART followed by another write, two RESTARTs, and a compute or ring reset during a RESTART transfer
      - medium
      - Section 8.1: each command is carried by one transfer, commands written meanwhile go with the next one, the transfer after a compute reset carries only unsent commands, and a command cut by a ring reset takes effect in full or not at all, as the configuration crossing does
-     - Bench ``cuts_loading``, last scene (two RESTART writes 40 cycles apart give one epoch 0) and ``resets`` (a ring reset in each of 10 ring cycles after NF_INIT leaves the old or the new floor). *Not covered*: a compute reset after RESTART
+     - Bench ``cuts_loading``, last scene (two RESTART writes 40 cycles apart give one epoch 0), ``resets`` (a ring reset in each of 10 ring cycles after NF_INIT leaves the old or the new floor) and ``reset_restart_a`` to ``reset_restart_e`` (a compute reset 10 to 60 cycles after RESTART, with the outcomes of interface row 32)
    * - R5-9
      - With all 512 slots in use and ``cand_valid`` high, the candidate is refused, lost or written over a slot
      - medium
-     - Section 6.1: ``cand_ready`` is low while every slot is in use. Interface row 26 keeps the host from offering then, and the model refuses such a case
-     - *Not covered*: an offer into a full pool. Bench ``slots``, ``round_robin`` and ``cuts_traffic`` fill all 512 slots and offer only into freed ones
+     - Section 6.1: ``cand_ready`` is low while every slot is in use. Since release 1.2 the offer is held and taken four cycles after the first release (section 6.1.2, interface row 26, modelled)
+     - Bench ``pool_full`` (offers held on a full pool through 40 frees, offers presented in the cycle of a free, ``ACTIVE_COUNT`` read throughout), with every transfer cycle compared
    * - R5-10
      - Markers at cycles 0, 40 and 80: the pointer of a cut search is needed by the next snapshot 40 cycles later, and the first pass had no bound
      - low
      - Section 6.2 bounds the first pass at 6 x LANES + 3 cycles. A cut search runs on to the end of its first pass, and the next search and its snapshot begin in the cycle after, at cycle L = 6 x LANES + 4 of the new epoch at the latest. Interface row 25 keeps offers clear of the moved snapshot, and the model refuses a case that breaks it. The RTL is corrected by the ECO of release 1.1
-     - Bench ``cuts_selection`` (k = 40, 41 and 50, a full-length first pass cut at k = 40 whose next search begins at cycle 52, a waiting selection that starts as a cut pass, and markers in the cycles around the pass's last decision) and ``cuts_traffic`` (k = 45). *Not covered*: an offer inside the window of interface row 25, which that row forbids
+     - Bench ``cuts_selection`` (k = 40, 41 and 50, a full-length first pass cut at k = 40 whose next search begins at cycle 52, a waiting selection that starts as a cut pass, and markers in the cycles around the pass's last decision), ``cuts_traffic`` (k = 45) and, since release 1.2 makes interface row 25 modelled, ``offers_any`` (offers while the snapshot waits after cuts at k = 40, 41, 46, 66 and 92 and at 44 then 50)
    * - R5-11
      - ``smp_valid`` low for 15 cycles after the marker and a cut at cycle 35, the 20th group: k = 35 by section 3.3 and k = 20 by the note in section 6.6
      - low
@@ -222,7 +224,7 @@ The findings are listed in the following table.
      - ``rst_n`` released 0.1 ns before a ``clk`` edge: a marker two edges later falls in cycle 2 or cycle 3
      - low
      - Section 3.2 states that the release can be seen one edge later. Interface row 30 gives the outcomes and has a stream source send its first marker at cycle 4 or later
-     - *Not covered*. The case files start after configuration, so a marker near the reset release needs a directed sequence in the bench
+     - Bench ``reset_release_1`` to ``reset_release_6`` (stream start at the release of a compute reset, a marker in each of cycles 1 to 6, with the outcomes of interface row 30 as variants)
    * - R5-15
      - STATUS.HALTED was not defined: with HALT set after cycle 40 and 8 lanes running it reads 1 or 0
      - low
@@ -233,3 +235,98 @@ The findings are listed in the following table.
      - low
      - Section 7 gives 12 + LANES and names 26 as the limit that it meets
      - Verdict timing check of every bench run and ``FIGURE verdict_latency`` (20 at LANES = 8)
+   * - R6-1
+     - Between the release of a compute reset and the end of the initialization that follows, ``cand_ready`` was not decided: no rule set INIT_BUSY before the transfer after the reset
+     - high
+     - Interface 2.2 and 3.1: INIT_BUSY is set and ``cand_ready`` is low from the assertion of ``rst_n`` until that initialization has ended
+     - Bench ``reset_release_1`` to ``reset_release_6`` (two offers presented from cycle 0 after the release, taken as ``cand_ready`` rises)
+   * - R6-2
+     - The minimum compute reset is shorter than one ring period, and the transfer after a reset was given only for 8 cycles, so a short reset could leave ``cand_ready`` low for ever
+     - high
+     - Interface 3.1 gives the window of the transfer after a reset of L cycles, and specification 9.2 the minimum length for which it follows
+     - *Not covered*. The bench applies compute resets of 8 cycles
+   * - R6-3
+     - A discarded service in an epoch cut before cycle 40 seemed to get two release requests, which would free its slot twice or under a new candidate
+     - high
+     - Specification 6.1.5: the release events of a cut cover disjoint services (those of the epoch in the result chain and those of the cut epoch), so each service asks for its release once. The RTL already did so
+     - Bench ``cuts_release`` (cuts from 1 to 39 with discarded next-epoch services, late admissions under back-pressure and offers held into freed slots) and the model's check of every release in every case
+   * - R6-4
+     - Interface row 2 said a freed slot is taken once shown if it is the lowest, which disagrees with the two-step search when slots are freed in consecutive cycles
+     - medium
+     - Row 2 states the two-step rule of specification 6.1.2
+     - Bench ``slots_search`` (slots 35 down to 28 freed one a cycle, the first held offer taken into slot 33), with every transfer cycle compared
+   * - R6-5
+     - The testbench window W1 of interface 3.1 was one cycle short for the late synchronizer edge
+     - medium
+     - W1 is 22 to 30 cycles, and the model uses that window
+     - Bench ``ring_marker_a`` to ``ring_marker_h`` and ``ring_halt_a`` to ``ring_halt_h`` (a write in each ring cycle of the window, both outcomes as variants)
+   * - R6-6
+     - A configuration write queued behind an earlier transfer had no window, and row 13 promised that a CONTROL write two ring cycles before MEM_COMMAND is in force, which a queued write is not
+     - medium
+     - Interface 3.1 gives the window of a queued write, and row 13 keeps its promise only without a transfer in progress
+     - Bench ``ring_queued`` (HALT queued behind a GAINS write, then MEM_COMMAND, accepted or refused as listed)
+   * - R6-7
+     - With a selection at cycle 40 and HALT in force from cycle 41, STATUS showed HALTED and IDLE until the first context write, and a host that then wrote MEM_COMMAND had its write refused, against row 14
+     - medium
+     - ``STATUS.IDLE`` is the quiet condition of specification 8.3, under which indirect writes are accepted. The RTL is corrected by the ECO of release 1.2
+     - Bench ``ring``, last directed scene (HALT swept across the selection in eight epochs, an indirect write once STATUS shows HALTED and IDLE), failing on the release 1.1 RTL (scene 3) and passing on the ECO (``make eco2-bench-release``, sign-off bench of the ECO)
+   * - R6-8
+     - An indirect access that a ring or compute reset meets had no outcome
+     - medium
+     - Interface row 31 lists the outcomes. A write that a compute reset meets can be done and still read REFUSED, which the row states
+     - Bench ``resets`` (a ring reset in each of 10 ring cycles of an access) and ``reset_memory`` (a compute reset 18 cycles after a read command). *Not covered*: a write that a compute reset meets, which the model does not follow
+   * - R6-9
+     - A RESTART that a compute reset meets had no outcome, and one outcome makes E 0 again at the second marker
+     - medium
+     - Interface row 32 lists the outcomes
+     - Bench ``reset_restart_a`` to ``reset_restart_e``
+   * - R6-10
+     - A status read soon after a ring reset could return 0 instead of the compute-side value
+     - medium
+     - Interface row 33 lists the outcomes
+     - *Not covered*. The model has no ring reset inside a case
+   * - R6-11
+     - The cycle at which a configuration is in force at a marker was stated three ways
+     - low
+     - The rule is given once, in interface 3.1, and specification 8.1 and 6.6 refer to it
+     - Bench ``ring_marker_a`` to ``ring_marker_h``
+   * - R6-12
+     - Specification 3.2 and interface row 30 numbered the cycles after a reset release one apart
+     - low
+     - One numbering, in specification 3.2
+     - Bench ``reset_release_1`` to ``reset_release_6``
+   * - R6-13
+     - A release forced by a context write could meet another release in the same cycle
+     - low
+     - Specification 6.1.5, item 1: the forced release is the one issued in that cycle
+     - The model's check of every release in every case
+   * - R6-14
+     - Which lane's entry holds a discarded service's release was not stated, and the order decides which slot a transfer takes
+     - low
+     - Specification 6.1.5 names the entry
+     - Bench ``cuts_release``, with every transfer cycle compared
+   * - R6-15
+     - The prefetch cycle was given as 40 in sections 5.2 and 6.4 and as 40 + 2 + n in 6.1.3
+     - low
+     - Sections 5.2 and 6.4 give the prefetch cycles of 6.1.3
+     - Bench ``two_lanes`` and ``backpressure``
+   * - R6-16
+     - An errored MEM_COMMAND could clear DONE or REFUSED, and the host would lose a refusal at the edge of BUSY
+     - low
+     - Interface 2.2: an errored command changes no MEM_STATUS bit
+     - Bench ``ring_mem_error``
+   * - R6-17
+     - A marker exactly at cycle 40, or at the delayed start of a selection, was not covered by "between"
+     - low
+     - Specification 6.1.4 includes both ends
+     - Bench ``cuts_selection`` (second cuts at cycle 40 and at the delayed start)
+   * - R6-18
+     - How fast ``cand_ready`` and ``vrd_valid`` fall at the assertion of ``rst_n`` was not stated
+     - low
+     - Specification 9.2: both fall with the asynchronous assertion
+     - The bench's check of both outputs in every cycle of every compute reset
+   * - R6-19
+     - Rows 9 and 27 cited another section, a sentence of specification 3.2 read as if the wrap of E voids an epoch, and row 21's window did not follow from its reason
+     - low
+     - Text corrected
+     - Documents only
