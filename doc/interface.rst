@@ -321,8 +321,8 @@ Row  Condition                       Class       Outcome or obligation          
      cycles of the stream or after
      it
 25   Candidate offered after a       Modelled    The selection of the new epoch starts in the  As row 1. The end of the cut pass depends on
-     marker that cuts an epoch from              cycle after the last decision of the cut      the pool, which the model follows cycle by
-     cycle 40 to cycle 40 + L                    first pass if that is later than its cycle    cycle.
+     marker that cuts an epoch from              cycle after the last decision of the cut      the pool, and section 6.1.4 gives each of its
+     cycle 40 to cycle 40 + L                    first pass if that is later than its cycle    decisions.
                                                  40, and takes its snapshot then (section
                                                  6.1.4). A candidate joins it as row 1 gives.
 26   Candidate offered while all     Modelled    ``cand_ready`` stays low and the offer is     As row 1. A valid and ready link needs no
