@@ -24,8 +24,9 @@ Specification*, called the Block Specification below, and its ports in
 ---------
 
 ``make handoff`` builds every view from the final layout of release
-1.1, the functional ECO of the routed release 1.0 layout (section 12),
-into ``build/handoff/`` and then checks them. The views are listed in
+1.2, the functional ECO of the routed release 1.1 layout (section
+13.4), which in turn is the ECO of release 1.0's (section 12), into
+``build/handoff/`` and then checks them. The views are listed in
 the following table.
 
 =====================  ================================================  ==============================================
@@ -346,7 +347,7 @@ TopMetal2                         Nothing drawn, as before
 
 The chip must take the GDS, the netlist, the parasitics and the timing
 views again. The abstract has the same outline, pins, obstructions and
-antenna figures as release 1.0's (``make handoff-compare``), so the
+antenna figures as release 1.0's (``make handoff-compare`` in run 17), so the
 chip's floorplan and routing are unaffected. The constraints are
 unchanged. The two registers that the ECO adds are scan flops in
 chains 5 and 6, which now hold 1,495 flops each, and the longest chain
