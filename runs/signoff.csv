@@ -16,16 +16,31 @@ sprt_verifier,timed_endpoints,84088
 sprt_verifier,wire_length_um,4.02828e+06
 sprt_verifier-eco,bench_lane_epoch_cycles,1023
 sprt_verifier-eco,bench_verdict_latency,20
-sprt_verifier-eco,cell_area_um2,1.35648e+06
+sprt_verifier-eco,cell_area_um2,1.35653e+06
 sprt_verifier-eco,core_area_um2,3.12727e+06
 sprt_verifier-eco,die_area_um2,3.22708e+06
 sprt_verifier-eco,excepted_endpoints,24626
 sprt_verifier-eco,exceptions,15
-sprt_verifier-eco,hold_slack_ns,0.069275
+sprt_verifier-eco,hold_slack_ns,0.069427
 sprt_verifier-eco,max_delays_ns,97.3
 sprt_verifier-eco,period_ns,7.3
-sprt_verifier-eco,power_mw,35.0604
-sprt_verifier-eco,setup_slack_ns,0.351169
+sprt_verifier-eco,power_mw,35.0599
+sprt_verifier-eco,setup_slack_ns,0.27205
 sprt_verifier-eco,synth_cells,56834
 sprt_verifier-eco,timed_endpoints,84108
-sprt_verifier-eco,wire_length_um,4.05313e+06
+sprt_verifier-eco,wire_length_um,4.05305e+06
+sprt_verifier-eco2,bench_lane_epoch_cycles,1023
+sprt_verifier-eco2,bench_verdict_latency,20
+sprt_verifier-eco2,cell_area_um2,1.35677e+06
+sprt_verifier-eco2,core_area_um2,3.12727e+06
+sprt_verifier-eco2,die_area_um2,3.22708e+06
+sprt_verifier-eco2,excepted_endpoints,24626
+sprt_verifier-eco2,exceptions,15
+sprt_verifier-eco2,hold_slack_ns,0.069209
+sprt_verifier-eco2,max_delays_ns,97.3
+sprt_verifier-eco2,period_ns,7.3
+sprt_verifier-eco2,power_mw,35.0633
+sprt_verifier-eco2,setup_slack_ns,0.269383
+sprt_verifier-eco2,synth_cells,56880
+sprt_verifier-eco2,timed_endpoints,84108
+sprt_verifier-eco2,wire_length_um,4.05907e+06
