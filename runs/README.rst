@@ -43,6 +43,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 16   Sign-off, ECO    0.000     0.000     +0.351    +0.069    -         0      1,356,480     55.4   ``eco_release_1_1.rst``
 17   Release, ECO     0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
 18   Sign-off, ECO    0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
+20   Sign-off, ECO 2  0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``eco_release_1_2.rst``
+21   Release, ECO 2   0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``excerpts/signoff_release_1_2.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -88,6 +90,24 @@ configurations passed, the ECO's 31 checks with the kit's extra DRC
 rules, and every project check passed, with run 17's figures. The ECO
 stage's incremental global route reports no
 overflow figure of its own, so that column is left empty.
+
+Runs 19 and 20 belong to release 1.2 (``eco_release_1_2.rst``). Run 19
+is release 1.2's bench and cases on the release 1.1 RTL (``make
+eco2-bench-release``), with no layout, so it has no row in the table:
+eleven of the twelve runs passed, and the ``ring`` run failed on the
+refused indirect write, which is the reason for the ECO. Run 20 is
+``make signoff`` from a clean checkout of commit ``f861381`` (141
+minutes): it rebuilt the layouts of releases 1.0 and 1.1, built
+release 1.2's ECO on release 1.1's routed database, and signed off all
+three configurations (SIGNOFF PASS with 29, 30 and 30 checks, the
+kit's extra DRC rules included), and every project check on the
+release 1.2 layout passed (``excerpts/signoff_run20.txt``). Its
+figures were recorded in ``signoff.csv``, release 1.1's again with
+them. Run 21 is the release sign-off (``signoff run --release``) of run
+20's release 1.2 layout in the same checkout. It passed 31 checks, the
+record check against run 20's figures among them, and left out the
+kit's extra DRC rules, which a release of over 10,000 cells does not
+run (they had passed in run 20), and the density rules.
 
 2. Stages
 =========
@@ -136,6 +156,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 13   4.068       11.852      33.933      12.0        34.9
 16   4.094       11.878      33.962      12.1        35.0
 17   4.094       11.878      33.962      12.1        35.0
+20   4.095       11.886      33.986      12.1        35.0
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two

@@ -159,6 +159,13 @@ their abstract against release 1.1's (5 of 5), and the power
 workloads: 4.095 mW idle, 11.886 mW with two lanes and 33.986 mW at
 full load, 12.1 % and 35.0 %, as in release 1.1.
 
+Run 21 is the release sign-off of the same layout in the same checkout
+(``signoff run signoff/sprt_verifier_eco2.toml --release``, excerpt
+``excerpts/signoff_release_1_2.txt``). It passed 31 checks, the record
+check against run 20's figures among them. It left out the kit's extra
+DRC rules, which a release of over 10,000 cells does not run and which
+had passed in run 20, and it did not check density.
+
 5. Not run or not covered
 =========================
 
