@@ -61,7 +61,6 @@ database, `make eco` release 1.1's and `make eco2` release 1.2's.
   out the kit's extra DRC rules, which it does not run above 10,000
   cells (they passed in run 20), and did not check density.
 
-
 `signoff/pending` is empty. The block is signed off in release 1.2.
 
 The hand-off views (`make handoff`) come from the release 1.2 layout.
