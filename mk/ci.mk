@@ -55,10 +55,14 @@ ci-eco-function:
 	$(MAKE) --no-print-directory eco-source
 	signoff run $(CI_SIGNOFF_ECO) -j $(CI_THREADS) --only lock,design --out build/signoff/ci-eco-function
 
-# Release 1.2's patched copy: its design, bench, coverage and mutants
+# Release 1.2's patched copy: its design, bench, coverage and mutants.
+# The mutants repeat the bench many times and take most of CI, so this
+# step runs on more threads than the flow's, which are pinned.
+CI_FUNCTION_THREADS = 8
+
 ci-eco2-function:
 	$(MAKE) --no-print-directory eco2-source
-	signoff run $(CI_SIGNOFF_ECO2) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
+	signoff run $(CI_SIGNOFF_ECO2) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
