@@ -114,8 +114,10 @@ estimate, not a met target.
 
 The bench has 12 runs over 68 case folders (about 1.13 million stream
 cycles); the sign-off measured 29.5 s of simulation for all of them in
-run 20. CI took 17.6 minutes (7 steps passed) in a fresh clone of
-`f861381` with an empty HOME, beside run 20.
+run 20. CI took 16.6 minutes (7 steps passed) in a fresh clone of `886da11`
+with an empty HOME, after release 1.2's bench, coverage and mutants
+were given eight threads (17.6 and 21.0 minutes on four threads on
+`f861381` and `777f3e3`).
 
 ## Open items and known limits
 
