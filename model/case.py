@@ -47,6 +47,8 @@ class Case:
         self.throughput = False
         self.registers = dict(ring.CONFIGURATION_DEFAULTS)
         self.notes = []
+        self.start = 0
+        self.reset_cycle = None
 
     @property
     def cycle(self):
@@ -100,6 +102,19 @@ class Case:
 
     def epochs(self, count):
         return [self.epoch() for _ in range(count)]
+
+    def start_with_reset(self):
+        # The testbench pulses rst_n after the configuration, and stream
+        # cycle 0 ends with the first edge that samples it high.
+        self.start = 1
+
+    def compute_reset(self, cycle=None):
+        # rst_n alone, asserted in the given stream cycle (the next one by
+        # default) for eight cycles. The stream and the offers run on.
+        if self.reset_cycle is not None:
+            raise ValueError(f"{self.name}: one compute reset per case")
+        self.reset_cycle = self.cycle if cycle is None else cycle
+        return self.reset_cycle + 8
 
     def finish(self, margin=100):
         # Idle tail that lets the last ring response and verdicts arrive

@@ -130,13 +130,18 @@ def figures(name, case, model, window):
     if largest is not None:
         lines.append(f"verdict latency over epochs with vrd_ready high: {largest}")
     lines += ["", "tag    slot  label            verdict        epochs  LLR"]
+    reset = getattr(case, "reset_cycle", None)
     for candidate in model.candidates:
         outcome = "active"
+        if reset is not None and candidate.transferred < reset:
+            outcome = "reset"
         for _, word, _, owner in model.verdicts:
             if owner is candidate:
                 outcome = verifier.OUTCOME_NAMES[(word >> 50) & 3]
         lines.append(f"0x{candidate.tag:03X}  {candidate.slot:<5} {candidate.label:<16} "
                      f"{outcome:<14} {candidate.count:<7} {candidate.llr}")
+    if reset is not None:
+        lines.append(f"note: compute reset from cycle {reset} to {reset + verifier.RESET_CYCLES - 1}")
     lines += [f"note: {text}" for text in case.notes]
     return "\n".join(lines) + "\n"
 
@@ -145,21 +150,65 @@ def figures(name, case, model, window):
 # One case
 # ------------------------------------------------------------------
 
+def transfer_words(model):
+    # One line per offer: the transfer cycle, or not compared
+    transfers = getattr(model, "transfers", None)
+    if transfers is None:
+        return None
+    words = []
+    for index, cycle in enumerate(transfers):
+        if cycle is None:
+            words.append(0)
+        else:
+            words.append(1 << 32 | cycle)
+    return words
+
+
+def variant_lines(variants):
+    if len(variants) == 1:
+        return []
+    lines = ["", f"{len(variants)} variants"]
+    for number, model in enumerate(variants):
+        taken = [label for label, value in model.decisions if value]
+        lines.append(f"variant {number}: {len(model.verdicts)} verdicts, VOID_COUNT "
+                     f"{model.void_count.at(10 ** 9)}, DROP_COUNT {model.drop_count.at(10 ** 9)}, "
+                     f"after: {'; '.join(taken) if taken else 'first outcome of every decision'}")
+    return lines
+
+
+def write_variant(folder, name, suffix, case, model, window, lanes):
+    write_list(folder / f"ring{suffix}.hex", name, 176, ring_words(case, model))
+    write_list(folder / f"verdicts{suffix}.hex", name, 96,
+               [closed << 64 | word for closed, word, _, _ in model.verdicts])
+    info = [model.length, model.drain, lanes]
+    info += list(window) if window else [NO_WINDOW, 0, 0, 0, 0]
+    info += [model.void_count.at(10 ** 9), model.drop_count.at(10 ** 9), RING_PERIOD_PS, case.start]
+    if case.reset_cycle is not None:
+        info.append(case.reset_cycle)
+    write_list(folder / f"info{suffix}.hex", name, 32, info, terminated=False)
+    transfers = transfer_words(model)
+    if transfers is not None:
+        write_list(folder / f"transfers{suffix}.hex", name, 36, transfers)
+
+
 def generate(name, lanes, output, cases=CASES):
     module = load(name, cases)
     case = case_builder.Case(name, lanes)
     module.build(case)
-    model = verifier.Verifier(case).run()
+    variants, errors = verifier.explore(case)
+    model = variants[0]
     if hasattr(module, "check"):
-        module.check(case, model)
-    if model.errors:
+        for variant in variants:
+            module.check(case, variant)
+            errors += [text for text in variant.errors if text not in errors]
+    if errors:
         scratch = ROOT / "build" / "model"
         if scratch.is_dir():
             window = throughput_window(model) if case.throughput else None
             (scratch / f"{name}.refused.txt").write_text(figures(name, case, model, window))
-        for text in model.errors[:20]:
+        for text in errors[:20]:
             print(f"{name}: {text}", file=sys.stderr)
-        raise SystemExit(f"{name}: refused, {len(model.errors)} rule violations")
+        raise SystemExit(f"{name}: refused, {len(errors)} rule violations")
 
     window = throughput_window(model) if case.throughput else None
     if case.throughput and window is None:
@@ -167,18 +216,18 @@ def generate(name, lanes, output, cases=CASES):
 
     folder = output / name
     folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.v*.hex"):
+        stale.unlink()
     write_list(folder / "samples.hex", name, 20, samples(case))
     write_list(folder / "candidates.hex", name, 96,
                [offer.cycle << 64 | offer.word for offer in case.offers])
-    write_list(folder / "ring.hex", name, 176, ring_words(case, model))
-    write_list(folder / "verdicts.hex", name, 96,
-               [closed << 64 | word for closed, word, _, _ in model.verdicts])
-    info = [model.length, model.drain, lanes]
-    info += list(window) if window else [NO_WINDOW, 0, 0, 0, 0]
-    info += [model.void_count.at(10 ** 9), model.drop_count.at(10 ** 9), RING_PERIOD_PS]
-    write_list(folder / "info.hex", name, 32, info, terminated=False)
-    text = figures(name, case, model, window)
-    (folder / "figures.txt").write_text(text)
+    write_list(folder / "variants.hex", name, 32, [len(variants)], terminated=False)
+    for number, variant in enumerate(variants):
+        suffix = f".v{number}" if number else ""
+        variant_window = throughput_window(variant) if case.throughput else None
+        write_variant(folder, name, suffix, case, variant, variant_window, lanes)
+    text = figures(name, case, model, window) + "\n".join(variant_lines(variants) + [""])
+    (folder / "figures.txt").write_text(text.rstrip("\n") + "\n")
     summary = text.split("\n\n")[1]
     print(summary + "\n")
     return model

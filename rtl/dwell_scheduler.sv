@@ -199,6 +199,7 @@ module dwell_scheduler #(
   // ----------------------------------------------------------------
 
   logic                  selection_start;
+  logic                  load_start;
   logic [LANES-1:0][8:0] selected_slot;
   logic [3:0]            selected_count;
   logic                  selecting;
@@ -212,21 +213,23 @@ module dwell_scheduler #(
   slot_selector #(
     .LANES (LANES)
   ) u_selector (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .selection_start (selection_start),
-    .abort           (epoch_marker),
-    .epoch_started   (epoch_started),
-    .start_mask      (start_mask),
-    .snapshot_take   (snapshot_take),
-    .search_enable   (search_enable),
-    .search_position (search_position),
-    .search_found    (search_found),
-    .search_slot     (search_slot),
-    .selected_slot   (selected_slot),
-    .selected_count  (selected_count),
-    .selecting       (selecting)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .selection_start  (selection_start),
+    .selection_passed (marker_cycle > SELECTION_CYCLE),
+    .abort            (epoch_marker),
+    .epoch_started    (epoch_started),
+    .start_mask       (start_mask),
+    .snapshot_take    (snapshot_take),
+    .load_start       (load_start),
+    .search_enable    (search_enable),
+    .search_position  (search_position),
+    .search_found     (search_found),
+    .search_slot      (search_slot),
+    .selected_slot    (selected_slot),
+    .selected_count   (selected_count),
+    .selecting        (selecting)
   );
 
   context_loader #(
@@ -235,7 +238,7 @@ module dwell_scheduler #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .selection_start  (selection_start),
+    .selection_start  (load_start),
     .abort            (epoch_marker),
     .epoch_number     (epoch_number),
     .selected_slot    (selected_slot),
@@ -268,8 +271,8 @@ module dwell_scheduler #(
   logic [31:0] init_data;
   logic        init_grant;
 
-  assign pipeline_idle  = !(|lane_active) & !results_held;
-  assign pipeline_quiet = pipeline_idle & !selecting & !loading;
+  assign pipeline_idle  = !(|lane_active) & !results_held & !selecting & !loading;
+  assign pipeline_quiet = pipeline_idle;
 
   noise_floor_init u_noise_floor_init (
     .clk            (clk),

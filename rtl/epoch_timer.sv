@@ -27,7 +27,8 @@ module epoch_timer #(
   output logic [LANES-1:0] start_mask
 );
 
-  localparam logic [10:0] CYCLE_LIMIT = 11'd2047;
+  localparam logic [10:0] CYCLE_LIMIT   = 11'd2047;
+  localparam logic [10:0] CONTEXT_CYCLE = 11'd800;
 
   assign epoch_marker = group_valid & group_marker;
   assign epoch_close  = group_valid & group_close;
@@ -101,7 +102,7 @@ module epoch_timer #(
       marker_seen  <= 1'b1;
       epoch_number <= (restart_pending || !marker_seen) ? 16'd0 : epoch_number + 16'd1;
       noise_code   <= cfg_noise_code;
-      start_mask   <= shadow_ready & context_given;
+      start_mask   <= (sample_epoch_cut && (cycle_count <= CONTEXT_CYCLE)) ? '0 : shadow_ready & context_given;
     end
   end
 

@@ -10,10 +10,12 @@ module slot_selector #(
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  selection_start,
+  input  logic                  selection_passed,
   input  logic                  abort,
   input  logic                  epoch_started,
   input  logic [LANES-1:0]      start_mask,
   output logic                  snapshot_take,
+  output logic                  load_start,
   output logic                  search_enable,
   output logic [8:0]            search_position,
   input  logic                  search_found,
@@ -37,8 +39,12 @@ module slot_selector #(
   logic          wrapped;
   logic          first_pass_took;
   logic [8:0]    last_taken;
+  logic          cut_pass;
+  logic          start_pending;
+  logic          launch;
+  logic          launch_cut;
+  logic          pass_done;
 
-  assign snapshot_take = selection_start;
   assign search_enable = (select_state == SELECT_ISSUE) | (select_state == SELECT_WAIT);
   assign selecting     = (select_state != SELECT_IDLE);
 
@@ -50,9 +56,11 @@ module slot_selector #(
   logic [LANES-1:0]      current_valid;
   logic                  current_clk;
 
+  // A cut first pass compares against the epoch it started in, so the
+  // flags of the new epoch are taken when it ends.
   clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (epoch_started),
+    .enable      ((epoch_started & !cut_pass) | (cut_pass & pass_done)),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
@@ -96,6 +104,7 @@ module slot_selector #(
                      & (origin != 9'd0)
                      & (segment_end | (search_slot == 9'd511));
   assign pass_end    = !wrap_now & (segment_end | (search_slot == 9'd511));
+  assign pass_done   = (select_state == SELECT_DECIDE) & (lanes_full | pass_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,12 +117,12 @@ module slot_selector #(
       first_pass_took <= 1'b0;
       last_taken      <= 9'd0;
       selected_count  <= 4'd0;
-    end else if (abort) begin
+    end else if (abort && second_pass) begin
       select_state <= SELECT_IDLE;
     end else begin
       case (select_state)
         SELECT_IDLE: begin
-          if (selection_start) begin
+          if (launch) begin
             select_state    <= SELECT_ISSUE;
             origin          <= pointer;
             search_position <= pointer;
@@ -143,7 +152,7 @@ module slot_selector #(
             wrapped         <= 1'b1;
             search_position <= 9'd0;
           end
-          if (lanes_full || (pass_end && second_pass)) begin
+          if (lanes_full || (pass_end && (second_pass || cut_pass || abort))) begin
             select_state <= SELECT_IDLE;
           end else if (pass_end) begin
             second_pass     <= 1'b1;
@@ -163,6 +172,54 @@ module slot_selector #(
   end
 
   // ----------------------------------------------------------------
+  // Start and cut first pass
+  // ----------------------------------------------------------------
+
+  // A selection due while a cut first pass runs waits for its end. If a
+  // marker has come since, the current epoch is short of its cycle 40 and
+  // the waiting selection runs as a cut pass itself.
+  assign launch        = (selection_start | start_pending) & !selecting;
+  assign launch_cut    = start_pending & !selection_passed;
+  assign snapshot_take = launch;
+  assign load_start    = launch & !launch_cut;
+
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (selection_start | start_pending),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= selecting;
+    end
+  end
+
+  // A marker during the first pass lets it run to its end without lanes
+  // or loads, so that the pointer still moves.
+  logic cut_clk;
+
+  clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (launch | pass_done | (abort & selecting & !second_pass)),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_pass <= 1'b0;
+    end else begin
+      cut_pass <= launch ? launch_cut : !pass_done;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Chosen slot per lane
   // ----------------------------------------------------------------
 
@@ -173,7 +230,7 @@ module slot_selector #(
 
     assign selected_slot[lane] = slot_value;
 
-    assign choose = (select_state == SELECT_DECIDE) & take & (selected_count == 4'(lane)) & !abort;
+    assign choose = (select_state == SELECT_DECIDE) & take & (selected_count == 4'(lane)) & !abort & !cut_pass;
 
     clock_gate u_selected_gate (
       .clk         (clk),
