@@ -7,9 +7,7 @@ CI_FLOW_BUILD = build/ci/flow
 CI_THREADS    = 4
 CI_SIGNOFF    = signoff/$(DESIGN).toml
 CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
-CI_SIGNOFF_ECO = signoff/$(DESIGN)_eco.toml
-CI_SIGNOFF_ECO2 = signoff/$(DESIGN)_eco2.toml
-CI_STEPS      = ci-model ci-function ci-eco-function ci-eco2-function ci-flow ci-equivalence ci-early
+CI_STEPS      = ci-model ci-function ci-flow ci-equivalence ci-early
 CI_TOOLS     += signoff openroad yosys verilator git patch python3
 
 # ==================================================================
@@ -43,26 +41,13 @@ ci-model:
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
 
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
-# The released configurations keep their lock and design checks. Bench,
-# coverage and mutants are judged on the newest patched copy, whose
-# testbench and cases the release's RTL is verified with.
-ci-function:
-	signoff run $(CI_SIGNOFF) -j $(CI_THREADS) --only lock,design --out build/signoff/ci-function
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
-
-# Release 1.1's patched copy
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(CI_SIGNOFF_ECO) -j $(CI_THREADS) --only lock,design --out build/signoff/ci-eco-function
-
-# Release 1.2's patched copy: its design, bench, coverage and mutants.
 # The mutants repeat the bench many times and take most of CI, so this
 # step runs on more threads than the flow's, which are pinned.
 CI_FUNCTION_THREADS = 8
 
-ci-eco2-function:
-	$(MAKE) --no-print-directory eco2-source
-	signoff run $(CI_SIGNOFF_ECO2) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco2-function
+ci-function:
+	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

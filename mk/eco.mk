@@ -1,17 +1,15 @@
 # ------------------------------------------------------------------
 # eco.mk
-# Functional ECOs of the routed release databases
+# ECO stage on a routed database
 # ------------------------------------------------------------------
 
-# The frozen design builds as before in FLOW_BUILD. A later release is
-# a copy of the design with the patches in eco/ up to its own applied,
-# and its ECO takes the routed database of the release before it and
-# writes its own layout. Release 1.1 (targets eco-*) starts from
-# release 1.0's database, and release 1.2 (targets eco2-*) from release
-# 1.1's.
-
-RELEASE_BUILD   = build/flow
-RELEASE_RESULTS = $(abspath $(RELEASE_BUILD))/results/$(PLATFORM)/$(DESIGN)/base
+# The block's ECO stage, for a functional or metal-only change on a
+# routed database. The tree is copied with the change's patches
+# applied and its cases generated again, the patched RTL is
+# synthesized, the fan-in cones of the named registers are copied into
+# the routed database, and the changed nets are routed again (targets
+# eco-*). The releases handed over so far (1.0, 1.1 and 1.2) are built
+# from their own commits (README).
 
 # Register, latch, clock gate and macro cells end a cone.
 ECO_SEQUENTIAL = sg13g2_dfr* sg13g2_sdfr* sg13g2_dll* sg13g2_dlh* sg13g2_slgcp* sg13g2_lgcp* RM_*
@@ -28,33 +26,25 @@ $(1)_LOGS    = $(abspath $(2))/flow/logs/$(PLATFORM)/$(DESIGN)/base
 $(1)_CONES   = $(abspath $(2))/flow/eco/cones.tcl
 endef
 
-# Release 1.1
+# One ECO: the patches in ECO_PATCHES (none for a metal-only change)
+# applied to a copy of the tree, the cones of the registers named in
+# ECO_ENDPOINTS, and the layout change on the routed database in
+# ECO_FROM_RESULTS (by default this tree's own layout). ECO_SIGNOFF and
+# ECO_FROZEN name the change's own sign-off configuration and its table
+# of removed cells, which the change brings with it.
 ECO_DIR            = build/eco
-ECO_PATCHES        = eco/release_1_1.patch
-ECO_ENDPOINTS      = eco/cones.txt
-ECO_NAMES          = eco
-ECO_SIGNOFF        = signoff/$(DESIGN)_eco.toml
-ECO_FROZEN         = signoff/$(DESIGN)_eco.frozen.toml
-ECO_FROM_RESULTS   = $(FLOW_RESULTS)
-ECO_FROM_REPORTS   = $(FLOW_REPORTS)
-ECO_FROM_NETLIST   = $(SYNTH_DIR)/$(DESIGN).v
-ECO_FROM_SYNTH     = $(STAMPS)/synth.done
-ECO_FROM_FINISHED  = $(STAMPS)/finish.done
+ECO_PATCHES       ?=
+ECO_ENDPOINTS     ?=
+ECO_NAMES         ?= eco
+ECO_SIGNOFF       ?= signoff/$(DESIGN)_eco.toml
+ECO_FROZEN        ?= signoff/$(DESIGN)_eco.frozen.toml
+ECO_FROM_RESULTS  ?= $(FLOW_RESULTS)
+ECO_FROM_REPORTS  ?= $(FLOW_REPORTS)
+ECO_FROM_NETLIST  ?= $(SYNTH_DIR)/$(DESIGN).v
+ECO_FROM_SYNTH    ?= $(STAMPS)/synth.done
+ECO_FROM_FINISHED ?= $(STAMPS)/finish.done
+ECO_FROM_RTL      ?= rtl/files.f
 $(eval $(call eco_paths,ECO,$(ECO_DIR)))
-
-# Release 1.2
-ECO2_DIR           = build/eco2
-ECO2_PATCHES       = eco/release_1_1.patch eco/release_1_2.patch
-ECO2_ENDPOINTS     = eco/cones_1_2.txt
-ECO2_NAMES         = eco2
-ECO2_SIGNOFF       = signoff/$(DESIGN)_eco2.toml
-ECO2_FROZEN        = signoff/$(DESIGN)_eco2.frozen.toml
-$(eval $(call eco_paths,ECO2,$(ECO2_DIR)))
-ECO2_FROM_RESULTS  = $(ECO_RESULTS)
-ECO2_FROM_REPORTS  = $(ECO_REPORTS)
-ECO2_FROM_NETLIST  = $(ECO_WORK)/synth/$(DESIGN).v
-ECO2_FROM_SYNTH    = eco-synth
-ECO2_FROM_FINISHED = $(ECO_STAMPS)/gds.done
 
 # $(call eco_input_stamp,STAMPS,STAGE,FILES,SETTINGS), as input_stamp
 define eco_input_stamp
@@ -191,15 +181,11 @@ $(2)-image: $$($(1)_STAMPS)/gds.done
 	@ls -l $$($(1)_REPORTS)/eco_cells_small.png
 endef
 
-# The RTL that each patched bench runs against: release 1.0's for
-# release 1.1, and release 1.1's patched copy for release 1.2
-ECO_FROM_RTL  = rtl/files.f
-ECO2_FROM_RTL = $(ECO_SOURCE)/rtl/files.f
-
 $(eval $(call copy_rules,ECO,eco))
 $(eval $(call eco_rules,ECO,eco))
-$(eval $(call copy_rules,ECO2,eco2))
-$(eval $(call eco_rules,ECO2,eco2))
 
-# Release 1.2's bench on release 1.1's RTL needs that patched copy
-eco2-bench-release: eco-source
+# The endpoint list is required: without it no cone is copied.
+$(ECO_STAMPS)/cones.inputs: eco-endpoints
+.PHONY: eco-endpoints
+eco-endpoints:
+	@test -n "$(ECO_ENDPOINTS)" || { echo "eco: ECO_ENDPOINTS names no endpoint list"; exit 1; }

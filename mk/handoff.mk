@@ -6,12 +6,11 @@
 HANDOFF_DIR     := $(abspath build/handoff)
 HANDOFF_THREADS ?= 2
 
-# The views are those of the newest ECO layout, release 1.2's, which
-# is the one handed over.
-HANDOFF_DEPENDS ?= eco2-gds
-HANDOFF_LAYOUT  := $(ECO2_RESULTS)/6_final.odb
-HANDOFF_DEF     := $(ECO2_RESULTS)/6_final.def
-HANDOFF_GDS     := $(ECO2_RESULTS)/6_final.gds
+# The views are those of the final layout of this tree.
+HANDOFF_DEPENDS ?= gds
+HANDOFF_LAYOUT  := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF     := $(FLOW_RESULTS)/6_final.def
+HANDOFF_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 HANDOFF_FOLDERS = gds lef lib verilog spef sdc work check
 
@@ -133,23 +132,36 @@ handoff-check-bad:
 	@echo "handoff-check-bad: the missing pin $(HANDOFF_BAD_PIN) was found"
 
 # ==================================================================
-# Abstract against release 1.1
+# Abstract against the release handed over before
 # ==================================================================
 
-# The abstract of release 1.1, the layout handed over before, is
-# written the same way from its own layout, and the newest must have
-# the same outline, pins and obstructions.
+# The chip holds the abstract of the release handed over before, which
+# is committed in handoff/ (its header names the commit and run that
+# wrote it). A new layout must keep its outline, pins and obstructions.
+# handoff-reference writes this tree's abstract there, with the same
+# header, when a release is handed over.
+HANDOFF_REFERENCE   = handoff/$(DESIGN).release.lef
 HANDOFF_RELEASE_DIR = $(abspath build/handoff-release)
 
-.PHONY: handoff-compare handoff-compare-bad
+.PHONY: handoff-compare handoff-compare-bad handoff-reference
 handoff-compare:
-	@test -f $(ECO_RESULTS)/6_final.odb || { echo "handoff-compare: no release 1.1 layout"; exit 1; }
-	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(addprefix $(HANDOFF_RELEASE_DIR)/,lef verilog spef work)
-	@HANDOFF_LAYOUT=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_RELEASE_DIR) HANDOFF_FILL_CELLS="$(FILL_CELLS)" \
-	  HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_CAPACITANCE_SCALES="$(HANDOFF_CAPACITANCE_SCALES)" \
-	  $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_views.tcl) \
-	  > $(HANDOFF_RELEASE_DIR)/work/views.log 2>&1 || { tail -20 $(HANDOFF_RELEASE_DIR)/work/views.log; exit 1; }
+	@test -f $(HANDOFF_REFERENCE) || { echo "handoff-compare: no committed abstract $(HANDOFF_REFERENCE)"; exit 1; }
+	@test -f $(HANDOFF_DIR)/lef/$(DESIGN).lef || { echo "handoff-compare: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(HANDOFF_RELEASE_DIR)/lef
+	@cp $(HANDOFF_REFERENCE) $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef
+	@head -3 $(HANDOFF_REFERENCE)
 	python3 scripts/compare_abstracts.py $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_DIR)/lef/$(DESIGN).lef
+
+# HANDOFF_RELEASE names the release, for the header
+HANDOFF_RELEASE ?=
+handoff-reference:
+	@test -n "$(HANDOFF_RELEASE)" || { echo "handoff-reference: give HANDOFF_RELEASE, such as 2.0"; exit 1; }
+	@test -f $(HANDOFF_DIR)/lef/$(DESIGN).lef || { echo "handoff-reference: run make handoff first"; exit 1; }
+	@mkdir -p $(dir $(HANDOFF_REFERENCE))
+	@{ echo "# Abstract of release $(HANDOFF_RELEASE), written by make handoff-reference from make handoff"; \
+	   echo "# at commit $$(git rev-parse --short HEAD); compared by make handoff-compare"; \
+	   grep -v '^#' $(HANDOFF_DIR)/lef/$(DESIGN).lef; } > $(HANDOFF_REFERENCE)
+	@echo "handoff-reference: wrote $(HANDOFF_REFERENCE)"
 
 # An abstract with one pin moved by a site must fail on the pin shapes.
 handoff-compare-bad:

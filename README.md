@@ -19,55 +19,37 @@ netlist, SPEF, SDC and notes.
 
 ## Status
 
-This is release 1.2 of the block. Its design, ECOs, scripts and
-sign-off configurations are those of commit `f861381`, the build
-inputs of run 20; later commits change only documents and records.
-Release 1.2 gives the outcome of every host request at any cycle: the
-candidate link, intake, snapshot and slot release are fixed to the
-cycle (specification, sections 6.1.1 to 6.1.6), every ring write that
-crosses the clocks is a race with listed outcomes (interface
-specification, section 3), and only the wrap of the 16-bit epoch count
-with candidates active remains an obligation of the host. Its bench
-and cases, run on release 1.1's RTL, found one RTL fault: `STATUS.IDLE`
-could show a quiet block while a selection was loading, so a host's
-indirect write was refused (run 19). It is corrected as a functional
-ECO of release 1.1's routed database (specification, section 15;
-[eco/README.rst](eco/README.rst)).
+The main tree holds release 1.2: releases 1.1's and 1.2's RTL, model,
+bench and case changes are folded in, and the cases are generated
+again by the model (`signoff lock` compares the bench and every case
+with the locked copies). Release 2.0, a respin of release 1.2 for
+idle and two-lane power with the same function, interface, outline
+and pins, is in progress; the figures below are still those of the
+release 1.2 layout.
 
-The RTL, tests and layout scripts of release 1.0 (commit `cfa400a`)
-are unchanged in the repository, and release 1.1's patch and ECO stay
-as they were signed off, so `make` still builds release 1.0's routed
-database, `make eco` release 1.1's and `make eco2` release 1.2's.
+Releases 1.0 to 1.2 were signed off and are rebuilt from their own
+commits, in a clean checkout of each:
 
-- **Run 19**, `make eco2-bench-release`: release 1.2's bench and cases
-  on the release 1.1 RTL. Eleven of the twelve runs passed, every new
-  case with every transfer cycle among them; the `ring` run failed on
-  an indirect write refused after STATUS had shown `HALTED` and
-  `IDLE`, the reason for the ECO.
-- **Run 20**, `make signoff` from a clean checkout of `f861381`
-  (141 minutes): release 1.0 **SIGNOFF PASS** (29 checks), release 1.1
-  **SIGNOFF PASS** (30 checks), release 1.2 **SIGNOFF PASS** (30
-  checks, the frozen check against release 1.1's database and the
-  kit's extra DRC rules among them; rebuilt, levels, faults not
-  applicable, record written), and every project check on the release
-  1.2 layout passed: floorplan 45 of 45, scan shift (8 chains), four-state
-  reset 11 of 11, TopMetal2, clock report, gated flops, hand-off views
-  21 + 3 and their comparison with release 1.1 (5 of 5), power
-  workloads 9 of 9.
-- **Run 21**, the same checkout after run 20: `signoff run
-  signoff/sprt_verifier_eco2.toml --release` on the release 1.2 layout:
-  **SIGNOFF PASS** (31 checks, the record check against run 20's
-  figures among them; rebuilt, levels, faults not applicable). It left
-  out the kit's extra DRC rules, which it does not run above 10,000
-  cells (they passed in run 20), and did not check density.
+| Release | Commit | Rebuild | Layout |
+|---|---|---|---|
+| 1.0 | `cfa400a` | `make signoff` | `build/flow` |
+| 1.1 | `fca1bef` | `make signoff` (the ECO on release 1.0's database) | `build/eco/flow` |
+| 1.2 | `f861381` | `make signoff` (release 1.1's ECO, then release 1.2's on it) | `build/eco2/flow` |
 
-`signoff/pending` is empty. The block is signed off in release 1.2.
+Their last sign-off is run 20, `make signoff` from a clean checkout of
+`f861381` (141 minutes): release 1.0 **SIGNOFF PASS** (29 checks),
+release 1.1 **SIGNOFF PASS** (30 checks), release 1.2 **SIGNOFF PASS**
+(30 checks), and every project check on the release 1.2 layout; run
+21 is the release sign-off of release 1.2 (`--release`, **SIGNOFF
+PASS**, 31 checks; it left out the kit's extra DRC rules above 10,000
+cells and density). Their patches, ECO configurations and make rules
+have left the tree; the ECO stage (`make eco`, `flow/eco.tcl`, the
+removed-cell table and the abstract comparison) stays for the next
+change on a routed database. Release 1.2's LEF abstract, as handed
+over, is committed in `handoff/` so that `make handoff-compare` holds
+a new layout to its outline and pins.
 
-The hand-off views (`make handoff`) come from the release 1.2 layout.
-Its LEF abstract has the same outline, pins, obstructions and antenna
-figures as release 1.1's (`make handoff-compare`). The chip must take
-the GDS, netlist, SPEF and Liberty views again; the constraints and
-the scan chains are unchanged.
+`tb/pending` is empty.
 
 ## Targets and results
 
@@ -151,19 +133,18 @@ were given eight threads (17.6 and 21.0 minutes on four threads on
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | The test command: model self test and case regeneration, the lock and design checks of releases 1.0 and 1.1 with the lane-gate fault, release 1.2's design, bench, coverage and mutants, flow through placement with its checks, equivalence of the placed netlist, early sign-off |
-| `make bench` | Every testbench run on the release 1.0 RTL, with Verilator |
-| `make place`, `make layout-finish gds` | Release 1.0's layout, to placement or to GDS |
-| `make eco`, `make eco2` | The patched copy of release 1.1 or 1.2, its synthesis and the ECO on the routed database of the release before, to GDS |
-| `make eco-bench-release`, `make eco2-bench-release` | Each release's bench and cases on the RTL of the release before (the runs that fail are the reason for its ECO) |
-| `make signoff` | Every layout from a clean checkout, the three sign-offs and every project check on the release 1.2 layout |
-| `make handoff` | The integrator's views of the release 1.2 layout in `build/handoff/` |
-| `python3 model/generate.py` | Rebuilds every test case of release 1.0 from its description (the patched copies rebuild their own) |
+| `make ci` (or `bash .ci/run`) | The test command: model self test and case regeneration, the lock, design, bench, coverage and mutant checks with the lane-gate fault, flow through placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make bench` | Every testbench run, with Verilator |
+| `make place`, `make layout-finish gds` | The layout, to placement or to GDS |
+| `make signoff` | The layout from a clean checkout, its sign-off and every project check |
+| `make handoff`, `make handoff-compare` | The integrator's views in `build/handoff/`, and their abstract against the one handed over before |
+| `make eco ECO_PATCHES=... ECO_ENDPOINTS=...` | The ECO stage: a patched copy, its synthesis and the cones of the named registers copied into the routed database, to GDS |
+| `python3 model/generate.py` | Rebuilds every test case from its description |
 
 The project needs the sign-off command `signoff`, the synthesis,
 router, simulator and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst), OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys, Verilator, KLayout, `patch` and the IHP SG13G2
+(`$FLOW_HOME`), Yosys, Verilator, KLayout, `patch` (for the ECO stage) and the IHP SG13G2
 kit (`$PDK_ROOT`). `build/` is created by the build.
 
 ## Documents
@@ -172,6 +153,5 @@ kit (`$PDK_ROOT`). `build/` is created by the build.
 - [doc/interface.rst](doc/interface.rst): ports, words, ring frames, registers, and the outcome of every request: modelled cases, races and the one obligation
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/integration.rst](doc/integration.rst): notes for the chip integrator, with the host's view of release 1.2 (section 13)
-- [eco/README.rst](eco/README.rst): the functional ECOs of releases 1.1 and 1.2
 - [runs/README.rst](runs/README.rst): the table of layout runs and a record of each
-- [tests/cases/README.rst](tests/cases/README.rst), [tb/README.rst](tb/README.rst): test cases and testbench of release 1.0 (the patches in `eco/` extend both)
+- [tests/cases/README.rst](tests/cases/README.rst), [tb/README.rst](tb/README.rst): test cases and testbench
