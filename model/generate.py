@@ -5,6 +5,9 @@
 # ------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
+import contextlib
+import io
 import importlib.util
 import math
 import os
@@ -233,6 +236,15 @@ def generate(name, lanes, output, cases=CASES):
     return model
 
 
+def generate_captured(job):
+    """One case in a worker process: its printed summary and stream length."""
+    name, lanes, output, cases = job
+    text = io.StringIO()
+    with contextlib.redirect_stdout(text):
+        model = generate(name, lanes, output, cases)
+    return text.getvalue(), model.length
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench files of the test cases.")
     parser.add_argument("names", nargs="*", help="case names (default: every case)")
@@ -241,13 +253,21 @@ def main():
                         help="folder of the case descriptions")
     parser.add_argument("--output", type=pathlib.Path, default=None,
                         help="folder that receives one folder per case (default: the case folder)")
+    parser.add_argument("--jobs", type=int, default=1, help="cases generated side by side")
     arguments = parser.parse_args()
     output = arguments.output or arguments.cases
     names = arguments.names or sorted(path.stem for path in arguments.cases.glob("*.py"))
     total = 0
-    for name in names:
-        model = generate(name, arguments.lanes, output, arguments.cases)
-        total += model.length
+    if arguments.jobs > 1:
+        jobs = [(name, arguments.lanes, output, arguments.cases) for name in names]
+        with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+            for text, length in pool.map(generate_captured, jobs):
+                print(text, end="")
+                total += length
+    else:
+        for name in names:
+            model = generate(name, arguments.lanes, output, arguments.cases)
+            total += model.length
     print(f"{len(names)} cases, {total} stream cycles")
 
 
