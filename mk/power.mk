@@ -28,8 +28,14 @@ POWER_NETLIST   = $(POWER_WORK)/netlist.v
 POWER_FILE_LIST = $(POWER_WORK)/gate.f
 POWER_LIBERTY   = $(LIB_FILES)
 
+# Power targets of release 2.0 in mW, cells and SRAMs together
+# (specification, section 16): idle at least 41% and two lanes at
+# least 12% below release 1.2, full load not above it.
+POWER_TARGETS = idle 2.40 two_lanes 10.50 full 33.99
+
 POWER_LAYOUT_ENV = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
-                   POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF)
+                   POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF) \
+                   POWER_TARGETS="$(POWER_TARGETS)"
 
 # ==================================================================
 # Gate-level netlist
@@ -113,9 +119,10 @@ power-breakdown: $(POWER_ACTIVITY)
 
 # The check must fail on activity that breaks the targets or cannot be
 # read. This target passes only when the check ran to its end and found
-# the planted faults: the full-load activity given as the idle one, and
-# an activity file that does not exist.
-POWER_BAD_FAULTS = "idle ratio" "two_lanes activity"
+# the planted faults: the full-load activity given as the idle one (over
+# the idle ratio and the idle target), and an activity file that does
+# not exist.
+POWER_BAD_FAULTS = "idle ratio" "idle target" "two_lanes activity"
 
 .PHONY: power-bad
 power-bad: $(POWER_ACTIVITY)

@@ -8,6 +8,15 @@ set two_lanes_limit_pct 40.0
 set annotated_min_pct   95.0
 set clock_slack_pct     1.0
 
+# Power targets of each workload in mW, all cells and SRAMs together
+# (POWER_TARGETS, "workload mW ..."); a workload without one is judged
+# only by its share of full load.
+set power_targets [expr {[info exists ::env(POWER_TARGETS)] ? $::env(POWER_TARGETS) : ""}]
+if {[llength $power_targets] % 2 != 0} {
+  puts "FAIL targets: POWER_TARGETS is not a list of workloads and mW: $power_targets"
+  exit 1
+}
+
 # Design scope in the activity files
 set activity_scope {power_window u_bench dut}
 
@@ -222,38 +231,60 @@ proc annotate {workload path} {
 # and the SRAM macros. Cells that no unit names, such as the buffers of
 # timing repair and the clock tree, count as "top".
 
-# Cells of the clock network, traced from every clock port
+# Cells of the clock network, traced from every clock port, each with
+# its clock level: the number of clock gates between the port and the
+# cell's clock input. Registers reached by the network get their level
+# too, in clock_register_levels.
 proc clock_network_cells {} {
   set network [dict create]
+  set ::clock_register_levels [dict create]
   set nets {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend nets {*}[get_nets -quiet -of_objects $source]
+      foreach net [get_nets -quiet -of_objects $source] { lappend nets [list $net 0] }
     }
   }
   set seen [dict create]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net level
     set nets [lrange $nets 1 end]
     set name [get_full_name $net]
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
-      set master [get_property [get_property $cell liberty_cell] name]
+      set lib_cell [get_property $cell liberty_cell]
+      if {$lib_cell eq ""} continue
+      set master [get_property $lib_cell name]
       set port [get_property $pin lib_pin_name]
       set follow 0
+      set next $level
       if {[regexp {^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)} $master] && $port eq "A"} { set follow 1 }
-      if {[regexp {^sg13g2_s?lgcp} $master] && $port eq "CLK"} { set follow 1 }
+      if {[regexp {^sg13g2_s?lgcp} $master] && $port eq "CLK"} { set follow 1; set next [expr {$level + 1}] }
       if {[regexp {^sg13g2_mux2} $master] && $port in {A0 A1}} { set follow 1 }
-      if {!$follow} continue
-      dict set network [get_full_name $cell] 1
+      if {!$follow} {
+        if {[get_property $lib_cell is_sequential] && ![get_property $cell is_macro]} {
+          dict set ::clock_register_levels [get_full_name $cell] $level
+        }
+        continue
+      }
+      dict set network [get_full_name $cell] $level
       foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        lappend nets {*}[get_nets -quiet -of_objects $out]
+        foreach out_net [get_nets -quiet -of_objects $out] { lappend nets [list $out_net $next] }
       }
     }
   }
   return $network
+}
+
+# Kind of a clock network cell for the level table
+proc clock_kind {cell} {
+  set master [get_property [get_property $cell liberty_cell] name]
+  set name [get_full_name $cell]
+  if {[regexp {^sg13g2_s?lgcp} $master]} { return gates }
+  if {[regexp {^sg13g2_mux2} $master]} { return muxes }
+  if {[regexp {clock_(leaf_|gate_)?pad|clock_delay} $name]} { return pads }
+  return buffers
 }
 
 proc getdef {dictionary key default} {
@@ -277,6 +308,7 @@ proc unit_of {name} {
 
 set breakdown_file [expr {[info exists ::env(POWER_BREAKDOWN)] ? $::env(POWER_BREAKDOWN) : ""}]
 set breakdown_cells {}
+set level_cells {}
 set breakdown_groups {clock registers logic leakage macro}
 if {$breakdown_file ne ""} {
   set clock_cells [clock_network_cells]
@@ -289,8 +321,12 @@ if {$breakdown_file ne ""} {
       set group macro
     } elseif {[dict exists $clock_cells $name]} {
       set group clock
+      lappend level_cells [list $cell [dict get $clock_cells $name] [clock_kind $cell]]
     } elseif {[get_property $lib_cell is_sequential]} {
       set group registers
+      if {[dict exists $::clock_register_levels $name]} {
+        lappend level_cells [list $cell [dict get $::clock_register_levels $name] registers]
+      }
     } else {
       set group logic
     }
@@ -317,7 +353,24 @@ proc breakdown {} {
   return $table
 }
 
+# $(workload) -> dict of "level kind" -> {cells mW}, dynamic and
+# leakage power of the clock network's cells and of the registers they
+# clock, by clock level
+proc level_breakdown {} {
+  global level_cells
+  set table [dict create]
+  foreach entry $level_cells {
+    lassign $entry cell level kind
+    lassign [sta::instance_power $cell [sta::cmd_corner]] internal switching leakage total
+    set key [list $level $kind]
+    lassign [getdef $table $key {0 0.0}] count mw
+    dict set table $key [list [expr {$count + 1}] [expr {$mw + 1e3 * $total}]]
+  }
+  return $table
+}
+
 set breakdown_tables [dict create]
+set level_tables [dict create]
 
 # ==================================================================
 # Power of each workload
@@ -342,7 +395,10 @@ foreach workload $workloads {
   set total [dict get $groups Total]
   set macro [dict get $groups Macro]
   dict set figures $workload [list $total $macro [expr {$total - $macro}]]
-  if {$breakdown_file ne ""} { dict set breakdown_tables $workload [breakdown] }
+  if {$breakdown_file ne ""} {
+    dict set breakdown_tables $workload [breakdown]
+    dict set level_tables $workload [level_breakdown]
+  }
 }
 
 if {$breakdown_file ne ""} {
@@ -373,6 +429,18 @@ if {$breakdown_file ne ""} {
     set cells [expr {[dict get $sums clock] + [dict get $sums registers] + [dict get $sums logic] + [dict get $sums leakage]}]
     puts $handle [format "%-10s %-14s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $workload all \
       [dict get $sums clock] [dict get $sums registers] [dict get $sums logic] [dict get $sums leakage] $cells [dict get $sums macro]]
+  }
+  # Clock levels: level 0 runs always, level n is behind n clock gates.
+  # A gate counts at the level of its clock input.
+  puts $handle ""
+  puts $handle [format "%-10s %5s %-10s %7s %9s" workload level kind cells mw]
+  foreach workload $workloads {
+    if {![dict exists $level_tables $workload]} continue
+    set table [dict get $level_tables $workload]
+    foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $table]]] {
+      lassign [dict get $table $key] count mw
+      puts $handle [format "%-10s %5d %-10s %7d %9.4f" $workload {*}$key $count $mw]
+    }
   }
   close $handle
   puts "breakdown: written to $breakdown_file"
@@ -416,6 +484,15 @@ if {$full_cells <= 0} {
     set limit [dict get $limits $workload]
     check "$workload ratio" [expr {$share <= $limit}] [format "%.1f %% of full load, limit %.1f %%" $share $limit]
   }
+}
+
+foreach {workload target} $power_targets {
+  if {![dict exists $figures $workload]} {
+    check "$workload target" 0 "no figure, target $target mW"
+    continue
+  }
+  set total [lindex [dict get $figures $workload] 0]
+  check "$workload target" [expr {$total <= $target}] [format "%.3f mW, target %.2f mW" $total $target]
 }
 
 finish
