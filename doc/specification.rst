@@ -778,18 +778,7 @@ Clock          Period    Domain
 ``ring_clk``   50 ns     Register-ring slave, asynchronous to ``clk``
 =============  ========  =================================================
 
-Clock gating has two levels in the lanes. Each lane has one lane gate
-at its clock entry, and every register of the lane is clocked through
-it, directly or through the lane's own gates (input, mix, sum, result
-chain, NCO, context and accumulator gates). The lane gate is enabled in
-every cycle in which a register of the lane can change: while a context
-is loaded, slewed or held, while the lane runs or a group is in its
-pipeline, at each marker and close on the sample bus, and while the
-result chain shifts. An idle lane therefore takes no clock below its
-lane gate, and the always-running clock ends at the eight lane gates
-and at the gates and ungated registers of the other units. A gate
-inside a lane must never be enabled while the lane gate is off, and
-the RTL reports that case in simulation.
+Clock gating is described in section 9.4.
 
 9.2 Resets
 ----------
@@ -833,6 +822,89 @@ the reset synchronizers are bypassed, and SRAM enables are held off.
 Every flop is a scan flop, in eight balanced chains from ``scan_in`` to
 ``scan_out``, shifted on ``clk`` with ``scan_en`` high. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable.
+
+9.4 Clock gating
+----------------
+
+Every register of ``clk`` is clocked through a clock gate, apart from
+an always-running group that the stream, the candidate link and the
+ring need in every cycle. The gates form two levels below the clock
+trunk. The first level is one gate for each lane, one for the
+statistics unit, one for the scheduler's selection, loading and slot
+pool, one for the verdict queue and one in each SRAM wrapper. The
+second level is the units' own gates (the lane's input, mix, sum,
+result chain, NCO, context and accumulator gates, the statistics
+unit's stage and per-lane gates, and the scheduler's selector, loader
+and pool gates). Each gate is a ``sg13g2_slgcp_1`` with ``scan_en`` on
+its test enable, so scan shift clocks every register.
+
+A gate is enabled in every cycle at whose end a register behind it
+can change. The enable is formed in that same cycle, from the
+registers of the unit and the event signals that reach it, so a gate
+opens for the edge at which the first register behind it changes and
+needs no earlier warning. A first-level gate's enable covers the
+enables of the gates below it and the change condition of each
+register that it clocks directly. A second-level gate must never be
+enabled while the gate above it is off, and no register behind a
+first-level gate may have a next state different from its state while
+that gate is off. The RTL reports both cases in simulation.
+
+The gates of the clock network are listed in the following table.
+
+=================  =====  ============================================  ========================================
+Gate               Level  Enable                                        Sinks
+=================  =====  ============================================  ========================================
+Lane gate (8)      1      Context load, slew or shadow held, lane       12 lane gates, the lane's ungated
+                          running or active, a group in the pipeline,   registers
+                          marker or close on the sample bus, result
+                          chain shift
+Statistics gate    1      Processing state not done, a result           The unit's 43 gates and 124 ungated
+                          transfer, marker, close, cut, flush or        registers
+                          finalize, any valid, pending, prefetch, void
+                          or release flag
+Scheduler gate     1      Marker, selection or loading running, a slot  Selector, loader, pool, noise-floor and
+                          occupied, ended or released, a snapshot or    arbiter gates (60), 87 ungated registers
+                          search, noise-floor initialization, an
+                          indirect access, a void or drop count
+Queue gate         1      A verdict pushed, or taken while vrd_valid    7 entry gates, the output gate, 17
+                          is high                                       ungated registers
+SRAM gate (5)      1      Macro enable, or read data pending            The macro's clock pin, the read flag,
+                                                                        the capture gate
+Unit gates         2      As in each unit                               The unit's registers
+=================  =====  ============================================  ========================================
+
+The always-running group holds the sample port, the epoch timer's
+stream count and marker, the candidate link and intake buffer, the
+compute side of the three ring crossings with their synchronizers, the
+sample broadcast and the reset synchronizers, about 60 registers and
+10 gates. The ring registers run on ``ring_clk`` and keep their own
+gates.
+
+The clock budgets follow from the release 1.2 layout at the slow
+corner, given in the following table. Arrival is the clock's
+propagated latency from the ``clk`` port.
+
+===========================================  ==========  =========================================================
+Quantity                                     Value       Basis
+===========================================  ==========  =========================================================
+Trunk to a first-level gate                  0.95 ns     Release 1.2 gates on the trunk, 0.91 to 0.99 ns
+First-level gate to a second-level gate      0.67 ns     Lane gate to the lane's gates, 1.62 ns mean arrival
+Second-level gate to its registers           0.65 ns     Lane registers, 2.27 ns mean arrival
+Register arrival, gated                      2.27 ns     Mean of 11,656 gated registers, spread 2.14 to 2.49 ns
+Register arrival, always-running group       2.0 ns      Padded to within 0.3 ns of the gated mean
+First-level enable, required                 7.85 ns     7.30 + 0.95 - 0.22 uncertainty - 0.18 latch setup
+Enable path from a gated register            5.2 ns      7.85 - 2.27 arrival - 0.38 clock to output
+Second-level enable path                     5.87 ns     As above, at a gate clocked 0.67 ns later
+===========================================  ==========  =========================================================
+
+A first-level enable formed from a second-level one has 0.67 ns less
+than that enable, so first-level enables are formed from registers and
+events, not from the enables below them. The balancing pads that keep
+a gate's subtree in step with the others are placed below the gate,
+on its output, so they stop with it. Only the always-running group is
+padded on the trunk. The skew between the always-running group and
+the gated registers is held to 0.3 ns, which keeps the hold cells of
+the paths between them to a few per path.
 
 10. Memories
 ============
@@ -1002,3 +1074,37 @@ section 8.3, which the initialization and indirect writes wait for.
 The change is a functional ECO of the routed release 1.1 database, and
 it adds no register. The ECO's cells and figures are recorded with the
 runs.
+
+16. Release 2.0
+===============
+
+Release 2.0 is a respin of release 1.2 for idle and two-lane power,
+with the same function, interface, registers, outline and pin
+positions, so that the chip can take it in place of release 1.2.
+
+The layout of release 1.2's RTL with the release 1.2 flow (the baseline
+run) took 4.12 mW in idle, 11.71 mW with two lanes busy and 33.57 mW at
+full load. In idle, 3.44 mW of this was the always-running clock
+level: the trunk's 108 buffers (1.18 mW), 183 balancing pads on the
+trunk (1.12 mW), the clock pins of 153 gates (0.30 mW) and 303 ungated
+registers (0.83 mW, of which the statistics unit's 124 and the
+scheduler's 93). None of the statistics unit's and few of the
+scheduler's ungated registers change between markers without
+candidates. The first-level gates of section 9.4 stop that clock, the
+pads move below the gates, and the SRAM clocks stop between accesses.
+
+The power targets of release 2.0 are given in the following table.
+Each workload is measured from the testbench's activity on the routed
+netlist at the typical corner, cells and SRAMs together.
+
+=====================  ============  ============  ===================================
+Workload               Release 1.2   Target        Basis
+=====================  ============  ============  ===================================
+Idle                   4.10 mW       2.40 mW       At least 41% below release 1.2
+Two lanes busy         11.89 mW      10.50 mW      At least 12% below release 1.2
+Full load              33.99 mW      33.99 mW      Not above release 1.2
+=====================  ============  ============  ===================================
+
+The ratios of the requirements (idle at most 15% and two lanes at most
+40% of full load) and the gated-flop share of at least 85% still hold.
+
