@@ -45,6 +45,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 18   Sign-off, ECO    0.000     0.000     +0.272    +0.069    -         0      1,356,531     55.5   ``eco_release_1_1.rst``
 20   Sign-off, ECO 2  0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``eco_release_1_2.rst``
 21   Release, ECO 2   0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``excerpts/signoff_release_1_2.txt``
+22   Slack, power     0.000     0.000     +0.386    +0.068    20        0      1,348,449     55.2   ``baseline_2_0.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -108,6 +109,13 @@ them. Run 21 is the release sign-off (``signoff run --release``) of run
 record check against run 20's figures among them, and left out the
 kit's extra DRC rules, which a release of over 10,000 cells does not
 run (they had passed in run 20), and the density rules.
+
+Run 22 is the baseline of release 2.0 (``baseline_2_0.rst``): the
+folded main tree, whose RTL is release 1.2's, laid out from synthesis
+with the release 1.2 flow and checked with ``signoff run --only
+slack,electrical,clocks`` and the power workloads. Its global routing
+left 20 tracks of overflow on 19 gcell edges, which detailed routing
+closed without a marker.
 
 2. Stages
 =========
