@@ -45,34 +45,14 @@ eco_log "start: [llength [$block getInsts]] cells, [llength [$block getNets]] ne
 # Database queries
 # ==================================================================
 
-proc ::eco_driver {net} {
-  foreach iterm [$net getITerms] {
+# Output pin of a net or an instance
+proc ::eco_driver {object} {
+  foreach iterm [$object getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
   return "NULL"
-}
-
-proc ::eco_is_load {iterm} {
-  if {![$iterm isInputSignal]} {
-    return 0
-  }
-  return [expr {![string match *antenna* [[[$iterm getInst] getMaster] getName]]}]
-}
-
-proc ::eco_is_logic {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![string match CORE* [$master getType]]} {
-    return 0
-  }
-  set name [$master getName]
-  foreach pattern $::env(ECO_SEQUENTIAL) {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
 }
 
 set ::eco_touched_nets {}
@@ -102,96 +82,20 @@ proc ::eco_new_inst {master_name} {
   return [odb::dbInst_create $block $master $name]
 }
 
-# A clock leaf with room for one more sink under the tree's fanout
-# limit: the given one, or another leaf of the same parent net.
-proc ::eco_clock_leaf {net} {
-  set limit $::env(ECO_MAX_FANOUT)
-  if {[llength [$net getITerms]] <= $limit} {
-    return $net
-  }
-  set driver [eco_driver $net]
-  if {$driver eq "NULL"} {
-    return $net
-  }
-  set best $net
-  set best_count [llength [$net getITerms]]
-  foreach iterm [[$driver getInst] getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      if {![$other isInputSignal]} {
-        continue
-      }
-      set output [eco_driver_of_inst [$other getInst]]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set count [llength [[$output getNet] getITerms]]
-      if {$count < $best_count} {
-        set best [$output getNet]
-        set best_count $count
-      }
-    }
-  }
-  if {$best_count > $limit} {
-    error "eco: no clock leaf near [$net getName] has room for another sink"
-  }
-  return $best
-}
-
-proc ::eco_driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
 # ==================================================================
 # Cones of the patched netlist
 # ==================================================================
 
 source $::env(ECO_CONES)
 
-# Scan chains of the start database, by flop, as the stitching wrote
-# them. A new register joins the shortest chain, ahead of that chain's
-# flop nearest to it, so that the chains stay balanced.
-array set chain_of {}
+# Scan chains of the start database, as the stitching wrote them
 array set chain_members {}
 set handle [open $::env(ECO_SCAN_ORDER)]
 foreach line [split [string trim [read $handle]] "\n"] {
   regexp {^(\S+) (.*)$} $line -> chain flop
-  set flop [string map {\\ {}} $flop]
-  set chain_of($flop) $chain
-  lappend chain_members($chain) $flop
+  lappend chain_members($chain) [string map {\\ {}} $flop]
 }
 close $handle
-
-proc ::eco_scan_neighbour {near} {
-  global block chain_members
-  set shortest ""
-  foreach chain [lsort -integer [array names chain_members]] {
-    if {$shortest eq "" || [llength $chain_members($chain)] < [llength $chain_members($shortest)]} {
-      set shortest $chain
-    }
-  }
-  lassign [$near getLocation] x y
-  set best "NULL"
-  set best_distance 0
-  foreach name $chain_members($shortest) {
-    set flop [$block findInst $name]
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
-    }
-  }
-  lappend chain_members($shortest) "added"
-  return $best
-}
 
 # New registers and clock gates take the master, clock, reset and scan
 # enable of a sibling of the same clock and reset. A clock from a new
@@ -226,13 +130,64 @@ foreach entry $::eco_registers {
     if {[info exists pin_net($pin)] && [info exists net_map($pin_net($pin))]} {
       set net $net_map($pin_net($pin))
     } elseif {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      set net [eco_clock_leaf $net]
+      # A clock leaf at the tree's fanout limit passes the new sink to
+      # the emptiest leaf of the same parent net.
+      set leaf $net
+      set leaf_sinks [llength [$net getITerms]]
+      set driver [eco_driver $net]
+      if {$leaf_sinks > $::env(ECO_MAX_FANOUT) && $driver ne "NULL"} {
+        foreach input [[$driver getInst] getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          foreach other [[$input getNet] getITerms] {
+            if {![$other isInputSignal]} {
+              continue
+            }
+            set output [eco_driver [$other getInst]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+              continue
+            }
+            set sinks [llength [[$output getNet] getITerms]]
+            if {$sinks < $leaf_sinks} {
+              set leaf [$output getNet]
+              set leaf_sinks $sinks
+            }
+          }
+        }
+        if {$leaf_sinks > $::env(ECO_MAX_FANOUT)} {
+          error "eco: no clock leaf near [$net getName] has room for another sink"
+        }
+      }
+      set net $leaf
     }
     [$inst findITerm $pin] connect $net
     eco_touch $net
   }
+
+  # A new register joins the shortest chain, ahead of that chain's flop
+  # nearest its sibling, so that the chains stay balanced.
   if {[$inst findITerm SCD] ne "NULL"} {
-    set next [eco_scan_neighbour $sibling]
+    set shortest ""
+    foreach chain [lsort -integer [array names chain_members]] {
+      if {$shortest eq "" || [llength $chain_members($chain)] < [llength $chain_members($shortest)]} {
+        set shortest $chain
+      }
+    }
+    lassign [$sibling getLocation] x y
+    set next "NULL"
+    set next_distance 0
+    foreach member $chain_members($shortest) {
+      set flop [$block findInst $member]
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$next eq "NULL" || $distance < $next_distance} {
+        set next $flop
+        set next_distance $distance
+      }
+    }
+    lappend chain_members($shortest) "added"
+
     set previous [[$next findITerm SCD] getNet]
     [$next findITerm SCD] disconnect
     [$inst findITerm SCD] connect $previous
@@ -370,7 +325,7 @@ while {[llength $pending]} {
   }
   set live 0
   foreach iterm [$net getITerms] {
-    if {[eco_is_load $iterm]} {
+    if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
       set live 1
       break
     }
@@ -378,12 +333,21 @@ while {[llength $pending]} {
   if {$live} {
     continue
   }
+
+  # Only combinational core cells are swept
   set driver [eco_driver $net]
-  if {$driver ne "NULL" && ![eco_is_logic [$driver getInst]]} {
-    continue
-  }
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
+    set master [$inst getMaster]
+    set logic [expr {![$master isBlock] && [string match CORE* [$master getType]]}]
+    foreach pattern $::env(ECO_SEQUENTIAL) {
+      if {[string match $pattern [$master getName]]} {
+        set logic 0
+      }
+    }
+    if {!$logic} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] eq "SIGNAL"} {
