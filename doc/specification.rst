@@ -1021,7 +1021,7 @@ die is then widened to 1.5 times its height, in whole sites on each
 side of the core, so that its width is within one site (0.36 um over)
 of 1.5 times its height.
 
-The lane clock gate of section 9.1 was added after the freeze. The
+The lane clock gate of section 9.4 was added after the freeze. The
 power report of the routed layout showed the always-running clock
 trunk reaching every gate and ungated register across the lane band in
 idle, which took idle power to 15.2% of full load. The gate adds eight
