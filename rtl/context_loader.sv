@@ -70,66 +70,81 @@ module context_loader #(
   assign record_request = (load_state == LOAD_READ);
   assign record_slot    = selected_slot[lane_index];
 
+  load_state_t load_state_next;
+  logic [3:0]  lane_next;
+  logic [3:0]  multiply_step_next;
+
+  always_comb begin
+    load_state_next    = load_state;
+    lane_next          = lane;
+    multiply_step_next = multiply_step;
+    if (abort) begin
+      load_state_next = LOAD_IDLE;
+    end else begin
+      case (load_state)
+        LOAD_IDLE: begin
+          if (selection_start) begin
+            load_state_next = LOAD_WAIT_SLOT;
+            lane_next       = 4'd0;
+          end
+        end
+        LOAD_WAIT_SLOT: begin
+          if (lane_ready) begin
+            load_state_next = LOAD_READ;
+          end else if (!selecting) begin
+            load_state_next = LOAD_IDLE;
+          end
+        end
+        LOAD_READ: begin
+          load_state_next = LOAD_READ_WAIT;
+        end
+        LOAD_READ_WAIT: begin
+          load_state_next = LOAD_CAPTURE;
+        end
+        LOAD_CAPTURE: begin
+          load_state_next = LOAD_STEP_TERMS;
+        end
+        LOAD_STEP_TERMS: begin
+          load_state_next = LOAD_STEP_SUM;
+        end
+        LOAD_STEP_SUM: begin
+          load_state_next    = LOAD_MULTIPLY;
+          multiply_step_next = 4'd0;
+        end
+        LOAD_MULTIPLY: begin
+          multiply_step_next = multiply_step + 4'd1;
+          if (multiply_step == 4'd15) begin
+            load_state_next = LOAD_PHASE_SUM;
+          end
+        end
+        LOAD_PHASE_SUM: begin
+          load_state_next = LOAD_CHIP_SUM;
+        end
+        LOAD_CHIP_SUM: begin
+          load_state_next = LOAD_REDUCE;
+        end
+        LOAD_REDUCE: begin
+          if (chip_in_range) begin
+            load_state_next = LOAD_SEND;
+          end
+        end
+        default: begin
+          load_state_next = LOAD_WAIT_SLOT;
+          lane_next       = lane + 4'd1;
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_state    <= LOAD_IDLE;
       lane          <= 4'd0;
       multiply_step <= 4'd0;
-    end else if (abort) begin
-      load_state <= LOAD_IDLE;
     end else begin
-      case (load_state)
-        LOAD_IDLE: begin
-          if (selection_start) begin
-            load_state <= LOAD_WAIT_SLOT;
-            lane       <= 4'd0;
-          end
-        end
-        LOAD_WAIT_SLOT: begin
-          if (lane_ready) begin
-            load_state <= LOAD_READ;
-          end else if (!selecting) begin
-            load_state <= LOAD_IDLE;
-          end
-        end
-        LOAD_READ: begin
-          load_state <= LOAD_READ_WAIT;
-        end
-        LOAD_READ_WAIT: begin
-          load_state <= LOAD_CAPTURE;
-        end
-        LOAD_CAPTURE: begin
-          load_state <= LOAD_STEP_TERMS;
-        end
-        LOAD_STEP_TERMS: begin
-          load_state <= LOAD_STEP_SUM;
-        end
-        LOAD_STEP_SUM: begin
-          load_state    <= LOAD_MULTIPLY;
-          multiply_step <= 4'd0;
-        end
-        LOAD_MULTIPLY: begin
-          multiply_step <= multiply_step + 4'd1;
-          if (multiply_step == 4'd15) begin
-            load_state <= LOAD_PHASE_SUM;
-          end
-        end
-        LOAD_PHASE_SUM: begin
-          load_state <= LOAD_CHIP_SUM;
-        end
-        LOAD_CHIP_SUM: begin
-          load_state <= LOAD_REDUCE;
-        end
-        LOAD_REDUCE: begin
-          if (chip_in_range) begin
-            load_state <= LOAD_SEND;
-          end
-        end
-        default: begin
-          load_state <= LOAD_WAIT_SLOT;
-          lane       <= lane + 4'd1;
-        end
-      endcase
+      load_state    <= load_state_next;
+      lane          <= lane_next;
+      multiply_step <= multiply_step_next;
     end
   end
 
@@ -343,7 +358,15 @@ module context_loader #(
   logic [LANES-1:0] load_strobe;
   logic             service_strobe;
 
+  logic [LANES-1:0] load_strobe_next;
+
   assign send = (load_state == LOAD_SEND) & !abort;
+
+  always_comb begin
+    for (int index = 0; index < LANES; index++) begin
+      load_strobe_next[index] = send & (lane == 4'(index));
+    end
+  end
 
   clock_gate u_bus_gate (
     .clk         (clk),
@@ -381,9 +404,7 @@ module context_loader #(
       load_strobe    <= '0;
       service_strobe <= 1'b0;
     end else begin
-      for (int index = 0; index < LANES; index++) begin
-        load_strobe[index] <= send & (lane == 4'(index));
-      end
+      load_strobe    <= load_strobe_next;
       service_strobe <= send;
     end
   end

@@ -95,6 +95,9 @@ module dwell_scheduler #(
 
   localparam logic [10:0] SELECTION_CYCLE = 11'd40;
 
+  // Clock of every part but the epoch timer and the intake
+  logic scheduler_clk;
+
   // ----------------------------------------------------------------
   // Epoch timing
   // ----------------------------------------------------------------
@@ -125,7 +128,7 @@ module dwell_scheduler #(
 
   logic epoch_started;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scheduler_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_started <= 1'b0;
     end else begin
@@ -146,9 +149,10 @@ module dwell_scheduler #(
   logic [8:0] search_position;
   logic       search_found;
   logic [8:0] search_slot;
+  logic       free_searching;
 
   slot_pool u_slot_pool (
-    .clk               (clk),
+    .clk               (scheduler_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .occupy            (occupy),
@@ -164,7 +168,8 @@ module dwell_scheduler #(
     .search_position   (search_position),
     .search_found      (search_found),
     .search_slot       (search_slot),
-    .allocated_count   (active_count)
+    .allocated_count   (active_count),
+    .free_searching    (free_searching)
   );
 
   logic        record_write_request;
@@ -203,17 +208,20 @@ module dwell_scheduler #(
   logic [LANES-1:0][8:0] selected_slot;
   logic [3:0]            selected_count;
   logic                  selecting;
+  logic                  start_pending;
   logic                  loading;
+  logic                  selection_due;
   logic                  record_read_request;
   logic [8:0]            record_read_slot;
   logic [63:0]           record_read_data;
 
-  assign selection_start = (marker_cycle == SELECTION_CYCLE) & !cfg_halt & !init_busy;
+  assign selection_due   = (marker_cycle == SELECTION_CYCLE);
+  assign selection_start = selection_due & !cfg_halt & !init_busy;
 
   slot_selector #(
     .LANES (LANES)
   ) u_selector (
-    .clk              (clk),
+    .clk              (scheduler_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .selection_start  (selection_start),
@@ -229,13 +237,14 @@ module dwell_scheduler #(
     .search_slot      (search_slot),
     .selected_slot    (selected_slot),
     .selected_count   (selected_count),
-    .selecting        (selecting)
+    .selecting        (selecting),
+    .start_pending    (start_pending)
   );
 
   context_loader #(
     .LANES (LANES)
   ) u_loader (
-    .clk              (clk),
+    .clk              (scheduler_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .selection_start  (load_start),
@@ -270,12 +279,13 @@ module dwell_scheduler #(
   logic [7:0]  init_address;
   logic [31:0] init_data;
   logic        init_grant;
+  logic        init_running;
 
   assign pipeline_idle  = !(|lane_active) & !results_held & !selecting & !loading;
   assign pipeline_quiet = pipeline_idle;
 
   noise_floor_init u_noise_floor_init (
-    .clk            (clk),
+    .clk            (scheduler_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .config_update  (config_update),
@@ -283,6 +293,7 @@ module dwell_scheduler #(
     .pipeline_quiet (pipeline_quiet),
     .cfg_nf_start   (cfg_nf_start),
     .init_busy      (init_busy),
+    .init_running   (init_running),
     .write_request  (init_request),
     .write_address  (init_address),
     .write_data     (init_data),
@@ -293,8 +304,10 @@ module dwell_scheduler #(
   // Memory ports
   // ----------------------------------------------------------------
 
+  logic arbiter_active;
+
   memory_arbiter u_arbiter (
-    .clk                  (clk),
+    .clk                  (scheduler_clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .llr_request          (llr_request),
@@ -329,6 +342,7 @@ module dwell_scheduler #(
     .mem_done             (mem_done),
     .mem_refused          (mem_refused),
     .mem_read_data        (mem_read_data),
+    .active               (arbiter_active),
     .rec_enable           (rec_enable),
     .rec_write            (rec_write),
     .rec_address          (rec_address),
@@ -344,6 +358,30 @@ module dwell_scheduler #(
     .nf_ram_address       (nf_ram_address),
     .nf_ram_write_data    (nf_ram_write_data),
     .nf_ram_read_data     (nf_ram_read_data)
+  );
+
+  // ----------------------------------------------------------------
+  // Scheduler clock gate
+  // ----------------------------------------------------------------
+
+  // The enable is built from registers and incoming events only, as
+  // the gates below it open 0.67 ns later in the cycle. The selection
+  // term is the bare cycle-40 compare, which also covers a halted or
+  // initializing block at the cost of one cycle.
+  logic scheduler_enable;
+
+  assign scheduler_enable = epoch_marker | epoch_started | selection_due | start_pending
+                          | selecting | loading
+                          | record_write_request | clear_request | candidate_end | slot_release | free_searching
+                          | config_update | config_nf_init | init_running
+                          | mem_request | arbiter_active
+                          | void_increment | group_dropped;
+
+  clock_gate u_scheduler_gate (
+    .clk         (clk),
+    .enable      (scheduler_enable),
+    .test_enable (scan_en),
+    .gated_clk   (scheduler_clk)
   );
 
   // ----------------------------------------------------------------
@@ -363,7 +401,7 @@ module dwell_scheduler #(
   logic drop_clk;
 
   clock_gate u_void_gate (
-    .clk         (clk),
+    .clk         (scheduler_clk),
     .enable      (void_increment & (void_count != '1)),
     .test_enable (scan_en),
     .gated_clk   (void_clk)
@@ -378,7 +416,7 @@ module dwell_scheduler #(
   end
 
   clock_gate u_drop_gate (
-    .clk         (clk),
+    .clk         (scheduler_clk),
     .enable      (group_dropped & (drop_count != '1)),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
@@ -391,5 +429,70 @@ module dwell_scheduler #(
       drop_count <= drop_count + 32'd1;
     end
   end
+
+  // ----------------------------------------------------------------
+  // Scheduler gate checks
+  // ----------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // A closed scheduler gate must hold back no edge that a gate below it
+  // or a register that it clocks directly would take.
+  localparam int INNER_GATES = LANES + 52;
+
+  logic [INNER_GATES-1:0] inner_enables;
+  logic                   register_change;
+
+  for (genvar group = 0; group < 16; group++) begin : g_group_check
+    assign inner_enables[2*group +: 2] = {u_slot_pool.g_group[group].u_allocated_gate.enable,
+                                          u_slot_pool.g_group[group].u_active_gate.enable};
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_selected_check
+    assign inner_enables[32+lane] = u_selector.g_selected[lane].u_selected_gate.enable;
+  end
+
+  assign inner_enables[INNER_GATES-1 -: 20] = {
+    u_slot_pool.u_snapshot_gate.enable, u_slot_pool.u_free_group_gate.enable, u_slot_pool.u_free_slot_gate.enable,
+    u_slot_pool.u_search_gate.enable, u_slot_pool.u_count_gate.enable,
+    u_selector.u_current_gate.enable, u_selector.u_pending_gate.enable, u_selector.u_cut_gate.enable,
+    u_loader.u_factor_gate.enable, u_loader.u_record_gate.enable, u_loader.u_step_terms_gate.enable,
+    u_loader.u_step_sum_gate.enable, u_loader.u_multiply_gate.enable, u_loader.u_phase_gate.enable,
+    u_loader.u_chip_gate.enable, u_loader.u_bus_gate.enable,
+    u_noise_floor_init.u_value_gate.enable, u_arbiter.u_ring_data_gate.enable,
+    u_void_gate.enable, u_drop_gate.enable
+  };
+
+  assign register_change = {epoch_marker,
+                            u_slot_pool.changed_next, u_slot_pool.changed,
+                            u_selector.select_state_next, u_selector.pointer_next, u_selector.origin_next,
+                            u_selector.search_position_next, u_selector.second_pass_next, u_selector.wrapped_next,
+                            u_selector.first_pass_took_next, u_selector.last_taken_next, u_selector.selected_count_next,
+                            u_loader.load_state_next, u_loader.lane_next, u_loader.multiply_step_next,
+                            u_loader.load_strobe_next, u_loader.send,
+                            u_noise_floor_init.init_state_next, u_noise_floor_init.write_address_next,
+                            u_arbiter.llr_bank_delay_next, u_arbiter.record_bank_delay_next,
+                            u_arbiter.ring_state_next, u_arbiter.mem_refused_next}
+                        != {epoch_started,
+                            u_slot_pool.changed, u_slot_pool.changed_delayed,
+                            u_selector.select_state, u_selector.pointer, u_selector.origin,
+                            u_selector.search_position, u_selector.second_pass, u_selector.wrapped,
+                            u_selector.first_pass_took, u_selector.last_taken, u_selector.selected_count,
+                            u_loader.load_state, u_loader.lane, u_loader.multiply_step,
+                            u_loader.load_strobe, u_loader.service_strobe,
+                            u_noise_floor_init.init_state, u_noise_floor_init.write_address,
+                            u_arbiter.llr_bank_delay, u_arbiter.record_bank_delay,
+                            u_arbiter.ring_state, u_arbiter.mem_refused};
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !scheduler_enable) begin
+      if (inner_enables != '0) begin
+        $error("scheduler gate: inner gates %h enabled while the scheduler gate is off", inner_enables);
+      end
+      if (register_change) begin
+        $error("scheduler gate: registers would change while the scheduler gate is off");
+      end
+    end
+  end
+`endif
 
 endmodule

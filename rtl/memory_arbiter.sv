@@ -39,6 +39,7 @@ module memory_arbiter (
   output logic             mem_done,
   output logic             mem_refused,
   output logic [63:0]      mem_read_data,
+  output logic             active,
   output logic [1:0]       rec_enable,
   output logic [1:0]       rec_write,
   output logic [1:0][7:0]  rec_address,
@@ -183,14 +184,19 @@ module memory_arbiter (
   // Bank bits follow each read for the two cycles of read latency
   logic [1:0] llr_bank_delay;
   logic [1:0] record_bank_delay;
+  logic [1:0] llr_bank_delay_next;
+  logic [1:0] record_bank_delay_next;
+
+  assign llr_bank_delay_next    = {llr_bank_delay[0], llr_slot[8]};
+  assign record_bank_delay_next = {record_bank_delay[0], record_read_slot[8]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_bank_delay    <= 2'd0;
       record_bank_delay <= 2'd0;
     end else begin
-      llr_bank_delay    <= {llr_bank_delay[0], llr_slot[8]};
-      record_bank_delay <= {record_bank_delay[0], record_read_slot[8]};
+      llr_bank_delay    <= llr_bank_delay_next;
+      record_bank_delay <= record_bank_delay_next;
     end
   end
 
@@ -210,33 +216,43 @@ module memory_arbiter (
   assign ring_capture = (ring_state == RING_READ_CAPTURE);
   assign mem_done     = (ring_state == RING_DONE);
 
+  ring_state_t ring_state_next;
+  logic        mem_refused_next;
+
+  always_comb begin
+    ring_state_next  = ring_state;
+    mem_refused_next = mem_refused;
+    case (ring_state)
+      RING_IDLE: begin
+        if (mem_request) begin
+          mem_refused_next = ring_refuse;
+          ring_state_next  = ring_refuse ? RING_DONE : RING_WAIT_PORT;
+        end
+      end
+      RING_WAIT_PORT: begin
+        if (ring_granted) begin
+          ring_state_next = mem_write ? RING_DONE : RING_READ_WAIT;
+        end
+      end
+      RING_READ_WAIT: begin
+        ring_state_next = RING_READ_CAPTURE;
+      end
+      RING_READ_CAPTURE: begin
+        ring_state_next = RING_DONE;
+      end
+      default: begin
+        ring_state_next = RING_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_state  <= RING_IDLE;
       mem_refused <= 1'b0;
     end else begin
-      case (ring_state)
-        RING_IDLE: begin
-          if (mem_request) begin
-            mem_refused <= ring_refuse;
-            ring_state  <= ring_refuse ? RING_DONE : RING_WAIT_PORT;
-          end
-        end
-        RING_WAIT_PORT: begin
-          if (ring_granted) begin
-            ring_state <= mem_write ? RING_DONE : RING_READ_WAIT;
-          end
-        end
-        RING_READ_WAIT: begin
-          ring_state <= RING_READ_CAPTURE;
-        end
-        RING_READ_CAPTURE: begin
-          ring_state <= RING_DONE;
-        end
-        default: begin
-          ring_state <= RING_IDLE;
-        end
-      endcase
+      ring_state  <= ring_state_next;
+      mem_refused <= mem_refused_next;
     end
   end
 
@@ -267,5 +283,14 @@ module memory_arbiter (
       mem_read_data <= ring_read_value;
     end
   end
+
+  // ----------------------------------------------------------------
+  // Clock demand
+  // ----------------------------------------------------------------
+
+  // A ring access that runs, or a bank bit still moving down its delay
+  assign active = (ring_state != RING_IDLE)
+                | (llr_bank_delay_next != llr_bank_delay)
+                | (record_bank_delay_next != record_bank_delay);
 
 endmodule

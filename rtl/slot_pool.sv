@@ -20,7 +20,8 @@ module slot_pool (
   input  logic [8:0] search_position,
   output logic       search_found,
   output logic [8:0] search_slot,
-  output logic [9:0] allocated_count
+  output logic [9:0] allocated_count,
+  output logic       free_searching
 );
 
   localparam int GROUPS = 16;
@@ -150,18 +151,22 @@ module slot_pool (
   // cycles after it is written.
   logic              changed;
   logic              changed_delayed;
+  logic              changed_next;
   logic [GROUPS-1:0] group_has_free;
   logic              any_free;
   logic [3:0]        free_group;
   logic              free_group_clk;
   logic              free_slot_clk;
 
+  assign changed_next   = occupy | free_slot_release;
+  assign free_searching = changed | changed_delayed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       changed         <= 1'b0;
       changed_delayed <= 1'b0;
     end else begin
-      changed         <= occupy | free_slot_release;
+      changed         <= changed_next;
       changed_delayed <= changed;
     end
   end

@@ -22,7 +22,8 @@ module slot_selector #(
   input  logic [8:0]            search_slot,
   output logic [LANES-1:0][8:0] selected_slot,
   output logic [3:0]            selected_count,
-  output logic                  selecting
+  output logic                  selecting,
+  output logic                  start_pending
 );
 
   typedef enum logic [1:0] {
@@ -40,7 +41,6 @@ module slot_selector #(
   logic          first_pass_took;
   logic [8:0]    last_taken;
   logic          cut_pass;
-  logic          start_pending;
   logic          launch;
   logic          launch_cut;
   logic          pass_done;
@@ -106,6 +106,80 @@ module slot_selector #(
   assign pass_end    = !wrap_now & (segment_end | (search_slot == 9'd511));
   assign pass_done   = (select_state == SELECT_DECIDE) & (lanes_full | pass_end);
 
+  select_state_t select_state_next;
+  logic [8:0]    pointer_next;
+  logic [8:0]    origin_next;
+  logic [8:0]    search_position_next;
+  logic          second_pass_next;
+  logic          wrapped_next;
+  logic          first_pass_took_next;
+  logic [8:0]    last_taken_next;
+  logic [3:0]    selected_count_next;
+
+  always_comb begin
+    select_state_next    = select_state;
+    pointer_next         = pointer;
+    origin_next          = origin;
+    search_position_next = search_position;
+    second_pass_next     = second_pass;
+    wrapped_next         = wrapped;
+    first_pass_took_next = first_pass_took;
+    last_taken_next      = last_taken;
+    selected_count_next  = selected_count;
+    if (abort && second_pass) begin
+      select_state_next = SELECT_IDLE;
+    end else begin
+      case (select_state)
+        SELECT_IDLE: begin
+          if (launch) begin
+            select_state_next    = SELECT_ISSUE;
+            origin_next          = pointer;
+            search_position_next = pointer;
+            second_pass_next     = 1'b0;
+            wrapped_next         = 1'b0;
+            first_pass_took_next = 1'b0;
+            selected_count_next  = 4'd0;
+          end
+        end
+        SELECT_ISSUE: begin
+          select_state_next = SELECT_WAIT;
+        end
+        SELECT_WAIT: begin
+          select_state_next = SELECT_DECIDE;
+        end
+        default: begin
+          select_state_next    = SELECT_ISSUE;
+          search_position_next = search_slot + 9'd1;
+          if (take) begin
+            selected_count_next = selected_count + 4'd1;
+            if (!second_pass) begin
+              first_pass_took_next = 1'b1;
+              last_taken_next      = search_slot;
+            end
+          end
+          if (wrap_now) begin
+            wrapped_next         = 1'b1;
+            search_position_next = 9'd0;
+          end
+          if (lanes_full || (pass_end && (second_pass || cut_pass || abort))) begin
+            select_state_next = SELECT_IDLE;
+          end else if (pass_end) begin
+            second_pass_next     = 1'b1;
+            wrapped_next         = 1'b0;
+            search_position_next = origin;
+          end
+          if (!second_pass && (lanes_full || pass_end)) begin
+            if (take) begin
+              pointer_next = search_slot + 9'd1;
+            end else if (first_pass_took) begin
+              pointer_next = last_taken + 9'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_state    <= SELECT_IDLE;
@@ -117,57 +191,16 @@ module slot_selector #(
       first_pass_took <= 1'b0;
       last_taken      <= 9'd0;
       selected_count  <= 4'd0;
-    end else if (abort && second_pass) begin
-      select_state <= SELECT_IDLE;
     end else begin
-      case (select_state)
-        SELECT_IDLE: begin
-          if (launch) begin
-            select_state    <= SELECT_ISSUE;
-            origin          <= pointer;
-            search_position <= pointer;
-            second_pass     <= 1'b0;
-            wrapped         <= 1'b0;
-            first_pass_took <= 1'b0;
-            selected_count  <= 4'd0;
-          end
-        end
-        SELECT_ISSUE: begin
-          select_state <= SELECT_WAIT;
-        end
-        SELECT_WAIT: begin
-          select_state <= SELECT_DECIDE;
-        end
-        default: begin
-          select_state    <= SELECT_ISSUE;
-          search_position <= search_slot + 9'd1;
-          if (take) begin
-            selected_count <= selected_count + 4'd1;
-            if (!second_pass) begin
-              first_pass_took <= 1'b1;
-              last_taken      <= search_slot;
-            end
-          end
-          if (wrap_now) begin
-            wrapped         <= 1'b1;
-            search_position <= 9'd0;
-          end
-          if (lanes_full || (pass_end && (second_pass || cut_pass || abort))) begin
-            select_state <= SELECT_IDLE;
-          end else if (pass_end) begin
-            second_pass     <= 1'b1;
-            wrapped         <= 1'b0;
-            search_position <= origin;
-          end
-          if (!second_pass && (lanes_full || pass_end)) begin
-            if (take) begin
-              pointer <= search_slot + 9'd1;
-            end else if (first_pass_took) begin
-              pointer <= last_taken + 9'd1;
-            end
-          end
-        end
-      endcase
+      select_state    <= select_state_next;
+      pointer         <= pointer_next;
+      origin          <= origin_next;
+      search_position <= search_position_next;
+      second_pass     <= second_pass_next;
+      wrapped         <= wrapped_next;
+      first_pass_took <= first_pass_took_next;
+      last_taken      <= last_taken_next;
+      selected_count  <= selected_count_next;
     end
   end
 

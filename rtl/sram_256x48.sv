@@ -18,6 +18,9 @@ module sram_256x48 (
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
+  logic        read_pending;
+  logic        sram_enable;
+  logic        sram_clk;
   logic [47:0] macro_data;
 
   // Macro controls
@@ -25,8 +28,18 @@ module sram_256x48 (
   assign write_enable  = memory_enable & write;
   assign read_enable   = memory_enable & ~write;
 
+  // Memory clock, for an access and for the capture after a read
+  assign sram_enable = memory_enable | read_pending;
+
+  clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (sram_clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write_enable),
     .A_REN       (read_enable),
@@ -46,10 +59,9 @@ module sram_256x48 (
   );
 
   // Read data register next to the macro
-  logic read_pending;
   logic capture_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sram_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
@@ -58,7 +70,7 @@ module sram_256x48 (
   end
 
   clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (sram_clk),
     .enable      (read_pending),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -71,5 +83,19 @@ module sram_256x48 (
       read_data <= macro_data;
     end
   end
+
+  // SRAM gate checks
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !sram_enable) begin
+      if (memory_enable | u_capture_gate.enable) begin
+        $error("SRAM gate: inner gates (macro, capture) enabled while the SRAM gate is off");
+      end
+      if (read_enable != read_pending) begin
+        $error("SRAM gate: registers (read flag) would change while the SRAM gate is off");
+      end
+    end
+  end
+`endif
 
 endmodule

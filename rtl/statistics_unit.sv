@@ -88,6 +88,8 @@ module statistics_unit #(
   assign deadline = (marker_cycle == DEADLINE_CYCLE);
   assign transfer = (marker_cycle == TRANSFER_CYCLE);
 
+  logic statistics_clk;
+
   // ----------------------------------------------------------------
   // Configuration of the running epoch
   // ----------------------------------------------------------------
@@ -102,7 +104,7 @@ module statistics_unit #(
   logic        running_void;
 
   clock_gate u_running_gate (
-    .clk         (clk),
+    .clk         (statistics_clk),
     .enable      (epoch_marker),
     .test_enable (scan_en),
     .gated_clk   (running_clk)
@@ -141,7 +143,7 @@ module statistics_unit #(
   logic        current_void;
 
   clock_gate u_current_gate (
-    .clk         (clk),
+    .clk         (statistics_clk),
     .enable      (transfer),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
@@ -263,13 +265,42 @@ module statistics_unit #(
   assign chain_shift = admit | pass;
 
   // ----------------------------------------------------------------
+  // Unit clock gate
+  // ----------------------------------------------------------------
+
+  // The enable is built from the unit's registers and incoming events
+  // only. This gate is clocked 0.67 ns ahead of the gates below it, so
+  // their enables would arrive too late to be used here.
+  logic stage_busy;
+  logic prefetch_busy;
+  logic release_busy;
+  logic statistics_enable;
+
+  assign stage_busy    = operand_valid | power_valid | product_valid | sum_valid | verdict_valid;
+  assign prefetch_busy = (|prefetch_pending) | prefetch_request_valid | prefetch_wait_valid
+                       | prefetch_data_valid | prefetch_done;
+  assign release_busy  = (|next_release) | (|current_release) | slot_release;
+
+  assign statistics_enable = epoch_marker | epoch_close | transfer | svc_load
+                           | (state == STATE_CLOSING) | processing | cut_pending
+                           | stage_busy | prefetch_busy | release_busy
+                           | llr_request | nf_request | void_increment;
+
+  clock_gate u_statistics_gate (
+    .clk         (clk),
+    .enable      (statistics_enable),
+    .test_enable (scan_en),
+    .gated_clk   (statistics_clk)
+  );
+
+  // ----------------------------------------------------------------
   // Pipeline stages
   // ----------------------------------------------------------------
 
   power_stage #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_power_stage (
-    .clk           (clk),
+    .clk           (statistics_clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .admit         (admit),
@@ -308,7 +339,7 @@ module statistics_unit #(
   llr_update #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_llr_update (
-    .clk            (clk),
+    .clk            (statistics_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .power_valid    (power_valid),
@@ -420,7 +451,7 @@ module statistics_unit #(
   logic release_clk;
 
   clock_gate u_release_gate (
-    .clk         (clk),
+    .clk         (statistics_clk),
     .enable      (release_from_next | release_from_current),
     .test_enable (scan_en),
     .gated_clk   (release_clk)
@@ -446,8 +477,11 @@ module statistics_unit #(
   logic [LANES-1:0] next_discard_new;
   logic [LANES-1:0] next_release_new;
   logic [LANES-1:0] current_valid_new;
+  logic [LANES-1:0] current_discard_new;
   logic [LANES-1:0] current_release_new;
   logic [5:0]       void_added;
+  logic [5:0]       void_pending_new;
+  logic             slot_release_new;
 
   // Voiding the entries of a cut epoch waits for the results still in
   // flight, since one of them may end a candidate and discard its entry.
@@ -465,6 +499,7 @@ module statistics_unit #(
     next_discard_new    = next_discard;
     next_release_new    = next_release & ~release_next_clear;
     current_valid_new   = current_valid & ~position_select;
+    current_discard_new = current_discard;
     current_release_new = current_release & ~release_current_clear;
 
     // Positions leaving the chain
@@ -499,6 +534,7 @@ module statistics_unit #(
       next_release_new    = next_release_new | current_release_new;
       current_release_new = next_valid & next_discard & ~start_mask;
       current_valid_new   = next_valid & start_mask;
+      current_discard_new = next_discard;
       next_valid_new      = '0;
     end
 
@@ -526,9 +562,11 @@ module statistics_unit #(
     end
   end
 
-  assign void_increment = (void_pending != 6'd0);
+  assign void_increment   = (void_pending != 6'd0);
+  assign void_pending_new = void_pending + void_added - 6'(void_increment);
+  assign slot_release_new = release_from_next | release_from_current;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid      <= '0;
       next_discard    <= '0;
@@ -543,12 +581,10 @@ module statistics_unit #(
       next_discard    <= next_discard_new;
       next_release    <= next_release_new;
       current_valid   <= current_valid_new;
+      current_discard <= current_discard_new;
       current_release <= current_release_new;
-      void_pending    <= void_pending + void_added - 6'(void_increment);
-      slot_release    <= release_from_next | release_from_current;
-      if (transfer) begin
-        current_discard <= next_discard;
-      end
+      void_pending    <= void_pending_new;
+      slot_release    <= slot_release_new;
     end
   end
 
@@ -556,54 +592,76 @@ module statistics_unit #(
   // Processing sequence
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state      <= STATE_DONE;
-      close_wait <= '0;
-      position   <= '0;
-    end else if (flush) begin
-      state <= STATE_DONE;
+  state_t                 state_new;
+  logic [2:0]             close_wait_new;
+  logic [INDEX_WIDTH-1:0] position_new;
+  logic                   next_started_new;
+  logic                   cut_pending_new;
+  logic [LANES-1:0]       cut_started_new;
+
+  always_comb begin
+    state_new      = state;
+    close_wait_new = close_wait;
+    position_new   = position;
+    if (flush) begin
+      state_new = STATE_DONE;
     end else if (transfer) begin
-      state <= STATE_HOLDING;
+      state_new = STATE_HOLDING;
     end else if (state == STATE_HOLDING) begin
       if (epoch_close) begin
-        state      <= STATE_CLOSING;
-        close_wait <= CLOSE_WAIT;
+        state_new      = STATE_CLOSING;
+        close_wait_new = CLOSE_WAIT;
       end
     end else if (state == STATE_CLOSING) begin
       if (close_wait == 3'd1) begin
-        state    <= STATE_PROCESSING;
-        position <= FIRST_LANE;
+        state_new    = STATE_PROCESSING;
+        position_new = FIRST_LANE;
       end else begin
-        close_wait <= close_wait - 3'd1;
+        close_wait_new = close_wait - 3'd1;
       end
     end else if (chain_shift) begin
       if (position == '0) begin
-        state <= STATE_DONE;
+        state_new = STATE_DONE;
       end else begin
-        position <= position - 1'b1;
+        position_new = position - 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    next_started_new = next_started;
+    cut_pending_new  = cut_pending;
+    cut_started_new  = cut_started;
+
+    if (epoch_marker) begin
+      next_started_new = 1'b1;
+    end else if (transfer) begin
+      next_started_new = 1'b0;
+    end
+
+    if (cut & next_started & ~cut_pending) begin
+      cut_pending_new = 1'b1;
+      cut_started_new = start_mask;
+    end else if (finalize) begin
+      cut_pending_new = 1'b0;
+    end
+  end
+
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
+      state        <= STATE_DONE;
+      close_wait   <= '0;
+      position     <= '0;
       next_started <= 1'b0;
       cut_pending  <= 1'b0;
       cut_started  <= '0;
     end else begin
-      if (epoch_marker) begin
-        next_started <= 1'b1;
-      end else if (transfer) begin
-        next_started <= 1'b0;
-      end
-
-      if (cut & next_started & ~cut_pending) begin
-        cut_pending <= 1'b1;
-        cut_started <= start_mask;
-      end else if (finalize) begin
-        cut_pending <= 1'b0;
-      end
+      state        <= state_new;
+      close_wait   <= close_wait_new;
+      position     <= position_new;
+      next_started <= next_started_new;
+      cut_pending  <= cut_pending_new;
+      cut_started  <= cut_started_new;
     end
   end
 
@@ -617,9 +675,14 @@ module statistics_unit #(
   logic [8:0]       prefetch_slot;
   logic [7:0]       prefetch_entry;
 
+  logic [LANES-1:0] prefetch_pending_new;
+
   assign port_busy      = power_valid | sum_valid;
   assign prefetch_issue = (|prefetch_pending) & ~port_busy;
   assign prefetch_select = prefetch_issue ? lowest_one(prefetch_pending) : '0;
+
+  assign prefetch_pending_new = transfer ? (next_valid & start_mask & ~next_discard & {LANES{~running_void}})
+                                         : (prefetch_pending & ~prefetch_select);
 
   always_comb begin
     prefetch_slot  = '0;
@@ -632,7 +695,7 @@ module statistics_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_pending       <= '0;
       prefetch_request_valid <= 1'b0;
@@ -643,11 +706,7 @@ module statistics_unit #(
       prefetch_data_lane     <= '0;
       prefetch_done_lane     <= '0;
     end else begin
-      if (transfer) begin
-        prefetch_pending <= next_valid & start_mask & ~next_discard & {LANES{~running_void}};
-      end else begin
-        prefetch_pending <= prefetch_pending & ~prefetch_select;
-      end
+      prefetch_pending       <= prefetch_pending_new;
       prefetch_request_valid <= prefetch_issue;
       prefetch_wait_valid    <= prefetch_request_valid;
       prefetch_data_valid    <= prefetch_wait_valid;
@@ -663,16 +722,21 @@ module statistics_unit #(
   // ----------------------------------------------------------------
 
   // Writes leave from the stage registers that hold them
-  assign llr_write = verdict_valid;
-  assign nf_write  = product_valid;
+  logic llr_request_new;
+  logic nf_request_new;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign llr_write       = verdict_valid;
+  assign nf_write        = product_valid;
+  assign llr_request_new = sum_valid | prefetch_issue;
+  assign nf_request_new  = power_valid | prefetch_issue;
+
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_request <= 1'b0;
       nf_request  <= 1'b0;
     end else begin
-      llr_request <= sum_valid | prefetch_issue;
-      nf_request  <= power_valid | prefetch_issue;
+      llr_request <= llr_request_new;
+      nf_request  <= nf_request_new;
     end
   end
 
@@ -680,7 +744,7 @@ module statistics_unit #(
   logic nf_port_clk;
 
   clock_gate u_llr_port_gate (
-    .clk         (clk),
+    .clk         (statistics_clk),
     .enable      (sum_valid | prefetch_issue),
     .test_enable (scan_en),
     .gated_clk   (llr_port_clk)
@@ -695,7 +759,7 @@ module statistics_unit #(
   end
 
   clock_gate u_nf_port_gate (
-    .clk         (clk),
+    .clk         (statistics_clk),
     .enable      (power_valid | prefetch_issue),
     .test_enable (scan_en),
     .gated_clk   (nf_port_clk)
@@ -737,7 +801,7 @@ module statistics_unit #(
 
     // Next entry, also parking a released slot after the transfer
     clock_gate u_next_gate (
-      .clk         (clk),
+      .clk         (statistics_clk),
       .enable      (svc_select[i] | release_moved[i]),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
@@ -759,7 +823,7 @@ module statistics_unit #(
 
     // Current entry
     clock_gate u_identity_gate (
-      .clk         (clk),
+      .clk         (statistics_clk),
       .enable      (transfer),
       .test_enable (scan_en),
       .gated_clk   (identity_clk)
@@ -778,7 +842,7 @@ module statistics_unit #(
     end
 
     clock_gate u_floor_gate (
-      .clk         (clk),
+      .clk         (statistics_clk),
       .enable      (floor_write),
       .test_enable (scan_en),
       .gated_clk   (floor_clk)
@@ -795,7 +859,7 @@ module statistics_unit #(
     end
 
     clock_gate u_word_gate (
-      .clk         (clk),
+      .clk         (statistics_clk),
       .enable      (word_write),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
@@ -827,5 +891,60 @@ module statistics_unit #(
   assign results_held = (|next_valid) | (|current_valid) | (|prefetch_pending)
                       | prefetch_request_valid | prefetch_wait_valid | prefetch_data_valid
                       | prefetch_done | ~pipeline_empty;
+
+  // ----------------------------------------------------------------
+  // Unit gate checks
+  // ----------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // A closed unit gate must hold back no edge that a gate below it or a
+  // register that it clocks directly would take.
+  localparam int REGISTER_BITS = 12 * LANES + INDEX_WIDTH + 25;
+
+  logic [4*LANES+10:0]      inner_enables;
+  logic [REGISTER_BITS-1:0] register_state;
+  logic [REGISTER_BITS-1:0] register_next;
+
+  assign inner_enables[10:0] = {u_running_gate.enable, u_current_gate.enable, u_release_gate.enable,
+                                u_llr_port_gate.enable, u_nf_port_gate.enable,
+                                u_power_stage.u_operand_gate.enable, u_power_stage.u_power_gate.enable,
+                                u_llr_update.u_product_gate.enable, u_llr_update.u_prefetch_gate.enable,
+                                u_llr_update.u_sum_gate.enable, u_llr_update.u_verdict_gate.enable};
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_check
+    assign inner_enables[11+4*i +: 4] = {g_lane[i].u_next_gate.enable, g_lane[i].u_identity_gate.enable,
+                                         g_lane[i].u_floor_gate.enable, g_lane[i].u_word_gate.enable};
+  end
+
+  assign register_state = {next_valid, next_discard, next_release,
+                           current_valid, current_discard, current_release,
+                           void_pending, slot_release, state, close_wait, position,
+                           next_started, cut_pending, cut_started, prefetch_pending,
+                           prefetch_request_valid, prefetch_wait_valid, prefetch_data_valid,
+                           prefetch_request_lane, prefetch_wait_lane, prefetch_data_lane, prefetch_done_lane,
+                           llr_request, nf_request,
+                           operand_valid, power_valid, product_valid, sum_valid, verdict_valid, prefetch_done};
+
+  assign register_next = {next_valid_new, next_discard_new, next_release_new,
+                          current_valid_new, current_discard_new, current_release_new,
+                          void_pending_new, slot_release_new, state_new, close_wait_new, position_new,
+                          next_started_new, cut_pending_new, cut_started_new, prefetch_pending_new,
+                          prefetch_issue, prefetch_request_valid, prefetch_wait_valid,
+                          prefetch_select, prefetch_request_lane, prefetch_wait_lane, prefetch_data_lane,
+                          llr_request_new, nf_request_new,
+                          admit, operand_valid, power_valid, product_valid, sum_valid, prefetch_data_valid};
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !statistics_enable) begin
+      if (inner_enables != '0) begin
+        $error("statistics gate: inner gates %h enabled while the statistics gate is off", inner_enables);
+      end
+      if (register_next != register_state) begin
+        $error("statistics gate: registers %h would change while the statistics gate is off",
+               register_next ^ register_state);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -42,10 +42,56 @@ module verdict_queue #(
   assign queue_push  = write & ~(output_free & queue_empty);
 
   // ----------------------------------------------------------------
+  // Queue clock gate
+  // ----------------------------------------------------------------
+
+  // Entries are only held behind a valid output register, so a push or
+  // a verdict on the port covers every change in the queue.
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = write | vrd_valid;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  // ----------------------------------------------------------------
   // Counters and pointers
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [4:0]             held_next;
+  logic [4:0]             stored_next;
+  logic [INDEX_WIDTH-1:0] read_index_next;
+  logic [INDEX_WIDTH-1:0] write_index_next;
+  logic                   valid_next;
+
+  always_comb begin
+    held_next        = held + 5'(write) - 5'(transfer);
+    stored_next      = stored + 5'(queue_push) - 5'(queue_pop);
+    read_index_next  = read_index;
+    write_index_next = write_index;
+    valid_next       = vrd_valid;
+
+    if (queue_pop) begin
+      read_index_next = (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
+    end
+
+    if (queue_push) begin
+      write_index_next = (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
+    end
+
+    if (output_load) begin
+      valid_next = 1'b1;
+    end else if (transfer) begin
+      valid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       held        <= 5'd0;
       stored      <= 5'd0;
@@ -53,22 +99,11 @@ module verdict_queue #(
       write_index <= '0;
       vrd_valid   <= 1'b0;
     end else begin
-      held   <= held + 5'(write) - 5'(transfer);
-      stored <= stored + 5'(queue_push) - 5'(queue_pop);
-
-      if (queue_pop) begin
-        read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
-      end
-
-      if (queue_push) begin
-        write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
-      end
-
-      if (output_load) begin
-        vrd_valid <= 1'b1;
-      end else if (transfer) begin
-        vrd_valid <= 1'b0;
-      end
+      held        <= held_next;
+      stored      <= stored_next;
+      read_index  <= read_index_next;
+      write_index <= write_index_next;
+      vrd_valid   <= valid_next;
     end
   end
 
@@ -84,7 +119,7 @@ module verdict_queue #(
     assign entry_write = queue_push & (write_index == INDEX_WIDTH'(k));
 
     clock_gate u_entry_gate (
-      .clk         (clk),
+      .clk         (queue_clk),
       .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -108,7 +143,7 @@ module verdict_queue #(
   logic output_clk;
 
   clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (queue_clk),
     .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
@@ -123,5 +158,31 @@ module verdict_queue #(
       vrd_data <= entry_data[read_index];
     end
   end
+
+  // ----------------------------------------------------------------
+  // Queue gate checks
+  // ----------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic [DEPTH:0] inner_enables;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry_check
+    assign inner_enables[k] = g_entry[k].u_entry_gate.enable;
+  end
+
+  assign inner_enables[DEPTH] = u_output_gate.enable;
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && !queue_enable) begin
+      if (inner_enables != '0) begin
+        $error("queue gate: inner gates %b enabled while the queue gate is off", inner_enables);
+      end
+      if ({held_next, stored_next, read_index_next, write_index_next, valid_next}
+          != {held, stored, read_index, write_index, vrd_valid}) begin
+        $error("queue gate: registers would change while the queue gate is off");
+      end
+    end
+  end
+`endif
 
 endmodule
