@@ -27,9 +27,9 @@ arrive every cycle.
 
 The units are listed in the following table, west to east.
 
-=====================  ====================  ==========================================================
+=====================  ====================  =====================================================================
 Unit                   Module                Function
-=====================  ====================  ==========================================================
+=====================  ====================  =====================================================================
 Sample port            ``sample_port``       West registers, epoch length check, epoch events
 Broadcast              ``sample_broadcast``  One register per lane pair at the west end, gated per pair
 Lane (x ``LANES``)     ``correlator_lane``   Carrier and code NCOs, Gold generator, four accumulators
@@ -37,8 +37,9 @@ Statistics unit        ``statistics_unit``   Power, noise floor, LLR, compares, 
 Verdict queue          ``verdict_queue``     ``LANES`` verdicts and the east output register
 Dwell scheduler        ``dwell_scheduler``   Intake, slot pool, selection, context loader, SRAM ports
 Register-ring slave    ``ring_slave``        Ring frames, registers, crossings to the compute clock
-Wrappers               ``sram_*`` etc.       Macros, clock gates, clock mux, synchronizers
-=====================  ====================  ==========================================================
+Wrappers               ``sram_*`` etc.       SRAM macros with gated clock and read register, clock gates, clock mux,
+                                             synchronizers
+=====================  ====================  =====================================================================
 
 2. Numbers and conventions
 ==========================
@@ -849,36 +850,63 @@ enabled while the gate above it is off, and no register behind a
 first-level gate may have a next state different from its state while
 that gate is off. The RTL reports both cases in simulation.
 
-The gates of the clock network are listed in the following table.
+The gates of the clock network are listed in the following table,
+with the signals and registers that form each enable and the number
+of gates and registers that each clocks directly at ``LANES`` = 8.
 
-=================  =====  ============================================  ========================================
-Gate               Level  Enable                                        Sinks
-=================  =====  ============================================  ========================================
-Lane gate (8)      1      Context load, slew or shadow held, lane       12 lane gates, the lane's ungated
-                          running or active, a group in the pipeline,   registers
-                          marker or close on the sample bus, result
-                          chain shift
-Statistics gate    1      Processing state not done, a result           The unit's 43 gates and 124 ungated
-                          transfer, marker, close, cut, flush or        registers
-                          finalize, any valid, pending, prefetch, void
-                          or release flag
-Scheduler gate     1      Marker, selection or loading running, a slot  Selector, loader, pool, noise-floor and
-                          occupied, ended or released, a snapshot or    arbiter gates (60), 87 ungated registers
-                          search, noise-floor initialization, an
-                          indirect access, a void or drop count
-Queue gate         1      A verdict pushed, or taken while vrd_valid    7 entry gates, the output gate, 17
-                          is high                                       ungated registers
-SRAM gate (5)      1      Macro enable, or read data pending            The macro's clock pin, the read flag,
-                                                                        the capture gate
-Unit gates         2      As in each unit                               The unit's registers
-=================  =====  ============================================  ========================================
+=================  =====  ==================================================  ============================================
+Gate               Level  Enable                                              Sinks
+=================  =====  ==================================================  ============================================
+Lane gate (8)      1      ``ctx_load``, ``shadow_loaded``, ``lane_running``,  12 gates, 15 registers
+                          ``lane_active``, marker or close on the sample
+                          bus, ``chain_shift``, the eleven stage flags
+Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         43 gates, 124 registers
+                          (``marker_cycle`` = 40), ``svc_load``, ``state``
+                          closing or processing, ``cut_pending``, the five
+                          stage valid bits, ``prefetch_pending``, the three
+                          prefetch valid bits, ``prefetch_done``,
+                          ``next_release``, ``current_release``,
+                          ``slot_release``, ``llr_request``, ``nf_request``,
+                          ``void_increment``
+Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                60 gates, 87 registers
+                          ``marker_cycle`` = 40, ``start_pending``,
+                          ``selecting``, ``loading``, the intake's
+                          ``record_request`` and ``clear_request``,
+                          ``candidate_end``, ``slot_release``, the pool's
+                          ``changed`` and ``changed_delayed``,
+                          ``config_update``, ``config_nf_init``,
+                          ``init_state`` waiting or running,
+                          ``mem_request``, ``ring_state`` not idle, a bank
+                          bit still moving through ``llr_bank_delay`` or
+                          ``record_bank_delay``, ``void_increment``,
+                          ``group_dropped``
+Queue gate         1      ``write``, ``vrd_valid``                            7 entry gates and the output gate, 17
+                                                                              registers
+SRAM gate (5)      1      Macro enable (``enable`` and not ``test_mode``),    The macro's ``A_CLK``, the capture gate,
+                          ``read_pending``                                    ``read_pending``
+Unit gates         2      As in each unit                                     The unit's registers
+=================  =====  ==================================================  ============================================
 
-The always-running group holds the sample port, the epoch timer's
-stream count and marker, the candidate link and intake buffer, the
-compute side of the three ring crossings with their synchronizers, the
-sample broadcast and the reset synchronizers, about 60 registers and
-10 gates. The ring registers run on ``ring_clk`` and keep their own
-gates.
+The scheduler gate takes the bare cycle-40 compare rather than the
+selection start, so it also opens for one cycle when the block is
+halted or initializing. The queue gate needs no term for a taken
+verdict, because an entry is only held while ``vrd_valid`` is high.
+
+The always-running group is given in the following table. In all it
+holds 70 registers and 29 gates.
+
+==========================================  =========  =====
+Part                                        Registers  Gates
+==========================================  =========  =====
+Sample port                                 5          2
+Sample broadcast                            12         4
+Epoch timer                                 1          3
+Candidate link and intake buffer            5          1
+Ring crossings, compute side                43         19
+Reset synchronizers of both clocks          4          0
+==========================================  =========  =====
+
+The ring registers run on ``ring_clk`` and keep their own gates.
 
 The clock budgets follow from the release 1.2 layout at the slow
 corner, given in the following table. Arrival is the clock's
