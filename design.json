@@ -76,17 +76,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle +then=cuts_early:offers_any:cuts_release",
+      "+test=idle +then=cuts_early:offers_any:cuts_release:idle_search:idle_llr_words",
       "+test=two_lanes +then=cuts_selection:ring_marker_a:ring_marker_b",
       "+test=noise_floor +then=ring_marker_c:ring_marker_d:ring_marker_e:ring_init_write_a:ring_init_write_b",
-      "+test=backpressure +then=races:pool_full:ring_marker_f:ring_marker_g:ring_marker_h",
+      "+test=backpressure +then=races:pool_full:ring_marker_f:ring_marker_g:ring_marker_h:idle_verdicts",
       "+test=epochs +then=round_robin:ring_halt_a:ring_halt_b:slots_search",
       "+test=config +then=cuts_loading:ring_halt_c:ring_halt_d",
       "+test=slots +then=ring_halt_e:ring_mem_busy:ring_mem_error",
-      "+test=ring +then=ring_any:ring_restart:ring_mem_halt:ring_queued",
-      "+test=resets +then=reset_idle:reset_restart_a:reset_restart_b:reset_restart_c:reset_restart_d:reset_restart_e:reset_release_1:reset_release_2:reset_release_3:reset_release_4:reset_release_5:reset_release_6:reset_memory",
-      "+test=code_phase +then=ring_halt_f:ring_halt_g:ring_halt_h:ring_init_write_c:ring_init_write_d:ring_init_write_e",
-      "+test=reinit +then=cuts_traffic:ring_init_end_a:ring_init_end_b:ring_init_end_c:ring_nf_init_a:ring_nf_init_b:ring_nf_init_c"
+      "+test=ring +then=ring_any:ring_restart:ring_mem_halt:ring_queued:idle_commands",
+      "+test=resets +then=reset_idle:reset_restart_a:reset_restart_b:reset_restart_c:reset_restart_d:reset_restart_e:reset_release_1:reset_release_2:reset_release_3:reset_release_4:reset_release_5:reset_release_6:reset_memory:idle_reset_queue",
+      "+test=code_phase +then=ring_halt_f:ring_halt_g:ring_halt_h:ring_init_write_c:ring_init_write_d:ring_init_write_e:idle_offers",
+      "+test=reinit +then=cuts_traffic:ring_init_end_a:ring_init_end_b:ring_init_end_c:ring_nf_init_a:ring_nf_init_b:ring_nf_init_c:idle_service"
     ]
   },
   "spec": "doc/specification.rst",
