@@ -4,9 +4,6 @@
 # ------------------------------------------------------------------
 
 BENCH_DIR   := $(abspath build/bench)
-# A run named FIRST:NEXT plays case NEXT after case FIRST, as +then does
-BENCH_RUNS  := workload idle two_lanes noise_floor backpressure epochs:round_robin config slots ring resets \
-               code_phase reinit
 BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
                --top-module sprt_verifier_tb
 
@@ -14,8 +11,9 @@ BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(T
 # Runs on the RTL
 # ==================================================================
 
-# Every run of the testbench, built as tb/README.rst gives it. The RTL's
-# own checks of its clock gates run with it.
+# Every run of the testbench that design.json lists, with its chained
+# cases, built as tb/README.rst gives it. The RTL's own checks of its
+# clock gates run with it.
 GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:
 
 .PHONY: bench
@@ -23,13 +21,15 @@ bench:
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_BUILD) -Mdir $(BENCH_DIR)/obj -f tb/files.f -f tb/kit_models.f > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -20 $(BENCH_DIR)/build.log; exit 1; }
-	@failed=0; for pair in $(BENCH_RUNS); do \
-	  run=$${pair%%:*}; next=$${pair#$$run}; \
-	  $(BENCH_DIR)/obj/Vsprt_verifier_tb +test=$$run $${next:++then=$${next#:}} > $(BENCH_DIR)/$$run.log 2>&1; \
+	@python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: design.json lists no run"; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	  run=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
+	  $(BENCH_DIR)/obj/Vsprt_verifier_tb $$plusargs > $(BENCH_DIR)/$$run.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q -E "$(GATE_CHECK_MESSAGES)" $(BENCH_DIR)/$$run.log; \
 	  then echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \
-	done; exit $$failed
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
 # ==================================================================
 # Lane clock gate
