@@ -848,7 +848,11 @@ enables of the gates below it and the change condition of each
 register that it clocks directly. A second-level gate must never be
 enabled while the gate above it is off, and no register behind a
 first-level gate may have a next state different from its state while
-that gate is off. The RTL reports both cases in simulation.
+that gate is off. The RTL reports both cases in simulation, except
+while ``scan_en`` is high. Every register behind a gate that has a
+reset value is cleared asynchronously by its reset, so a reset needs
+no open gate. Only the data registers of the ring crossings have no
+reset, and they stay in the always-running group.
 
 The gates of the clock network are listed in the following table,
 with the signals and registers that form each enable and the number
@@ -910,19 +914,20 @@ The ring registers run on ``ring_clk`` and keep their own gates.
 
 The clock budgets follow from the release 1.2 layout at the slow
 corner, given in the following table. Arrival is the clock's
-propagated latency from the ``clk`` port.
+propagated latency from the ``clk`` port, and each budget is taken at
+the extreme of its range, not at the mean.
 
 ===========================================  ==========  =========================================================
 Quantity                                     Value       Basis
 ===========================================  ==========  =========================================================
-Trunk to a first-level gate                  0.95 ns     Release 1.2 gates on the trunk, 0.91 to 0.99 ns
+Trunk to a first-level gate                  0.91 ns     Earliest release 1.2 gate on the trunk (0.91 to 0.99 ns)
 First-level gate to a second-level gate      0.67 ns     Lane gate to the lane's gates, 1.62 ns mean arrival
 Second-level gate to its registers           0.65 ns     Lane registers, 2.27 ns mean arrival
-Register arrival, gated                      2.27 ns     Mean of 11,656 gated registers, spread 2.14 to 2.49 ns
-Register arrival, always-running group       2.0 ns      Padded to within 0.3 ns of the gated mean
-First-level enable, required                 7.85 ns     7.30 + 0.95 - 0.22 uncertainty - 0.18 latch setup
-Enable path from a gated register            5.2 ns      7.85 - 2.27 arrival - 0.38 clock to output
-Second-level enable path                     5.87 ns     As above, at a gate clocked 0.67 ns later
+Register arrival, gated                      2.49 ns     Latest gated register (2.14 to 2.49 ns, mean 2.27 ns)
+First-level enable, required                 7.81 ns     7.30 + 0.91 - 0.22 uncertainty - 0.18 latch setup
+Enable path from a gated register            4.94 ns     7.81 - 2.49 arrival - 0.38 clock to output
+Second-level enable path                     5.61 ns     As above, at a gate clocked 0.67 ns later
+Always-running group to gated registers      0.5 ns      Largest arrival difference at the slow corner
 ===========================================  ==========  =========================================================
 
 A first-level enable formed from a second-level one has 0.67 ns less
@@ -930,9 +935,10 @@ than that enable, so first-level enables are formed from registers and
 events, not from the enables below them. The balancing pads that keep
 a gate's subtree in step with the others are placed below the gate,
 on its output, so they stop with it. Only the always-running group is
-padded on the trunk. The skew between the always-running group and
-the gated registers is held to 0.3 ns, which keeps the hold cells of
-the paths between them to a few per path.
+padded on the trunk. Paths between the always-running group and the
+gated registers take the hold cells of up to 0.5 ns of skew, with 5%
+of derate on the branches that they do not share, which is one or two
+delay cells a path. The layout's figures are recorded with the runs.
 
 10. Memories
 ============
@@ -1110,29 +1116,33 @@ Release 2.0 is a respin of release 1.2 for idle and two-lane power,
 with the same function, interface, registers, outline and pin
 positions, so that the chip can take it in place of release 1.2.
 
-The layout of release 1.2's RTL with the release 1.2 flow (the baseline
-run) took 4.12 mW in idle, 11.71 mW with two lanes busy and 33.57 mW at
-full load. In idle, 3.44 mW of this was the always-running clock
-level: the trunk's 108 buffers (1.18 mW), 183 balancing pads on the
-trunk (1.12 mW), the clock pins of 153 gates (0.30 mW) and 303 ungated
-registers (0.83 mW, of which the statistics unit's 124 and the
-scheduler's 93). None of the statistics unit's and few of the
-scheduler's ungated registers change between markers without
-candidates. The first-level gates of section 9.4 stop that clock, the
-pads move below the gates, and the SRAM clocks stop between accesses.
+Release 1.2 was signed off at 4.10 mW in idle, 11.89 mW with two
+lanes busy and 33.99 mW at full load (cells and SRAMs, run 20). Its RTL
+laid out again from synthesis with the same flow (the baseline run)
+took 4.12, 11.71 and 33.57 mW. In idle, 3.44 mW of this was the
+always-running clock level: the trunk's 108 buffers (1.18 mW), 183
+balancing pads on the trunk (1.12 mW), the clock pins of 153 gates
+(0.30 mW) and 303 ungated registers (0.83 mW, of which the statistics
+unit's 124 and the scheduler's 93). None of the statistics unit's and
+few of the scheduler's ungated registers change between markers
+without candidates. The first-level gates of section 9.4 stop that
+clock, the pads move below the gates, and the SRAM clocks stop between
+accesses.
 
-The power targets of release 2.0 are given in the following table.
-Each workload is measured from the testbench's activity on the routed
-netlist at the typical corner, cells and SRAMs together.
+The power targets of release 2.0 are given in the following table,
+against the figures of release 1.2 as it was signed off. Each workload
+is measured from the testbench's activity on the routed netlist at
+the typical corner, cells and SRAMs together.
 
 =====================  ============  ============  ===================================
 Workload               Release 1.2   Target        Basis
 =====================  ============  ============  ===================================
-Idle                   4.10 mW       2.40 mW       At least 41% below release 1.2
-Two lanes busy         11.89 mW      10.50 mW      At least 12% below release 1.2
+Idle                   4.10 mW       2.40 mW       41% below release 1.2
+Two lanes busy         11.89 mW      10.50 mW      11.7% below release 1.2
 Full load              33.99 mW      33.99 mW      Not above release 1.2
 =====================  ============  ============  ===================================
 
 The ratios of the requirements (idle at most 15% and two lanes at most
-40% of full load) and the gated-flop share of at least 85% still hold.
+40% of full load) are taken on standard-cell power, and they and the
+gated-flop share of at least 85% still hold.
 
