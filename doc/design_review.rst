@@ -19,7 +19,10 @@ rules for a marker in every cycle of an epoch added R4-1 and R4-2. A
 reading of the specification and the interface specification alone,
 for markers at any cycle, added R5-1 to R5-16, and a reading of the
 two documents alone for host requests at any cycle (release 1.2)
-added R6-1 to R6-19. The last column names
+added R6-1 to R6-19. A reading of the release 2.0 clock gating plan
+(specification, sections 9.4 and 16) against the requirements, the
+specification and the interface specification alone, before the RTL
+change, added R7-1 to R7-14. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -327,6 +330,76 @@ The findings are listed in the following table.
      - The bench's check of both outputs in every cycle of every compute reset
    * - R6-19
      - Rows 9 and 27 cited another section, a sentence of specification 3.2 read as if the wrap of E voids an epoch, and row 21's window did not follow from its reason
+     - low
+     - Text corrected
+     - Documents only
+   * - R7-1
+     - After a long idle the statistics unit holds nothing, so no listed enable term covered the loader's context write into it, and the first service's context would be lost
+     - high
+     - The statistics gate's enable takes the context write (``svc_load``)
+     - Bench ``idle_service`` (services after 1, 4 and 100 idle epochs); the RTL's statistics gate check
+   * - R7-2
+     - No enable term covered the two steps of the pool search after an allocation change, so a second offer five cycles later could take the first one's slot
+     - high
+     - The scheduler gate's enable takes the pool's ``changed`` and ``changed_delayed``
+     - Bench ``idle_search`` (offers away from markers and cycle 40, records read back); the RTL's scheduler gate check
+   * - R7-3
+     - Enables read as unit-wide states (any valid flag, a slot occupied) would keep the statistics and scheduler gates open with two lanes busy and miss 10.50 mW
+     - high
+     - Every first-level enable is formed from events and short windows
+     - Run 23 and the release run's power workloads (two lanes busy)
+   * - R7-4
+     - ``NF_INIT`` and ``RESTART`` arrive in one transfer, and no enable term took that arrival in idle
+     - medium
+     - The scheduler gate's enable takes ``config_update`` and ``config_nf_init``
+     - Bench ``idle_commands`` (both commands at three positions and with the stream stopped)
+   * - R7-5
+     - The cycle count after a marker had no stated place, and behind a gate it would stop
+     - medium
+     - The count stays in the epoch timer, in the always-running group (section 9.4)
+     - Bench ``idle_service`` (no groups in cycles 1 to 30, offers at 5 and 38)
+   * - R7-6
+     - The statistics unit's LLR and noise-floor writes and prefetch reads pass the scheduler's arbiter, and no scheduler term covered them
+     - medium
+     - The scheduler gate's enable takes the arbiter's moving bank bits and ring access
+     - Bench ``idle_llr_words`` (LLR word and noise floor read back between services under HALT)
+   * - R7-7
+     - The reset style was not stated, and a register cleared synchronously behind a closed gate would survive a reset
+     - medium
+     - Section 9.4: every register behind a gate with a reset value is cleared asynchronously
+     - Bench ``idle_reset_queue`` (verdicts held and two quiet epochs, then a compute reset of 8 cycles); the 4-cycle reset only in traffic (``resets``)
+   * - R7-8
+     - The 0.3 ns skew rule between the always-running group and the gated registers was broken by the plan's own arrivals (up to 0.49 ns)
+     - medium
+     - Section 9.4 states 0.5 ns, the largest difference, and its hold cells
+     - Sign-off slack and the project's clock report on each layout (runs records)
+   * - R7-9
+     - The enable budgets used mean arrivals; at the extremes the first-level budget is 4.94 ns
+     - medium
+     - Section 9.4 gives the budgets at the extremes
+     - Sign-off slack; the first-level enable paths had 1.57 ns or more at the slow corner in run 23
+   * - R7-10
+     - The always-running group's registers, gates and counts were not given
+     - medium
+     - Section 9.4 lists the group (70 registers, 29 gates)
+     - Bench ``idle_service`` (eight offers after 100 idle epochs); gated-flop check
+   * - R7-11
+     - The RTL's gate checks were undefined in scan shift, where every register changes
+     - medium
+     - The checks are off while ``scan_en`` is high
+     - The scan shift simulation of the routed netlist (``make check-scan``)
+   * - R7-12
+     - Section 16 gave two release 1.2 baselines, a 12% basis that 10.50 mW does not meet, and did not say on which power the ratios are taken
+     - medium
+     - One baseline per purpose; 11.7%; ratios on standard-cell power
+     - Documents only; the power check reports both
+   * - R7-13
+     - The register and gate counts did not close (87 against 93, 19 trunk gates without a first-level parent)
+     - low
+     - Section 9.4's tables give the intake's and the epoch timer's registers and the ring crossings' 19 gates in the always-running group
+     - Gated-flop check and the power check's clock-level table
+   * - R7-14
+     - Section 13 cited section 9.1 for the lane gate
      - low
      - Text corrected
      - Documents only
