@@ -46,6 +46,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 20   Sign-off, ECO 2  0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``eco_release_1_2.rst``
 21   Release, ECO 2   0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``excerpts/signoff_release_1_2.txt``
 22   Slack, power     0.000     0.000     +0.386    +0.068    20        0      1,348,449     55.2   ``baseline_2_0.rst``
+23   Slack, power     0.000     0.000     +0.628    +0.016    6         0      1,340,314     54.9   ``gating_rtl.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -116,6 +117,10 @@ with the release 1.2 flow and checked with ``signoff run --only
 slack,electrical,clocks`` and the power workloads. Its global routing
 left 20 tracks of overflow on 19 gcell edges, which detailed routing
 closed without a marker.
+
+Run 23 is the same flow on the RTL with the first-level clock gates
+of release 2.0 (``gating_rtl.rst``), checked the same way. It met the
+three power targets (1.802, 9.558 and 31.648 mW).
 
 2. Stages
 =========
