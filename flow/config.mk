@@ -130,12 +130,13 @@ export SHIFT_SDC_FILES        = $(PROJECT_DIR)/constraints/shift.sdc
 export CTS_SHIFT_PORTS        = ring_in_*
 export CTS_SHIFT_PORT_MARGIN  = 0.25
 
-# The trunk to the clock gates and the ungated registers switches every
-# cycle, so it is built without the time behind the gates, from cells up
-# to x8 and with no wire limit between buffers. Balanced against the
-# gates, the ungated registers took a trunk of 23 levels. The subtrees
-# below the gates are evened out after the tree. CTS_TOOL_ARGS holds the
-# router's own options.
+# The trunk to the clock gates and the always-running registers switches
+# every cycle, so it is built without the time behind the gates, from
+# cells up to x8 and with no wire limit between buffers. Balanced against
+# the gates, the ungated registers took a trunk of 23 levels. The
+# always-running registers get a tree of their own below one buffer, and
+# the subtrees below the gates are evened out after the tree.
+# CTS_TOOL_ARGS holds the router's own options.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 500
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
@@ -144,8 +145,10 @@ export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                               -no_insertion_delay -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
 
 # Gate subtrees are padded up to the latest register arrival of this
-# share of the gates, within the tolerance (ns). Ungated registers on
-# port paths are padded to within CTS_PORT_SKEW (ns) of the mean.
+# share of the gates, within the tolerance (ns). The always-running
+# registers are padded to within CTS_PORT_SKEW (ns) of the mean arrival
+# of the gated ones, and those on port paths to within it of the mean of
+# all registers.
 export CTS_PAD_BUFFER        = sg13g2_buf_2
 export CTS_LEAF_PAD_BUFFER   = sg13g2_buf_4
 export CTS_DELAY_CELL        = sg13g2_dlygate4sd1_1
@@ -154,11 +157,12 @@ export CTS_GATE_TARGET_SHARE = 0.95
 export CTS_PAD_TOLERANCE     = 0.05
 export CTS_PORT_SKEW         = 0.3
 
-# In shift the ring registers and the ungated registers are padded to
-# within CTS_SHIFT_SKEW (ns) of the mean arrival of clk.
+# In shift the ring registers are padded to within CTS_SHIFT_SKEW (ns)
+# of the mean arrival of clk.
 export CTS_SHIFT_SKEW        = 0.9
 
-# Drivers of the SRAM clock leaves and of the trees of small clocks
+# Drivers of the SRAM clock leaves, of the always-running registers'
+# tree and of the trees of small clocks
 export CLOCK_TREE_BUFFER      = sg13g2_buf_8
 export CLOCK_TREE_INVERTER    = sg13g2_inv_8
 

@@ -284,32 +284,75 @@ puts [format "Gate subtrees: %d buffers in %d rounds, latest register %.3f to %.
   $gate_pads $round [lindex $sorted 0] [lindex $sorted end]]
 
 # ==================================================================
-# Ungated registers
+# Always-running registers
 # ==================================================================
 
-# Ungated registers hang on the trunk and see the clock earlier than
-# the gated ones by the gate and its subtree. In scan shift every
-# register is a port register, so each ungated one is brought to within
-# CTS_SHIFT_SKEW of the mean arrival. Port budgets count from the mean
-# arrival too, so an ungated register on a port path in operation is
-# then brought to within CTS_PORT_SKEW. The first round gives an early
-# leaf a buffer of its own in front of its registers; later rounds put
-# delay cells ahead of that buffer, which switch every cycle but cost
-# less power than a chain of buffers.
-set main_pins [all_registers -clock $main_clock -clock_pins]
+# The registers on the trunk run in every cycle and hang on a tree of
+# their own below one root buffer (cts.tcl). They are brought to the
+# mean arrival of the gated registers, so that the paths between the two
+# need few hold cells and port budgets hold in both modes. Delay cells
+# go on the root's input first, where one cell delays the whole group,
+# and only leaves still early after that get a buffer of their own.
+set gated_pins {}
+foreach gate $all_gates {
+  foreach pin [::registers_below [[::inst_output $gate] getNet] $register_pins] {
+    lappend gated_pins [::sta_pin $pin]
+  }
+}
 
-proc ::pad_early_registers {pins skew name main_pins rounds pad_cell} {
+proc ::mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > -1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts_repair: no clock arrival at [llength $pins] pins"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+if {![info exists ::always_running_root]} {
+  error "cts_repair: cts.tcl left no root buffer for the always-running registers"
+}
+set root_input [get_pins -of_objects [get_cells $::always_running_root] -filter "direction == input"]
+set always_running_sta [lmap pin $ungated_pins {::sta_pin $pin}]
+set root_delays {}
+set step 0.0
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set gated_mean [::mean_arrival $gated_pins]
+  set group_mean [::mean_arrival $always_running_sta]
+  set gap [expr {$gated_mean - $group_mean}]
+  if {$round == 1} {
+    puts [format "Always-running registers: %d, mean %.3f ns, gated mean %.3f ns" \
+      [llength $ungated_pins] $group_mean $gated_mean]
+  }
+  if {$gap <= max($::env(CTS_PAD_TOLERANCE), $step / 2)} {
+    break
+  }
+  set delay [insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $root_input \
+    -buffer_name always_running_clock_delay -net_name always_running_clock_delayed]
+  set root_input [get_pins -of_objects $delay -filter "direction == input"]
+  lappend root_delays $delay
+  estimate_parasitics -placement
+  set step [expr {$gap - ($gated_mean - [::mean_arrival $always_running_sta])}]
+}
+foreach delay $root_delays {
+  set_dont_touch $delay
+}
+puts [format "Always-running registers: %d delay cells at the root, mean %.3f ns, gated mean %.3f ns" \
+  [llength $root_delays] [::mean_arrival $always_running_sta] [::mean_arrival $gated_pins]]
+
+# An early leaf gets a buffer of its own in front of its registers in
+# the first round, and later rounds put delay cells ahead of that
+# buffer, which cost less power than a chain of buffers.
+proc ::pad_early_registers {pins skew name reference_pins rounds pad_cell} {
   set block [ord::get_db_block]
   set pads 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set arrivals {}
-    foreach pin $main_pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && $arrival > -1e9} {
-        lappend arrivals $arrival
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [::mean_arrival $reference_pins]
 
     # Early registers grouped by the net that clocks them
     set early [dict create]
@@ -347,11 +390,15 @@ proc ::pad_early_registers {pins skew name main_pins rounds pad_cell} {
   puts "$name registers: $pads cells in front of them in [expr {$round - 1}] rounds"
 }
 
-::pad_early_registers $ungated_pins $::env(CTS_SHIFT_SKEW) ungated $main_pins $pad_rounds $leaf_pad_cell
+::pad_early_registers $ungated_pins $::env(CTS_PORT_SKEW) always_running $gated_pins $pad_rounds $leaf_pad_cell
 
-# Inputs reach every register through reset, scan enable and test mode,
-# so only registers whose D pin an input reaches count as port
-# registers here, with those that start a path to an output.
+set main_pins [all_registers -clock $main_clock -clock_pins]
+
+# Port budgets count from the mean arrival of all registers, so the
+# port registers among them are held to that mean as well. Inputs
+# reach every register through reset, scan enable and test mode, so
+# only registers whose D pin an input reaches count as port registers
+# here, with those that start a path to an output.
 set port_registers [dict create]
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
   if {[sta::object_type $pin] eq "Pin" && [get_property $pin lib_pin_name] eq "D"} {
@@ -383,9 +430,20 @@ set handle [open $::env(REPORTS_DIR)/cts_sram_clocks.rpt w]
 puts $handle [format "%-24s %-32s %-16s %10s" sram parent_net cell distance_um]
 
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
+  lassign $entry inst_name pin_name root_name gate_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [::box_centre [$iterm getBBox]] pin_x pin_y
+
+  # A macro behind a gate of its own hangs on the gate's output, which
+  # is placed beside the macro's clock pin.
+  if {$gate_name ne ""} {
+    set gate_net [[::inst_output [$block findInst $gate_name]] getNet]
+    $iterm connect $gate_net
+    lassign [::box_centre [[$block findInst $gate_name] getBBox]] x y
+    puts $handle [format "%-24s %-32s %-16s %10.1f" $inst_name [$gate_net getName] gate \
+      [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [$block getDefUnits]}]]
+    continue
+  }
 
   # Leaf nets under the root, through buffers and inverters only
   set leaves {}
