@@ -131,15 +131,19 @@ export CTS_SHIFT_PORTS        = ring_in_*
 export CTS_SHIFT_PORT_MARGIN  = 0.25
 
 # The trunk to the clock gates and the always-running registers switches
-# every cycle, so it is built without the time behind the gates, from
-# cells up to x8 and with no wire limit between buffers. Balanced against
-# the gates, the ungated registers took a trunk of 23 levels. The
-# always-running registers get a tree of their own below one buffer, and
-# the subtrees below the gates are evened out after the tree.
-# CTS_TOOL_ARGS holds the router's own options.
+# every cycle, so it is built without the time behind the gates and with
+# no wire limit between buffers. Balanced against the gates, the ungated
+# registers took a trunk of 23 levels. The always-running registers get
+# a tree of their own below one buffer, and the subtrees below the gates
+# are evened out after the tree. CTS_TOOL_ARGS holds the router's own
+# options.
+# Clusters of 250 um and cells up to x4 gave the least power at level 0.
+# With x8 cells the trunk and the always-running tree took 0.27 mW more
+# in idle, and clusters of 120, 150, 350 and 500 um took 0.02 to 0.13 mW
+# more than 250 um.
 export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 500
-export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CTS_CLUSTER_DIAMETER = 250
+export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_2 sg13g2_inv_4
 export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                               -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                               -no_insertion_delay -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
