@@ -152,10 +152,12 @@ export CTS_ARGS             = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 # share of the gates, within the tolerance (ns). The always-running
 # registers are padded to within CTS_PORT_SKEW (ns) of the mean arrival
 # of the gated ones, and those on port paths to within it of the mean of
-# all registers.
+# all registers. A pad buffer drives the registers, and delay cells go
+# ahead of it, longest first, each given with its delay at the slow
+# corner for a light load (ns).
 export CTS_PAD_BUFFER        = sg13g2_buf_2
 export CTS_LEAF_PAD_BUFFER   = sg13g2_buf_4
-export CTS_DELAY_CELL        = sg13g2_dlygate4sd1_1
+export CTS_DELAY_CELLS       = sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10
 export CTS_PAD_ROUNDS        = 16
 export CTS_GATE_TARGET_SHARE = 0.95
 export CTS_PAD_TOLERANCE     = 0.05

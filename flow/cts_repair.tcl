@@ -82,6 +82,17 @@ proc ::clock_arrival {iterm} {
   return $arrival
 }
 
+# Cell for one more step of delay ahead of a pad: the first of
+# CTS_DELAY_CELLS (longest first) whose delay fits the gap, or none
+proc ::delay_cell {gap} {
+  foreach {cell delay} $::env(CTS_DELAY_CELLS) {
+    if {$delay <= $gap + $::env(CTS_PAD_TOLERANCE)} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 # Register clock pins below a net, through buffers and inverters
 proc ::registers_below {net register_pins} {
   set found {}
@@ -209,9 +220,11 @@ puts "Clock gates: [llength $all_gates] in all, [dict size $parent_gates] of the
 # ==================================================================
 
 # The subtrees below the gates differ by up to 0.6 ns. Each gate whose
-# latest register is early gets buffers right behind it, which switch
-# only while the gate is enabled, up to the latest arrival of most
-# gates. The gates above that target are left as they are.
+# latest register is early gets a buffer right behind it, and delay
+# cells ahead of that buffer, which switch only while the gate is
+# enabled, up to the latest arrival of most gates. The gates above that
+# target are left as they are. A delay cell gives two to five times the
+# delay of a buffer for about the same power.
 set pad_cell $::env(CTS_PAD_BUFFER)
 set leaf_pad_cell $::env(CTS_LEAF_PAD_BUFFER)
 set pad_rounds $::env(CTS_PAD_ROUNDS)
@@ -261,15 +274,36 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
         if {$leaf_latest >= $target - $::env(CTS_PAD_TOLERANCE)} {
           continue
         }
-        set pad [insert_buffer -buffer_cell $leaf_pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
-          -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
+        set driver [[::net_driver [$block findNet $leaf]] getInst]
+        if {![string match clock_leaf_pad* [$driver getName]]} {
+          set pad [insert_buffer -buffer_cell $leaf_pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
+            -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
+        } else {
+          set cell [::delay_cell [expr {$target - $leaf_latest}]]
+          if {$cell eq ""} {
+            continue
+          }
+          set driver_cell [get_cells [$driver getName]]
+          unset_dont_touch $driver_cell
+          set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects $driver_cell -filter "direction == input"] \
+            -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
+          set_dont_touch $driver_cell
+        }
         set_dont_touch $pad
         incr inserted
       }
       continue
     }
+    set cell $pad_cell
+    set loads [::net_loads [[::inst_output $gate] getNet]]
+    if {[llength $loads] == 1 && [string match clock_gate_pad* [[[lindex $loads 0] getInst] getName]]} {
+      set cell [::delay_cell [expr {$target - $arrival}]]
+      if {$cell eq ""} {
+        continue
+      }
+    }
     set net [get_nets [[[::inst_output $gate] getNet] getName]]
-    set pad [insert_buffer -buffer_cell $pad_cell -net $net -location [::inst_centre_um $gate] \
+    set pad [insert_buffer -buffer_cell $cell -net $net -location [::inst_centre_um $gate] \
       -buffer_name clock_gate_pad -net_name clock_gate_padded]
     set_dont_touch $pad
     incr inserted
@@ -280,7 +314,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts [format "Gate subtrees: %d buffers in %d rounds, latest register %.3f to %.3f ns" \
+puts [format "Gate subtrees: %d cells in %d rounds, latest register %.3f to %.3f ns" \
   $gate_pads $round [lindex $sorted 0] [lindex $sorted end]]
 
 # ==================================================================
@@ -320,24 +354,22 @@ if {![info exists ::always_running_root]} {
 set root_input [get_pins -of_objects [get_cells $::always_running_root] -filter "direction == input"]
 set always_running_sta [lmap pin $ungated_pins {::sta_pin $pin}]
 set root_delays {}
-set step 0.0
 for {set round 1} {$round <= $pad_rounds} {incr round} {
   set gated_mean [::mean_arrival $gated_pins]
   set group_mean [::mean_arrival $always_running_sta]
-  set gap [expr {$gated_mean - $group_mean}]
   if {$round == 1} {
     puts [format "Always-running registers: %d, mean %.3f ns, gated mean %.3f ns" \
       [llength $ungated_pins] $group_mean $gated_mean]
   }
-  if {$gap <= max($::env(CTS_PAD_TOLERANCE), $step / 2)} {
+  set cell [::delay_cell [expr {$gated_mean - $group_mean}]]
+  if {$cell eq ""} {
     break
   }
-  set delay [insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $root_input \
+  set delay [insert_buffer -buffer_cell $cell -load_pins $root_input \
     -buffer_name always_running_clock_delay -net_name always_running_clock_delayed]
   set root_input [get_pins -of_objects $delay -filter "direction == input"]
   lappend root_delays $delay
   estimate_parasitics -placement
-  set step [expr {$gap - ($gated_mean - [::mean_arrival $always_running_sta])}]
 }
 foreach delay $root_delays {
   set_dont_touch $delay
@@ -356,10 +388,15 @@ proc ::pad_early_registers {pins skew name reference_pins rounds pad_cell} {
 
     # Early registers grouped by the net that clocks them
     set early [dict create]
+    set earliest [dict create]
     foreach pin $pins {
       set arrival [::clock_arrival $pin]
       if {$arrival ne "" && $arrival < $mean - $skew} {
-        dict lappend early [[$pin getNet] getName] [::sta_pin $pin]
+        set net [[$pin getNet] getName]
+        dict lappend early $net [::sta_pin $pin]
+        if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+          dict set earliest $net $arrival
+        }
       }
     }
     if {$round == 1} {
@@ -372,10 +409,14 @@ proc ::pad_early_registers {pins skew name reference_pins rounds pad_cell} {
     dict for {net group} $early {
       set driver [[::net_driver [$block findNet $net]] getInst]
       if {[string match "${name}_clock_pad*" [$driver getName]]} {
+        set cell [::delay_cell [expr {$mean - $skew - [dict get $earliest $net]}]]
+        if {$cell eq ""} {
+          set cell [lindex $::env(CTS_DELAY_CELLS) end-1]
+        }
         set driver_cell [get_cells [$driver getName]]
         set input [get_pins -of_objects $driver_cell -filter "direction == input"]
         unset_dont_touch $driver_cell
-        set pad [insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -load_pins $input \
+        set pad [insert_buffer -buffer_cell $cell -load_pins $input \
           -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed]
         set_dont_touch $driver_cell
       } else {
