@@ -47,6 +47,10 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 21   Release, ECO 2   0.000     0.000     +0.269    +0.069    -         0      1,356,774     55.5   ``excerpts/signoff_release_1_2.txt``
 22   Slack, power     0.000     0.000     +0.386    +0.068    20        0      1,348,449     55.2   ``baseline_2_0.rst``
 23   Slack, power     0.000     0.000     +0.628    +0.016    6         0      1,340,314     54.9   ``gating_rtl.rst``
+24   Slack, power     0.000     0.000     +0.406    +0.076    19        0      1,337,351     54.8   ``clock_always_running.rst``
+25   Slack, power     0.000     0.000     +0.660    +0.068    25        0      1,348,725     55.2   ``clock_tree_cells.rst``
+26   GDS, power       0.000     0.000     +0.444    +0.099    6         0      1,343,672     55.0   ``release_2_0_gates.rst``
+27   Slack, power     0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``clock_delay_pads.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -122,6 +126,17 @@ Run 23 is the same flow on the RTL with the first-level clock gates
 of release 2.0 (``gating_rtl.rst``), checked the same way. It met the
 three power targets (1.802, 9.558 and 31.648 mW).
 
+Runs 24 to 27 change the clock scripts for the new gate levels. Runs
+24 and 25 are the release 1.2 RTL with the always-running registers on
+a tree of their own (``clock_always_running.rst``) and with smaller
+tree cells in smaller clusters (``clock_tree_cells.rst``). Runs 26
+and 27 are the release 2.0 RTL with those scripts
+(``release_2_0_gates.rst``) and with delay cells ahead of the
+balancing pads below the gates (``clock_delay_pads.rst``). Run 26 was
+not signed off, so its slacks are the flow's final report's. Runs 22
+to 25 and 27 were checked with ``signoff run --only
+slack,electrical,clocks``.
+
 2. Stages
 =========
 
@@ -170,8 +185,15 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 16   4.094       11.878      33.962      12.1        35.0
 17   4.094       11.878      33.962      12.1        35.0
 20   4.095       11.886      33.986      12.1        35.0
+22   4.117       11.711      33.568      12.3        34.9
+23   1.802       9.558       31.648      5.7         30.2
+24   3.662       11.253      33.152      11.1        33.9
+25   3.269       10.786      32.340      10.1        33.4
+26   1.398       9.299       31.854      4.4         29.2
+27   1.304       8.877       30.568      4.3         29.0
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
-decimals. Run 10 was measured again on its routed layout for the
+decimals. From run 22 on the powers are cells and SRAMs together, as
+the targets of release 2.0 are; the SRAMs take 0.02 mW at most. Run 10 was measured again on its routed layout for the
 breakdown by unit in ``lane_clock_gate.rst``.

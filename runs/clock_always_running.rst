@@ -62,7 +62,8 @@ placed 44.9 um from the macro pin and the layout met setup by 0.627 ns.
 3. Result
 =========
 
-Run 24 was built from synthesis with ``make gds`` (commit ``bd33770``),
+Run 24 was built from synthesis with ``make gds`` (the release 1.2 RTL
+of commit ``c3e89c5`` with the clock scripts of commit ``e66c16d``),
 measured with ``make power-breakdown POWER_STAGE=final`` and ``make
 clock-report``, and checked with ``signoff run --only
 slack,clocks,electrical``, which passed all three checks. The baseline

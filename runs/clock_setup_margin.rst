@@ -3,9 +3,9 @@
 .. Setup margin and the shift constraints in the repair
 .. ------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run 7: setup margin and repair under shift constraints
-=====================================================
+======================================================
 
 1. Change
 =========

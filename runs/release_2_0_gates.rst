@@ -10,7 +10,7 @@ Run 26: First-Level Clock Gates of Release 2.0
 1. Cause
 ========
 
-The RTL of release 2.0 (commit ``62a7240``) puts one gate at the clock
+The RTL of release 2.0 (commit ``6fbfd9a``) puts one gate at the clock
 entry of the statistics unit, the scheduler and the verdict queue, and
 one in each SRAM wrapper ahead of the macro's clock pin. The
 always-running level of ``clk`` then holds 70 registers and 45 gates
