@@ -912,30 +912,40 @@ Reset synchronizers of both clocks          4          0
 
 The ring registers run on ``ring_clk`` and keep their own gates.
 
-The clock budgets follow from the release 1.2 layout at the slow
-corner, given in the following table. Arrival is the clock's
+The clock budgets were set from the release 1.2 layout at the slow
+corner and are given in the following table, with the release 2.0
+layout's figures beside them (run 27). Arrival is the clock's
 propagated latency from the ``clk`` port, and each budget is taken at
 the extreme of its range, not at the mean.
 
-===========================================  ==========  =========================================================
-Quantity                                     Value       Basis
-===========================================  ==========  =========================================================
-Trunk to a first-level gate                  0.91 ns     Earliest release 1.2 gate on the trunk (0.91 to 0.99 ns)
-First-level gate to a second-level gate      0.67 ns     Lane gate to the lane's gates, 1.62 ns mean arrival
-Second-level gate to its registers           0.65 ns     Lane registers, 2.27 ns mean arrival
-Register arrival, gated                      2.49 ns     Latest gated register (2.14 to 2.49 ns, mean 2.27 ns)
-First-level enable, required                 7.81 ns     7.30 + 0.91 - 0.22 uncertainty - 0.18 latch setup
-Enable path from a gated register            4.94 ns     7.81 - 2.49 arrival - 0.38 clock to output
-Second-level enable path                     5.61 ns     As above, at a gate clocked 0.67 ns later
-Always-running group to gated registers      0.5 ns      Largest arrival difference at the slow corner
-===========================================  ==========  =========================================================
+=========================================  ========  ==============  ===================================================
+Quantity                                   Budget    Release 2.0     Basis of the budget
+=========================================  ========  ==============  ===================================================
+Trunk to a first-level gate                0.91 ns   0.93 to 1.07    Earliest release 1.2 gate on the trunk
+First-level gate to a second-level gate    0.67 ns   1.84 mean       Lane gate to the lane's gates, 1.62 ns mean arrival
+Second-level gate to its registers         0.65 ns   2.68 mean       Lane registers, 2.27 ns mean arrival
+Register arrival, gated                    2.49 ns   2.41 to 2.99    Latest gated register of release 1.2
+First-level enable, required               7.81 ns   7.83            7.30 + 0.91 - 0.22 uncertainty - 0.18 latch setup
+Enable path from a gated register          4.94 ns   4.46            7.81 - 2.49 arrival - 0.38 clock to output
+Always-running group to gated registers    0.5 ns    see runs        Largest arrival difference at the slow corner
+=========================================  ========  ==============  ===================================================
+
+The release 2.0 tree is deeper below the gates, so its gated
+registers see the clock about 0.4 ns later than release 1.2's, and a
+first-level enable launched by the latest of them has 4.46 ns. The
+first-level enables met setup by 1.41 ns or more at the slow corner.
+The SRAM clock pins hang on their own gates and see the clock 1.23 to
+1.33 ns after the port, about 1.4 ns before the gated registers' mean,
+which gives the read path that time and takes it from the address and
+write data paths.
 
 A first-level enable formed from a second-level one has 0.67 ns less
 than that enable, so first-level enables are formed from registers and
 events, not from the enables below them. The balancing pads that keep
 a gate's subtree in step with the others are placed below the gate,
-on its output, so they stop with it. Only the always-running group is
-padded on the trunk. Paths between the always-running group and the
+on its output, so they stop with it. The always-running registers
+hang on a tree of their own, padded once at its root to the gated
+registers' mean arrival, so the trunk carries no pads. Paths between the always-running group and the
 gated registers take the hold cells of up to 0.5 ns of skew, with 5%
 of derate on the branches that they do not share, which is one or two
 delay cells a path. The layout's figures are recorded with the runs.
