@@ -254,26 +254,24 @@ specification, at the typical corner (1.20 V, 25 C) with the kit's
 Liberty. The figures are estimates: the activity comes from a
 simulation without cell delays, so glitch power is left out, and the
 SRAM figures rest on the internal-power tables of the SRAM models. The
-figures of the release 1.1 layout in run 17 are given in the following
-table, with release 1.0's (run 13) for comparison.
+figures of the release 2.0 layout are given in the following table,
+with release 1.2's (run 20) for comparison.
 
-=====================  ===============  ==============  ==================  ==============  ==============
-Workload               Standard cells   SRAMs (mW)      Share of full load  Release 1.0     Target
-                       (mW)                             (standard cells)    (mW, share)
-=====================  ===============  ==============  ==================  ==============  ==============
-Full load              33.96            0.021           100%                33.93
-Two lanes busy         11.88            0.006           35.0%               11.85, 34.9%    40% at most
-Idle                   4.09             0.001           12.1%               4.07, 12.0%     15% at most
-=====================  ===============  ==============  ==================  ==============  ==============
+=====================  ==============  ===========  ==================  ==============  ==============
+Workload               Cells and       SRAMs (mW)   Share of full load  Release 1.2     Target
+                       SRAMs (mW)                   (standard cells)    (mW, share)
+=====================  ==============  ===========  ==================  ==============  ==============
+Full load              30.57           0.015        100%                33.99           33.99 mW
+Two lanes busy         8.88            0.006        29.0%               11.89, 35.0%    10.50 mW, 40%
+Idle                   1.30            0.001        4.3%                4.10, 12.1%     2.40 mW, 15%
+=====================  ==============  ===========  ==================  ==============  ==============
 
-In idle the always-running clock network at the top level takes
-2.48 mW, the dwell scheduler 0.57 mW and the statistics unit 0.47 mW.
-An idle lane takes 0.007 mW behind its lane gate. Of the 11,959 flops,
-11,656 (97.5%) are clocked through a clock gate (85% at least).
-
-The sign-off's own power check measured 35.06 mW in total on the
-``workload`` run (mode ``func``, typical corner), of which 9.00 mW in
-the clock network and 0.02 mW in the SRAMs.
+In idle the always-running clock (the trunk, the always-running
+registers' own tree, the first-level gates' clock pins and 70
+registers) takes 0.66 mW, the scheduler 0.19 mW and the statistics
+unit 0.01 mW. An idle lane takes 0.007 mW behind its lane gate. Of the
+11,959 flops, 11,889 (99.4%) are clocked through a clock gate (85% at
+least).
 
 10. Integration rules
 =====================
@@ -438,3 +436,49 @@ release 1.1's (``make handoff-compare``), so the chip's floorplan and
 routing are unaffected. The chip must take the GDS, the netlist, the
 parasitics and the timing views again. The constraints and the scan
 chains are unchanged, since the ECO adds no register.
+
+14. Release 2.0
+===============
+
+Release 2.0 is a respin of release 1.2 for idle and two-lane power.
+Function, interface, registers, outline and pin positions are those of
+release 1.2, so the chip takes release 2.0 in its place. Every register
+of ``clk`` outside a small always-running group (the sample port and
+broadcast, the epoch timer, the candidate link and the compute side of
+the ring crossings) is now behind two levels of clock gates, and each
+SRAM's clock stops between accesses (specification, section 9.4).
+
+14.1 Power
+----------
+
+Power against release 1.2 is given in the following table (typical
+corner, cells and SRAMs together, estimates as in section 9).
+
+=====================  ============  ============  ============  ==========
+Workload               Release 1.2   Release 2.0   Change        Target
+=====================  ============  ============  ============  ==========
+Idle                   4.10 mW       1.30 mW       -68%          2.40 mW
+Two lanes busy         11.89 mW      8.88 mW       -25%          10.50 mW
+Full load              33.99 mW      30.57 mW      -10%          33.99 mW
+=====================  ============  ============  ============  ==========
+
+14.2 What changes for the chip
+------------------------------
+
+The abstract keeps release 1.2's outline, pins, obstructions and
+antenna figures (``make handoff-compare``), so the chip's floorplan and
+routing to the block are unaffected. The block was laid out again from
+synthesis, so the chip must take every view again: GDS, netlist,
+parasitics, timing views and the ``_final`` constraints. The
+constraints themselves are unchanged. The following also changed.
+
+* The mean clock arrival of ``clk`` at the registers is about 0.43 ns
+  later at the slow corner (2.74 against 2.31 ns) and 0.14 ns later at
+  the fast corner, because every unit now sits below the gate levels.
+  The chip's clock tree must use the new timing views' figures.
+* The scan chains keep their number and lengths (seven of 1,495 flops
+  and one of 1,494), but their order follows the new placement, so
+  test patterns must be generated again from the new netlist.
+* The block's own power check now also holds the three workloads to
+  the targets above.
+
