@@ -96,7 +96,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
-	$(call input_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(PLACE_HOOKS))
+	$(call input_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(PLACE_HOOKS) $(PIN_ABSTRACT))
 
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-place

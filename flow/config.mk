@@ -93,6 +93,11 @@ export SCAN_CHAINS                   = 8
 export SCAN_SYNC_LIST                = $(dir $(SYNTH_NETLIST_FILES))synchronizers.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+
+# The chip holds the pins of the abstract handed over before, so a
+# respin places every pin where that abstract has it. Empty lets the
+# pin placer choose within the edge regions of pins.tcl.
+export PIN_ABSTRACT                  = $(abspath $(FLOW_DIR)/../handoff/sprt_verifier.release.lef)
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 

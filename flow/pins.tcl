@@ -30,6 +30,52 @@ proc macro_box {wrapper} {
 }
 
 set block [ord::get_db_block]
+
+# ==================================================================
+# Pins of the abstract handed over before
+# ==================================================================
+
+# Every signal pin goes to the layer and rectangle that the abstract
+# gives it, and the placer then leaves it there. A signal port without
+# a pin in the abstract, or a pin without a port, stops the flow. The
+# supply pins are the grid's straps, which the grid script draws.
+if {$::env(PIN_ABSTRACT) ne ""} {
+  set placed {}
+  set handle [open $::env(PIN_ABSTRACT)]
+  set pin ""
+  set layer ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*OBS\M} $line]} {
+      break
+    }
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set layer ""
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set layer $name
+    } elseif {$pin ne "" && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {[$block findBTerm $pin] eq "NULL"} {
+        error "pins: $pin of the abstract is no port of the block"
+      }
+      place_pin -pin_name $pin -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      lappend placed $pin
+      set pin ""
+    }
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "pins: port [$bterm getName] has no pin in $::env(PIN_ABSTRACT)"
+    }
+  }
+  puts "pins: [llength $placed] pins placed as in $::env(PIN_ABSTRACT)"
+  return
+}
+
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
 set die_x0 [expr {double([$die xMin]) / $dbu}]
