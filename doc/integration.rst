@@ -465,12 +465,15 @@ Full load              33.99 mW      30.57 mW      -10%          33.99 mW
 14.2 What changes for the chip
 ------------------------------
 
-The abstract keeps release 1.2's outline, pins, obstructions and
-antenna figures (``make handoff-compare``), so the chip's floorplan and
-routing to the block are unaffected. The block was laid out again from
-synthesis, so the chip must take every view again: GDS, netlist,
-parasitics, timing views and the ``_final`` constraints. The
-constraints themselves are unchanged. The following also changed.
+The abstract keeps release 1.2's outline, pins and obstructions
+(``make handoff-compare``), since every signal pin is placed where
+release 1.2's abstract has it, so the chip's floorplan and routing to
+the block are unaffected. The block was laid out again from synthesis,
+so the wiring behind the pins changed, and the antenna figures of 269
+pins differ from release 1.2's. The chip must therefore take every
+view again: GDS, LEF, netlist, parasitics, timing views and the
+``_final`` constraints. The constraints themselves are unchanged. The
+following also changed.
 
 * The mean clock arrival of ``clk`` at the registers is about 0.43 ns
   later at the slow corner (2.74 against 2.31 ns) and 0.14 ns later at
