@@ -51,6 +51,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 25   Slack, power     0.000     0.000     +0.660    +0.068    25        0      1,348,725     55.2   ``clock_tree_cells.rst``
 26   GDS, power       0.000     0.000     +0.444    +0.099    6         0      1,343,672     55.0   ``release_2_0_gates.rst``
 27   Slack, power     0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``clock_delay_pads.rst``
+28   Sign-off         0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``signoff_2_0.rst``
+29   Sign-off         0.000     0.000     +0.743    +0.052    5         0      1,338,724     54.9   ``excerpts/signoff_run29.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -137,6 +139,15 @@ not signed off, so its slacks are the flow's final report's. Runs 22
 to 25 and 27 were checked with ``signoff run --only
 slack,electrical,clocks``.
 
+Runs 28 to 30 are the sign-off of release 2.0 (``signoff_2_0.rst``).
+Run 28 is ``make signoff`` from a clean checkout of commit ``f22a897``,
+which rebuilt run 27 and failed only the abstract comparison, on 104
+pins that the pin placer had moved. Run 29 is ``make signoff`` from a
+clean checkout of commit ``1e65344``, which places every signal pin as
+release 1.2's abstract has it: SIGNOFF OPEN with the mutant check open
+on its row in ``tb/pending``, every other check passed, every project
+check passed, and the figures recorded in ``signoff.csv``.
+
 2. Stages
 =========
 
@@ -191,6 +202,8 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 25   3.269       10.786      32.340      10.1        33.4
 26   1.398       9.299       31.854      4.4         29.2
 27   1.304       8.877       30.568      4.3         29.0
+28   1.304       8.877       30.568      4.3         29.0
+29   1.335       8.984       30.539      4.4         29.4
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
