@@ -254,24 +254,29 @@ specification, at the typical corner (1.20 V, 25 C) with the kit's
 Liberty. The figures are estimates: the activity comes from a
 simulation without cell delays, so glitch power is left out, and the
 SRAM figures rest on the internal-power tables of the SRAM models. The
-figures of the release 2.0 layout are given in the following table,
-with release 1.2's (run 20) for comparison.
+figures of the release 2.0 layout in run 29 are given in the following
+table, with release 1.2's (run 20) for comparison.
 
 =====================  ==============  ===========  ==================  ==============  ==============
 Workload               Cells and       SRAMs (mW)   Share of full load  Release 1.2     Target
                        SRAMs (mW)                   (standard cells)    (mW, share)
 =====================  ==============  ===========  ==================  ==============  ==============
-Full load              30.57           0.015        100%                33.99           33.99 mW
-Two lanes busy         8.88            0.006        29.0%               11.89, 35.0%    10.50 mW, 40%
-Idle                   1.30            0.001        4.3%                4.10, 12.1%     2.40 mW, 15%
+Full load              30.54           0.015        100%                33.99           33.99 mW
+Two lanes busy         8.98            0.006        29.4%               11.89, 35.0%    10.50 mW, 40%
+Idle                   1.34            0.001        4.4%                4.10, 12.1%     2.40 mW, 15%
 =====================  ==============  ===========  ==================  ==============  ==============
 
 In idle the always-running clock (the trunk, the always-running
 registers' own tree, the first-level gates' clock pins and 70
-registers) takes 0.66 mW, the scheduler 0.19 mW and the statistics
+registers) takes 0.70 mW, the scheduler 0.19 mW and the statistics
 unit 0.01 mW. An idle lane takes 0.007 mW behind its lane gate. Of the
 11,959 flops, 11,889 (99.4%) are clocked through a clock gate (85% at
 least).
+
+The sign-off's own power check measured 31.17 mW in total on the
+``workload`` run (mode ``func``, typical corner), of which 6.23 mW in
+the clock network and 0.01 mW in the SRAMs (35.06, 9.00 and 0.02 mW
+in release 1.2).
 
 10. Integration rules
 =====================
@@ -457,9 +462,9 @@ corner, cells and SRAMs together, estimates as in section 9).
 =====================  ============  ============  ============  ==========
 Workload               Release 1.2   Release 2.0   Change        Target
 =====================  ============  ============  ============  ==========
-Idle                   4.10 mW       1.30 mW       -68%          2.40 mW
-Two lanes busy         11.89 mW      8.88 mW       -25%          10.50 mW
-Full load              33.99 mW      30.57 mW      -10%          33.99 mW
+Idle                   4.10 mW       1.34 mW       -67%          2.40 mW
+Two lanes busy         11.89 mW      8.98 mW       -24%          10.50 mW
+Full load              33.99 mW      30.54 mW      -10%          33.99 mW
 =====================  ============  ============  ============  ==========
 
 14.2 What changes for the chip
@@ -475,8 +480,8 @@ view again: GDS, LEF, netlist, parasitics, timing views and the
 ``_final`` constraints. The constraints themselves are unchanged. The
 following also changed.
 
-* The mean clock arrival of ``clk`` at the registers is about 0.43 ns
-  later at the slow corner (2.74 against 2.31 ns) and 0.14 ns later at
+* The mean clock arrival of ``clk`` at the registers is about 0.42 ns
+  later at the slow corner (2.73 against 2.31 ns) and 0.11 ns later at
   the fast corner, because every unit now sits below the gate levels.
   The chip's clock tree must use the new timing views' figures.
 * The scan chains keep their number and lengths (seven of 1,495 flops

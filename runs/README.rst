@@ -53,6 +53,7 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 27   Slack, power     0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``clock_delay_pads.rst``
 28   Sign-off         0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``signoff_2_0.rst``
 29   Sign-off         0.000     0.000     +0.743    +0.052    5         0      1,338,724     54.9   ``excerpts/signoff_run29.txt``
+30   Release (fail)   0.000     0.000     +0.743    +0.052    -         0      1,338,724     54.9   ``excerpts/signoff_release_2_0.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -147,6 +148,9 @@ clean checkout of commit ``1e65344``, which places every signal pin as
 release 1.2's abstract has it: SIGNOFF OPEN with the mutant check open
 on its row in ``tb/pending``, every other check passed, every project
 check passed, and the figures recorded in ``signoff.csv``.
+Run 30 is the release sign-off of run 29's layout: SIGNOFF FAIL on the
+mutant check alone, 29 checks passed with the record check, the kit's
+extra DRC rules and density left out.
 
 2. Stages
 =========

@@ -109,3 +109,14 @@ slow corner, of which the low end is the five SRAM clock pins (1.24 to
 1.31 ns, 1.39 to 1.47 ns before the mean of 2.700 ns). They hang on
 their own gates beside the macros, which gives the SRAM read path
 that time.
+
+3. Run 30: release sign-off
+===========================
+
+Run 30 is ``signoff run --release`` on run 29's layout, in the same
+checkout (23 minutes). It gave SIGNOFF FAIL: 29 checks passed, the
+record check against run 29's figures among them, and the mutant
+check failed, since a release allows no open item and the row in
+``tb/pending`` does not count there. It left out the kit's extra DRC
+rules, which a release of over 10,000 cells does not run (they passed
+in run 29), and did not check density (``excerpts/signoff_release_2_0.txt``).
