@@ -133,9 +133,9 @@ corrected estimate, not a met target.
 
 The bench has 12 runs over 75 case folders (about 1.22 million stream
 cycles; seven cases for the quiet block are new in release 2.0). CI
-took 16.9 minutes (5 steps passed) in a fresh clone of `1e65344` with an
-empty HOME, run beside run 29 on the same machine, and 20.1 minutes on
-`f22a897` beside run 28.
+took 17.1 minutes (5 steps passed) in a fresh clone of `0200bca` with
+an empty HOME, alone on the machine, and 16.9 and 20.1 minutes on
+`1e65344` and `f22a897` beside runs 29 and 28.
 
 ## Open items and known limits
 
