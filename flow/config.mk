@@ -43,7 +43,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # Units that stay modules, so that cells carry the unit's name
 export SYNTH_KEEP_MODULES = sample_port* sample_broadcast* correlator_lane* statistics_unit* \
                             dwell_scheduler* verdict_queue* ring_slave* sram_* \
-                            clock_gate* clock_mux* sync_* reset_sync*
+                            clock_gate* clock_mux* sync_* reset_sync* revision_cells*
+
+# Tie cells of the revision, one a bit
+export REVISION_TIE_CELLS = *u_revision.g_bit*
 
 # Scan enable is freed in the layout, so that shift paths get hold repair.
 export POST_SYNTH_TCL = $(FLOW_DIR)/layout_constraints.tcl

@@ -105,3 +105,16 @@ set ::env(DIE_AREA)  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $c
 
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]
+
+# ==================================================================
+# Revision cells
+# ==================================================================
+
+# Each revision bit keeps the tie cell that synthesis gave it, which the
+# tie repair would otherwise replace under a name of its own, so that a
+# metal change finds the bit's driver and its other-level neighbour.
+set revision_ties [get_cells -hierarchical $::env(REVISION_TIE_CELLS)]
+if {[llength $revision_ties] != 8} {
+  error "floorplan: [llength $revision_ties] revision tie cells, not 8"
+}
+set_dont_touch $revision_ties

@@ -26,6 +26,7 @@ rtl/context_loader.sv
 rtl/noise_floor_init.sv
 rtl/memory_arbiter.sv
 rtl/dwell_scheduler.sv
+rtl/revision_cells.sv
 rtl/ring_registers.sv
 rtl/config_transfer.sv
 rtl/status_snapshot.sv

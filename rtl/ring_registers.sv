@@ -65,7 +65,18 @@ module ring_registers #(
   localparam logic [5:0] ADDRESS_MEM_STATUS   = 6'h1E;
 
   localparam logic [7:0]  LANE_COUNT = 8'(LANES);
-  localparam logic [31:0] ID_VALUE   = {16'h5350, LANE_COUNT, 8'h01};
+  localparam logic [15:0] ID_BLOCK   = 16'h5350;
+
+  // Revision of the block, ID[7:0]
+  localparam logic [7:0]  REVISION   = 8'h01;
+
+  logic [7:0] revision;
+
+  revision_cells #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ----------------------------------------------------------------
   // Quiet time after reset
@@ -119,7 +130,7 @@ module ring_registers #(
     register_value    = 32'd0;
     case (register_index)
       ADDRESS_ID: begin
-        register_value = ID_VALUE;
+        register_value = {ID_BLOCK, LANE_COUNT, revision};
       end
       ADDRESS_CONTROL: begin
         register_writable = 1'b1;
