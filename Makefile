@@ -80,7 +80,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_HOOKS = $(addprefix flow/,layout_constraints.tcl floorplan.tcl tracks.tcl fastroute.tcl \
                     scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
-PLACE_HOOKS     = $(addprefix flow/,scan_stitch.tcl pins.tcl place_report.tcl layout_image.tcl)
+PLACE_HOOKS     = $(addprefix flow/,scan_stitch.tcl spares.tcl pins.tcl place_report.tcl layout_image.tcl)
 
 .PHONY: floorplan
 floorplan: $(STAMPS)/floorplan.done

@@ -1002,6 +1002,68 @@ supply pins. TopMetal2 is not used. The ring pins use the free corners
 of the north edge, and the clock, reset and scan pins the gap between
 ``rec_bank1`` and ``llr_bank1`` on the south edge.
 
+11.1 Spare cells
+----------------
+
+From release 2.1 the standard-cell area holds clusters of spare cells,
+so that a fix after tape-out changes the metal layers alone. A cluster
+stands at each point of a regular grid, 14 columns by 9 rows, whose
+first point is 47.0 um east and 92.0 um north of the die's south-west
+corner, at a pitch of 162.0 um west to east and 160.5 um south to
+north. The first and last columns lie in the channels west of
+``rec_bank0`` and ``rec_bank1`` and east of ``llr_bank0`` and
+``llr_bank1``, the first and last rows in the channels between the
+north and south macros, and one column lies within 60 um of the west
+halo of ``nf_ram``. Points inside a macro or its halo hold no
+cluster: 105 of the 126 points hold one. No point of the
+standard-cell area is then farther than 120 um from a cluster centre,
+and every placed cell must lie within 150 um of one.
+
+Each cluster holds the cells of the following table, 14 in all, with
+1,470 in the block (about 2% of its standard cells). The mix follows
+the cells that the design uses most and those that the ECOs of
+releases 1.1 and 1.2 added: of the 492 logic cells of their cones,
+counted in release 1.2's ECO layout, 76 were inverters, 61 NAND2, 49
+OAI21, 47 XNOR2, 43 NOR2, 38 AOI22, 35 XOR2, 28 NOR4 and 17 AOI21, and
+release 1.1 added six registers with reset. In the
+release 2.0 layout the most used logic cells are the AOI22, the
+inverter, the NAND2, the XNOR2, the OAI21, the NOR2, the XOR2 and the
+AOI21. The spare flop is the design's register cell, with reset and
+one output, in its plain form: the layout's flops are its scan twin.
+
+=============  ====================  =====  ===========================================
+Kind           Cell                  Count  Use
+=============  ====================  =====  ===========================================
+Flop           ``sg13g2_dfrbpq_1``   1      A register with asynchronous reset
+Inverter       ``sg13g2_inv_1``      2      Polarity, and the revision's second form
+NAND2          ``sg13g2_nand2_1``    2      Gating and decode terms
+NOR2           ``sg13g2_nor2_1``     1      Gating and decode terms
+AOI21          ``sg13g2_a21oi_1``    1      Select and hold terms
+OAI21          ``sg13g2_o21ai_1``    1      Select and hold terms
+MUX2           ``sg13g2_mux2_1``     1      A new select of a register's input
+XOR2           ``sg13g2_xor2_1``     1      Compare and count terms
+Buffer         ``sg13g2_buf_2``      1      A longer wire or a delay
+Tie low        ``sg13g2_tielo``      2      Inputs of the unused spares
+Tie high       ``sg13g2_tiehi``      1      Inputs of the unused spares
+=============  ====================  =====  ===========================================
+
+The spares are created after global placement, in three rows round
+their grid point, and are legalized with the other cells. Every input
+of an unused spare is tied to one of its cluster's own tie cells, at
+most eight inputs to a tie, and its outputs are open, so it switches
+never and loads nothing. The spare flop's clock, data and reset pins
+are tied low: it loads no clock tree, stays in reset and is in no scan
+chain. Spares, their ties and tie nets are kept through every repair.
+A metal-only change takes a spare into the logic by breaking its
+inputs from the ties, joining them and its output to the nets of the
+change, and routing those nets again, with no cell added, moved or
+resized.
+
+The revision's eight tie cells (Sequential Verifier: Interface,
+section 2.3) keep the names that synthesis gives them, and a tie cell
+of the other level stands next to each in the same row. Both are fixed
+where the placer put the bit's tie, before legalization.
+
 12. Size and lane count
 =======================
 

@@ -104,6 +104,33 @@ export PIN_ABSTRACT                  = $(abspath $(FLOW_DIR)/../handoff/sprt_ver
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 
+# Spare cells: a cluster at each point of a grid over the standard-cell
+# area (specification, section 11.1), created after global placement.
+# Cluster 0, 0 stands in the channel west of rec_bank1; the pitch puts
+# a column in each channel beside the macros and one within 60 um of
+# nf_ram's west halo, so that no cell is farther than SPARE_RADIUS from
+# a cluster. Each tie drives at most the kit's fanout limit.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
+export SPARE_PREFIX           = spare
+export SPARE_CELLS            = flop:sg13g2_dfrbpq_1 inv0:sg13g2_inv_1 inv1:sg13g2_inv_1 \
+                                nand2_0:sg13g2_nand2_1 nand2_1:sg13g2_nand2_1 nor2:sg13g2_nor2_1 \
+                                aoi21:sg13g2_a21oi_1 oai21:sg13g2_o21ai_1 mux2:sg13g2_mux2_1 \
+                                xor2:sg13g2_xor2_1 buf:sg13g2_buf_2 \
+                                tielo0:sg13g2_tielo tielo1:sg13g2_tielo tiehi:sg13g2_tiehi
+export SPARE_TIE_FANOUT       = 8
+export SPARE_GRID_ORIGIN      = 47.0 92.0
+export SPARE_GRID_PITCH       = 162.0 160.5
+export SPARE_GRID_SIZE        = 14 9
+
+# Figures that the spare check holds the layout to
+export SPARE_REQUIRED         = sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 \
+                                sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_tiehi sg13g2_tielo
+export SPARE_CENTRE_TOLERANCE = 20
+export SPARE_RADIUS           = 150
+export SPARE_SHARE            = 1 3
+export REVISION_PAIR_DISTANCE = 10
+export REVISION_EXPECTED      = 0x01
+
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         = 0.60
