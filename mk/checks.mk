@@ -100,3 +100,37 @@ check-tm2-bad:
 	 grep -q "^no_topmetal2: [0-9]* passed, 1 failed$$" $(TM2_DIR)/bad.log || \
 	  { echo "check-tm2-bad: the run did not end on the TopMetal2 box"; exit 1; }
 	@echo "check-tm2-bad: the TopMetal2 box was found"
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+SPARES_DEF  ?= $(FLOW_RESULTS)/6_final.def
+SPARES_DIR  := $(CHECKS_DIR)/spares
+SPARES_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(SPARES_LEFS) --listing $(SPARES_DIR)/clusters.tsv
+
+# Eight faults are planted, and the deleted cluster also fails coverage,
+# so the expected list holds nine lines. This target passes only when
+# the check ran to its end and printed each of them.
+SPARES_BAD_LINES = 9
+
+check-spares-bad:
+	@mkdir -p $(SPARES_DIR)/bad
+	python3 scripts/spares_faults.py --def $(SPARES_DEF) --lef $(SPARES_LEFS) \
+	  --out $(SPARES_DIR)/bad/faults.def --expect $(SPARES_DIR)/bad/expected.txt
+	@test "$$(grep -c '^FAIL ' $(SPARES_DIR)/bad/expected.txt)" -eq $(SPARES_BAD_LINES) || \
+	  { echo "check-spares-bad: the expected list does not hold $(SPARES_BAD_LINES) lines"; exit 1; }
+	@if python3 scripts/check_spares.py --def $(SPARES_DIR)/bad/faults.def --lef $(SPARES_LEFS) \
+	     > $(SPARES_DIR)/bad/check.log 2>&1; \
+	  then echo "check-spares-bad: the check passed a layout with planted faults"; exit 1; fi
+	@grep "^FAIL" $(SPARES_DIR)/bad/check.log
+	@grep -q "^check_spares: [0-9]* passed, [1-9][0-9]* failed$$" $(SPARES_DIR)/bad/check.log || \
+	  { tail -3 $(SPARES_DIR)/bad/check.log; echo "check-spares-bad: the check did not run to its end"; exit 1; }
+	@while read -r fault; do \
+	  grep -q "^$$fault" $(SPARES_DIR)/bad/check.log || { echo "check-spares-bad: not found: $$fault"; exit 1; }; \
+	done < $(SPARES_DIR)/bad/expected.txt
+	@echo "check-spares-bad: every planted fault was found"

@@ -52,6 +52,8 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
 	  place check-floorplan check-floorplan-bad check-constraints check-constraints-bad
+	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
+	  SPARES_DEF=$(abspath $(CI_PLACED_DEF)) check-spares check-spares-bad
 
 ci-equivalence:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) equivalence

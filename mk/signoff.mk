@@ -9,7 +9,8 @@
 # whole list of misses.
 
 SIGNOFF_RUNS   = signoff-run
-SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 clock-report gated-flops handoff handoff-compare
+SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 check-spares check-spares-bad clock-report \
+                 gated-flops handoff handoff-compare
 SIGNOFF_POWER  = power-breakdown
 SIGNOFF_VARS   = POWER_STAGE=final
 

@@ -45,6 +45,20 @@ if {$spef ne ""} {
 
 set block [ord::get_db_block]
 set latencies [dict create]
+set spare_flops 0
+
+proc ::tied_pin {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set macro_pins {}
 set unclocked {}
 
@@ -56,6 +70,11 @@ foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
 
   if {[$iterm getNet] eq "NULL" || ![llength $clocks] || ![string is double -strict $arrival]} {
+    # An unused spare flop's clock pin is on a tie cell of its cluster.
+    if {[string match "$::env(SPARE_PREFIX)_*" [[$iterm getInst] getName]] && [::tied_pin $iterm]} {
+      incr spare_flops
+      continue
+    }
     lappend unclocked $name
     continue
   }
@@ -80,6 +99,7 @@ if {![dict size $latencies]} {
 
 set handle [open $::env(CLOCK_REPORT_OUT) a]
 puts $handle "Corner $corner, [file tail $design], [expr {$spef eq "" ? "estimated" : "extracted"}] parasitics"
+puts $handle "Spare flops with a tied clock pin, not counted: $spare_flops"
 puts $handle ""
 puts $handle [format "%-12s %8s %10s %10s %10s %10s" clock pins min_ns mean_ns max_ns skew_ns]
 

@@ -88,9 +88,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
   set net [get_nets -quiet -of_objects $pin]
   set kind [expr {$net eq "" ? "unconnected" : [clock_source $net]}]
+  # Spare flops count as ungated flops, under a name of their own
+  set spare [string match "$::env(SPARE_PREFIX)_*" [get_full_name $cell]]
+  if {$spare} {
+    set kind "spare ($kind)"
+  }
   dict incr kinds $kind
   if {$kind eq "gate"} {
     incr gated
+  } elseif {$spare} {
+    dict incr ungated_units spares
   } else {
     regexp {^([^/.]+(?:\[\d+\])?)} [get_full_name $cell] -> unit
     dict incr ungated_units $unit
