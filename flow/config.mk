@@ -94,6 +94,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 export SCAN_CHAINS                   = 8
 export SCAN_SYNC_LIST                = $(dir $(SYNTH_NETLIST_FILES))synchronizers.txt
+# Height of the bands in which clock groups are walked (um)
+export SCAN_GROUP_BAND               = 150
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 

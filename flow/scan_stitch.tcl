@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # scan_stitch.tcl
-# Balanced scan chains stitched by location
+# Balanced scan chains stitched by clock group and location
 # ------------------------------------------------------------------
 
 proc ::scan_net_of {block name} {
@@ -125,20 +125,58 @@ if {$flop_count < $chain_count} {
 }
 
 # ==================================================================
-# Order by location
+# Order by clock, then by location
 # ==================================================================
 
-# Bands of four rows, walked west to east and back in turn
+# Neighbours in a chain that hang on different clock gates see the
+# skew between the gates' subtrees in shift, and in release 2.0 that
+# took 2,408 hold cells on scan data pins. So the flops of each clock
+# net follow one another, and a chain crosses from one gate to the next
+# only once per gate. Groups are walked by their centre and flops
+# within a group by location, each in bands walked west to east and
+# back in turn.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {4 * $row_height}]
-set keyed {}
+set group_band_height [expr {$::env(SCAN_GROUP_BAND) * $dbu}]
+
+proc ::scan_band_key {x y height} {
+  set band [expr {$y / $height}]
+  list $band [expr {$band % 2 ? -$x : $x}]
+}
+
+set groups [dict create]
 foreach flop $flops {
   lassign $flop inst x y
-  set band [expr {$y / $band_height}]
-  set along [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $along $inst]
+  set net [[$inst findITerm CLK] getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  dict lappend groups $key $flop
 }
-set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+set keyed_groups {}
+dict for {key members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $members {
+    incr sum_x [lindex $flop 1]
+    incr sum_y [lindex $flop 2]
+  }
+  set count [llength $members]
+  lassign [::scan_band_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group_band_height] band along
+  lappend keyed_groups [list $band $along $key]
+}
+
+set ordered {}
+foreach group [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+  set keyed {}
+  foreach flop [dict get $groups [lindex $group 2]] {
+    lassign $flop inst x y
+    lappend keyed [concat [::scan_band_key $x $y $band_height] [list $inst]]
+  }
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+}
+puts "scan_stitch: [dict size $groups] clock groups"
 
 # ==================================================================
 # Balanced chains
