@@ -40,6 +40,11 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 # The flow takes the synthesized netlist as it stands.
 export SYNTH_NETLIST_FILES = $(abspath $(FLOW_BUILD))/synth/$(DESIGN).v
 
+# Hold repair pads only the ends that miss the margin. By default the
+# router also keeps slack in hand at ends that meet it: after global
+# routing 112 ends, the worst 0.047 ns short, took 835 hold cells.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # A short script in the router, run as $(call run_layout_script,SCRIPT)
 run_layout_script = $(OPENROAD_EXE) -exit -no_splash $(1)
 
