@@ -143,11 +143,15 @@ export SKIP_REPORT_METRICS   = 1
 # ==================================================================
 
 # Hold after routing came out up to 0.1 ns below the estimate after the
-# tree, at the input registers that the clock reaches latest. Setup at
-# sign-off, with the slow corner's larger wire values, came out up to
-# 0.27 ns below the flow's own figure on paths that carry hold delay.
+# tree at the ports, so port paths keep PORT_HOLD_MARGIN more than
+# register paths (flow/layout_constraints.tcl). At 0.15 ns on every path
+# release 2.0's register paths kept 0.14 to 0.29 ns of hold slack at
+# sign-off behind 3,780 hold cells. Setup at sign-off, with the slow
+# corner's larger wire values, came out up to 0.27 ns below the flow's
+# own figure on paths that carry hold delay.
 export SETUP_SLACK_MARGIN = 0.2
-export HOLD_SLACK_MARGIN  = 0.15
+export HOLD_SLACK_MARGIN  = 0.05
+export PORT_HOLD_MARGIN   = 0.10
 
 # ==================================================================
 # Clock tree

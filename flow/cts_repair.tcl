@@ -613,8 +613,26 @@ set_propagated_clock [all_clocks]
 # Repair at both corners
 # ==================================================================
 
+# Port buffers stay as they are: setup repair once merged the buffer of
+# cand_valid into the gate behind it, which left the port on logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match "sg13g2_buf_*" [$master getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr port_buffers
+    }
+  }
+}
+puts "cts_repair: $port_buffers port buffers kept"
+
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # ==================================================================
 # Hold in scan shift
@@ -677,7 +695,8 @@ puts [format "Shift clock: %d buffers on the mux's clk input, ring registers fro
 # Ring inputs with the wider hold margin
 set_input_delay {*}[at_mean_arrival $main_clock_name] -min -$::env(CTS_SHIFT_PORT_MARGIN) \
   [get_ports $::env(CTS_SHIFT_PORTS)]
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  {*}$::env(HOLD_REPAIR_ARGS) -verbose
 
 foreach file $::env(TIMING_SDC_FILES) {
   source $file
