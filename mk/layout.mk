@@ -163,3 +163,35 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff-run
 signoff-run: $(LAYOUT_GDS)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# ==================================================================
+# Hold cells by path class
+# ==================================================================
+
+# Every hold cell and delay cell of the final layout, sorted by the
+# paths it serves, in each mode at the fast corner, one session each.
+HOLD_CELLS_DIR    = $(FLOW_REPORTS)/hold_cells
+HOLD_CELLS_PREFIX ?= hold
+
+# $(call hold_cells,MODE,PREFIX,OUT)
+hold_cells = HOLD_CELLS_CORNER=fast HOLD_CELLS_MODE=$(1) HOLD_CELLS_PREFIX=$(2) \
+  HOLD_CELLS_DESIGN=$(FLOW_RESULTS)/6_final.odb HOLD_CELLS_SDC=constraints/$(1).sdc \
+  HOLD_CELLS_SPEF=$(FLOW_RESULTS)/6_final.spef HOLD_CELLS_RC=$(PLATFORM_DIR)/setRC.tcl \
+  HOLD_CELLS_LIBERTY="$(FAST_LIB_FILES)" HOLD_CELLS_OUT=$(3) \
+  $(call run_layout_script,-threads $(FLOW_THREADS) scripts/hold_cells.tcl) > $(3:.tsv=.log) 2>&1
+
+.PHONY: hold-cells hold-cells-bad
+hold-cells: $(LAYOUT_FINISHED)
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@$(foreach mode,func shift,$(call hold_cells,$(mode),$(HOLD_CELLS_PREFIX),$(HOLD_CELLS_DIR)/$(mode).tsv) || \
+	  { tail -5 $(HOLD_CELLS_DIR)/$(mode).log; exit 1; };)
+	@grep -h "^hold_cells:" $(HOLD_CELLS_DIR)/func.log $(HOLD_CELLS_DIR)/shift.log
+
+# The sort must stop on a prefix that names no cell.
+hold-cells-bad: $(LAYOUT_FINISHED)
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@if $(call hold_cells,func,no_such_prefix,$(HOLD_CELLS_DIR)/bad.tsv); \
+	  then echo "hold-cells-bad: the sort passed a prefix that names no cell"; exit 1; fi
+	@grep -q "hold_cells: no cell named no_such_prefix" $(HOLD_CELLS_DIR)/bad.log || \
+	  { tail -5 $(HOLD_CELLS_DIR)/bad.log; echo "hold-cells-bad: the sort did not stop on the prefix"; exit 1; }
+	@echo "hold-cells-bad: the prefix that names no cell was found"
