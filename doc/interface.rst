@@ -78,7 +78,7 @@ and a read returns a value of the window of row 21 in section 3.2.
 =======  ================  ====  ============  ==================================================================
 Address  Name              Type  Reset         Contents
 =======  ================  ====  ============  ==================================================================
-0x00     ``ID``            RO    0x5350LL01    LL is ``LANES``
+0x00     ``ID``            RO    0x5350LLRR    LL is ``LANES``, RR the revision (0x01; section 2.3)
 0x01     ``CONTROL``       RW    0x00000080    [0] HALT (no new selections), [7:4] SHIFT (values over 8 act as 8)
 0x02     ``COMMAND``       WO    reads 0       [0] RESTART the stream count, [1] NF_INIT
 0x03     ``GAINS``         RW    0x01200100    [15:0] K1, [31:16] K2 (unsigned)
@@ -112,6 +112,20 @@ registers (0x01 to 0x08) are ring-side and clear at a ring reset. A
 ``MEM_COMMAND`` write with a memory select of 5 to 7 sets ``REFUSED``
 at once. One with neither command bit set, or one answered with an
 error response, changes no ``MEM_STATUS`` bit.
+
+2.3 Revision
+------------
+
+``ID[7:0]`` is the block's revision. Each of its eight bits is driven
+by a tie cell of its own, with a tie cell of the other level placed
+beside it, so a change of the metal layers alone (Metal1 to TopMetal1)
+gives any value: a bit is moved from its tie cell to the neighbour of
+the other level, or taken through a spare inverter. The value read is
+0x01 in every release up to and including 2.1. Releases 1.0 to 2.0 hold
+it as a constant of the logic; from release 2.1 on it comes from the
+tie cells, and a metal-only revision of release 2.1 reads the value
+that its own notes give.
+
 
 3. Obligations and races
 ========================
