@@ -13,8 +13,9 @@ BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(T
 
 # Every run of the testbench that design.json lists, with its chained
 # cases, built as tb/README.rst gives it. The RTL's own checks of its
-# clock gates run with it.
-GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:
+# clock gates run with it, and so does the window check of
+# tb/gate_windows.sv, which the sign-off's bench does not take.
+GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:|gate window:
 
 .PHONY: bench
 bench:
@@ -102,3 +103,45 @@ check-unit-gates-bad:
 	  done; \
 	done
 	@echo "check-unit-gates-bad: every planted fault was found"
+
+# ==================================================================
+# First-level gate windows
+# ==================================================================
+
+# tb/gate_windows.sv reports a first-level gate that is enabled while
+# none of the terms of its window is set. The RTL's own checks act only
+# while a gate is off, so they cannot see an enable stuck at 1. In a
+# copy of the RTL, each first-level enable is held at 1 while a plusarg
+# names its gate, so that one build serves a run for each gate. The
+# target passes only when the window check fires in every run.
+GATE_WINDOW_BAD_DIR   = $(BENCH_DIR)/gate_windows_bad
+GATE_WINDOW_BAD_RUN   = workload
+GATE_WINDOW_BAD_GATES = lane statistics scheduler queue SRAM
+
+# $(call stick_enable,ENABLE,GATE,FILE): ENABLE is 1 with +stuck_GATE
+stick_enable = sed -i 's/assign $(1) = /assign $(1) = $$test$$plusargs("stuck_$(2)") | /' $(GATE_WINDOW_BAD_DIR)/rtl/$(3).sv
+
+.PHONY: check-gate-windows-bad
+check-gate-windows-bad:
+	@rm -rf $(GATE_WINDOW_BAD_DIR) && mkdir -p $(GATE_WINDOW_BAD_DIR)/rtl
+	@cp rtl/*.sv $(GATE_WINDOW_BAD_DIR)/rtl/
+	@$(call stick_enable,lane_enable,lane,correlator_lane)
+	@$(call stick_enable,statistics_enable,statistics,statistics_unit)
+	@$(call stick_enable,scheduler_enable,scheduler,dwell_scheduler)
+	@$(call stick_enable,queue_enable,queue,verdict_queue)
+	@$(call stick_enable,sram_enable,SRAM,sram_256x64)
+	@for file in correlator_lane statistics_unit dwell_scheduler verdict_queue sram_256x64; do \
+	  grep -q 'plusargs("stuck_' $(GATE_WINDOW_BAD_DIR)/rtl/$$file.sv || \
+	    { echo "check-gate-windows-bad: the fault could not be planted in $$file"; exit 1; }; \
+	done
+	@sed -e 's|^rtl/|$(GATE_WINDOW_BAD_DIR)/rtl/|' rtl/files.f > $(GATE_WINDOW_BAD_DIR)/rtl.f
+	@grep -v '^-f rtl/files.f' tb/files.f > $(GATE_WINDOW_BAD_DIR)/bench.f
+	$(BENCH_BUILD) -Mdir $(GATE_WINDOW_BAD_DIR)/obj -f $(GATE_WINDOW_BAD_DIR)/rtl.f -f $(GATE_WINDOW_BAD_DIR)/bench.f \
+	  -f tb/kit_models.f > $(GATE_WINDOW_BAD_DIR)/build.log 2>&1 || { tail -20 $(GATE_WINDOW_BAD_DIR)/build.log; exit 1; }
+	@for gate in $(GATE_WINDOW_BAD_GATES); do \
+	  log=$(GATE_WINDOW_BAD_DIR)/$$gate.log; \
+	  $(GATE_WINDOW_BAD_DIR)/obj/Vsprt_verifier_tb +test=$(GATE_WINDOW_BAD_RUN) +stuck_$$gate > $$log 2>&1; \
+	  grep -m 1 "gate window: $$gate gate enabled outside its window" $$log || \
+	    { tail -5 $$log; echo "check-gate-windows-bad: did not fire: $$gate gate"; exit 1; }; \
+	done
+	@echo "check-gate-windows-bad: every planted fault was found"

@@ -47,7 +47,7 @@ CI_FUNCTION_THREADS = 8
 
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check-lane-gate-bad check-unit-gates-bad
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) bench check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
