@@ -1218,3 +1218,47 @@ The ratios of the requirements (idle at most 15% and two lanes at most
 40% of full load) are taken on standard-cell power, and they and the
 gated-flop share of at least 85% still hold.
 
+17. Release 2.1
+===============
+
+Release 2.1 keeps release 2.0's function, interface, register values,
+outline and pin positions, so that the chip can take it in place of
+release 2.0, and lays the base layers out again for three reasons.
+Release 2.0 has no spare cells, so any fix after tape-out would need
+every mask again. Its ``ID`` reads 0x5350_0801, as every release since
+1.0 does, so software cannot tell the releases apart. And 5,803 of its
+73,134 cells, 3,780 hold cells and 2,023 delay cells counted apart as
+in the release 2.0 sign-off record, buy hold time.
+
+Section 11.1 gives the spare cells. The revision (Sequential
+Verifier: Interface, section 2.3) is built from one tie cell a bit,
+each with a tie of the other level beside it, and still reads 0x01.
+
+Release 2.0's hold cells were sorted by the paths they serve. Most
+served neighbours in the scan chains (2,408 on scan data pins), where
+chains walked by location crossed from one clock gate's subtree to the
+next thousands of times, and nearly all kept 0.14 to 0.29 ns of hold
+slack at sign-off that the repair's margin of 0.15 ns on every path
+had bought. Release 2.1 stitches each chain by clock group, repairs
+register paths to 0.05 ns and keeps 0.15 ns on port paths, and pads
+only the ends that miss the margin.
+
+The targets of release 2.1 are given in the following table, with
+release 2.0's sign-off figures (run 29). Power is measured as in
+section 16.
+
+=====================================  ==============  ==============
+Quantity                               Release 2.0     Target
+=====================================  ==============  ==============
+Idle                                   1.335 mW        1.36 mW
+Two lanes busy                         8.984 mW        9.16 mW
+Full load                              30.539 mW       31.15 mW
+Hold cells and delay cells together    5,803           3,000
+Spare cells                            none            1% to 3%
+Distance from any cell to a cluster    none            150 um
+=====================================  ==============  ==============
+
+Setup and hold stay non-negative in both modes at every corner, and
+the ratios of section 16 and the gated-flop share of at least 85%
+still hold.
+

@@ -28,10 +28,9 @@ POWER_NETLIST   = $(POWER_WORK)/netlist.v
 POWER_FILE_LIST = $(POWER_WORK)/gate.f
 POWER_LIBERTY   = $(LIB_FILES)
 
-# Power targets of release 2.0 in mW, cells and SRAMs together
-# (specification, section 16): idle at least 41% and two lanes at
-# least 12% below release 1.2, full load not above it.
-POWER_TARGETS = idle 2.40 two_lanes 10.50 full 33.99
+# Power targets of release 2.1 in mW, cells and SRAMs together
+# (specification, section 17): release 2.0's sign-off figures plus 2%.
+POWER_TARGETS = idle 1.36 two_lanes 9.16 full 31.15
 
 POWER_LAYOUT_ENV = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
                    POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF) \
