@@ -141,14 +141,17 @@ clock-report-bad:
 
 LAYOUT_IMAGE = $(FLOW_REPORTS)/final.png
 SMALL_IMAGE  = $(FLOW_REPORTS)/layout_image.png
+SPARES_IMAGE = $(FLOW_REPORTS)/spares.png
+SMALL_SPARES = $(FLOW_REPORTS)/spares_image.png
 
 # The viewer's picture is cut to 1,200 pixels and 32 colours, which
 # keeps it under 300 kB for the documents.
 .PHONY: image
 image: $(LAYOUT_FINISHED)
-	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT_IMAGE=$(LAYOUT_IMAGE) \
+	FLOW_RESULTS=$(FLOW_RESULTS) LAYOUT_IMAGE=$(LAYOUT_IMAGE) SPARES_IMAGE=$(SPARES_IMAGE) \
 	  $(call draw_layout,flow/final_image.tcl)
 	convert $(LAYOUT_IMAGE) -resize 1200x -colors 32 PNG8:$(SMALL_IMAGE)
+	convert $(SPARES_IMAGE) -resize 800x -colors 16 PNG8:$(SMALL_SPARES)
 	@test $$(stat -c %s $(SMALL_IMAGE)) -lt 300000 || { echo "image: $(SMALL_IMAGE) is 300 kB or more"; exit 1; }
 	@ls -l $(SMALL_IMAGE)
 
