@@ -74,6 +74,14 @@ def read_routing(text, vias, routing):
     return shapes
 
 
+def net_shapes(shapes):
+    nets = collections.defaultdict(collections.Counter)
+    for layer, counter in shapes.items():
+        for key, count in counter.items():
+            nets[key[0]][(layer, key[1:])] += count
+    return nets
+
+
 def read_components(text):
     found = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not found:
@@ -113,6 +121,14 @@ def main():
         added = sum((after - before).values())
         state = "changed" if removed or added else "unchanged"
         print(f"{layer:10s} {state:9s} {removed:7d} shapes removed {added:7d} added")
+
+    start_nets = net_shapes(start_shapes)
+    final_nets = net_shapes(final_shapes)
+    changed_nets = sorted(name for name in set(start_nets) | set(final_nets)
+                          if start_nets.get(name) != final_nets.get(name))
+    print(f"nets: {len(changed_nets)} with changed wiring")
+    for name in changed_nets:
+        print(f"    {name}")
 
 
 if __name__ == "__main__":
