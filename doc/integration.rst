@@ -490,3 +490,119 @@ following also changed.
 * The block's own power check now also holds the three workloads to
   the targets above.
 
+15. Release 2.1
+===============
+
+Release 2.1 keeps release 2.0's function, interface, register values,
+outline and pin positions, so the chip takes it in place of release
+2.0. Its base layers were laid out again to hold spare cells and a
+metal-programmable revision, so that the next fix needs the metal
+masks alone (specification, sections 11.1 and 17).
+
+15.1 Spare cells
+----------------
+
+The block holds 105 clusters of 14 cells, 1,470 in all, on a grid of
+14 columns by 9 rows at a pitch of 162.0 um (west to east) and 160.5
+um (south to north), whose first point lies at 47.0, 92.0 um from the
+die's south-west corner; the 21 points inside a macro or its halo hold
+none. Each cluster is named ``spare_cCC_rRR`` after its column and row
+and holds the following cells, whose instance names end in the kind:
+
+==========  ====================  =====
+Kind        Cell                  Count
+==========  ====================  =====
+flop        ``sg13g2_dfrbpq_1``   1
+inv0, inv1  ``sg13g2_inv_1``      2
+nand2_0/1   ``sg13g2_nand2_1``    2
+nor2        ``sg13g2_nor2_1``     1
+aoi21       ``sg13g2_a21oi_1``    1
+oai21       ``sg13g2_o21ai_1``    1
+mux2        ``sg13g2_mux2_1``     1
+xor2        ``sg13g2_xor2_1``     1
+buf         ``sg13g2_buf_2``      1
+tielo0/1    ``sg13g2_tielo``      2
+tiehi       ``sg13g2_tiehi``      1
+==========  ====================  =====
+
+``handoff/spare_clusters.tsv`` lists every cluster of the release
+layout with its grid point, its measured centre and its cells by kind,
+as the spare check wrote it. Every input of an unused spare sits on one
+of its cluster's tie nets (``spare_cCC_rRR_lo0``, ``_lo1`` and
+``_hi``), and its outputs are open. The spare flop's clock, data and
+reset pins are tied low, so it loads no clock tree and is in no scan
+chain. The spares' leakage is in the power figures below, and the
+gated-flop share counts the 105 spare flops as flops without a gate.
+
+A metal-only change uses a spare in three steps: its inputs are broken
+from the tie nets, they and its output are joined to the nets of the
+change, and only the touched nets are routed again. ``make eco-metal
+ECO_METAL_CHANGES=LIST`` does this on the routed database from a list
+of ``disconnect``, ``connect`` and ``move_loads`` lines, refuses any
+cell that is neither a spare, a revision cell nor a load of one, and
+fails if any cell, master, place or orientation differs from the
+start. Its sign-off configuration, ``signoff/sprt_verifier_metal.toml``,
+holds placement, base layers, pins, outline and clock tree to the
+start layout and proves the new layout equal to the RTL with the new
+revision (the rehearsal's record in ``runs/metal_eco_rehearsal.rst``).
+
+15.2 Revision
+-------------
+
+``ID[7:0]`` is the block's revision (*Sequential Verifier: Interface*, section 2.3). Each bit
+is driven by its own tie cell, ``u_ring.u_registers.u_revision.g_bit[B]``,
+with a tie of the other level, ``revision_alt_B``, beside it in the
+same row; a bit changes by moving its load from one to the other, or
+by taking it through a spare inverter. The values carried are given in
+the following table.
+
+==============================  ========  ========================================
+Release                         ID[7:0]   Built from
+==============================  ========  ========================================
+1.0, 1.1, 1.2 and 2.0           0x01      A constant of the logic
+2.1                             0x01      Tie cells, one a bit
+Metal revisions of 2.1          as set    The change list of the revision
+==============================  ========  ========================================
+
+The rehearsal of a change to 0x02 was made on a copy of the release
+2.1 database and is a record, not a release.
+
+15.3 Power and timing
+---------------------
+
+Power against release 2.0 is given in the following table (typical
+corner, cells and SRAMs together, estimates as in section 9, run 37).
+
+=====================  ============  ============  ==========
+Workload               Release 2.0   Release 2.1   Target
+=====================  ============  ============  ==========
+Idle                   1.335 mW      1.307 mW      1.36 mW
+Two lanes busy         8.984 mW      8.679 mW      9.16 mW
+Full load              30.539 mW     29.832 mW     31.15 mW
+=====================  ============  ============  ==========
+
+Setup at the slow corner is +0.830 ns and the worst hold +0.021 ns (scan
+shift, fast corner); every mode and corner meets both.
+
+15.4 What changes for the chip
+------------------------------
+
+The abstract keeps release 1.2's outline, pins and obstructions
+(``make handoff-compare``), so the chip's floorplan and routing to the
+block are unaffected; the antenna figures of 270 pins differ. The
+block was laid out again from synthesis, so the chip must take every
+view again: GDS, LEF, netlist, parasitics, timing views and the
+``_final`` constraints. The constraints themselves are unchanged. The
+following also changed.
+
+* The scan chains keep their number and lengths (seven of 1,495 flops
+  and one of 1,494), but each is now stitched by clock group, so test
+  patterns must be generated again from the new netlist.
+* The mean clock arrival of ``clk`` at the registers, as the sign-off
+  gives it, is 2.76 ns at the
+  slow corner (2.73 ns in release 2.0). The chip's clock tree must use
+  the new timing views' figures.
+* The netlist holds 1,470 spare cells and eight other-level revision
+  ties with open outputs. They switch never and load nothing, and the
+  spare flops' clock pins are tied low.
+

@@ -54,6 +54,14 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 28   Sign-off         0.000     0.000     +0.748    +0.075    4         0      1,339,189     54.9   ``signoff_2_0.rst``
 29   Sign-off         0.000     0.000     +0.743    +0.052    5         0      1,338,724     54.9   ``excerpts/signoff_run29.txt``
 30   Release (fail)   0.000     0.000     +0.743    +0.052    -         0      1,338,724     54.9   ``excerpts/signoff_release_2_0.txt``
+31   GDS              0.000     0.000     +0.452    +0.088    2         0      1,355,449     55.4   ``hold_recovery_2_1.rst``
+32   GDS              0.000     0.000     +0.437    +0.057    -         0      1,341,145     55.0   ``hold_recovery_2_1.rst``
+33   GDS              0.000     0.000     +0.437    -0.007    -         0      1,337,313     54.8   ``hold_recovery_2_1.rst``
+34   Slack            0.000     0.000     +0.278    +0.027    -         0      1,326,929     54.5   ``hold_recovery_2_1.rst``
+35   GDS              0.000     0.000     +0.453    +0.015    -         0      1,325,896     54.5   ``hold_recovery_2_1.rst``
+36   Slack, power     0.000     0.000     +0.830    +0.021    6         0      1,317,958     54.2   ``hold_recovery_2_1.rst``
+37   Sign-off         0.000     0.000     +0.830    +0.021    6         0      1,317,958     54.2   ``release_2_1.rst``
+38   Release          0.000     0.000     +0.830    +0.021    -         0      1,317,958     54.2   ``excerpts/signoff_release_2_1.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -81,6 +89,14 @@ project check passed. Run 14 is the release sign-off (``signoff run
 out the kit's extra DRC rules, which a release of over 10,000 cells
 does not run, and the density rules, which it does not check; the
 extra rules had passed in run 13.
+
+Runs 31 to 36 are the layouts of release 2.1 in a development tree,
+each rebuilt from synthesis with one change (``hold_recovery_2_1.rst``);
+their hold is the flow's final report at the fast corner, except runs
+34 and 36, which had ``signoff run --only slack,electrical,clocks``.
+Overflow was kept for runs 31 and 36 only. Run 37 is ``make signoff``
+from a clean checkout of ``841bf10``, whose layout equals run 36's
+byte for byte, and run 38 is ``signoff run --release`` on it.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -208,6 +224,8 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 27   1.304       8.877       30.568      4.3         29.0
 28   1.304       8.877       30.568      4.3         29.0
 29   1.335       8.984       30.539      4.4         29.4
+36   1.307       8.679       29.832      4.4         29.1
+37   1.307       8.679       29.832      4.4         29.1
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
