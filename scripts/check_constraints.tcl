@@ -79,6 +79,30 @@ if {[catch {
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
+# A spare flop's clock pin whose net a tie cell drives
+proc ::tied_spare_clock {block pin} {
+  if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+    return 0
+  }
+  if {![string match "$::env(SPARE_PREFIX)_*" $inst_name]} {
+    return 0
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ==================================================================
 # Constraints by mode
 # ==================================================================
@@ -104,10 +128,30 @@ foreach sdc $::env(CHECK_SDC) {
     lassign [capture [list check_setup -verbose $flag]] error result lines
     if {$error} {
       report 0 "$check $mode" "could not run: $result"
-    } else {
-      report [expr {![llength $lines]}] "$check $mode" \
-        [expr {[llength $lines] ? [first_lines $lines] : "none"}]
+      continue
     }
+    # Unused spare flops have their clock pin on a tie of their cluster.
+    set spares 0
+    if {$check eq "unclocked"} {
+      set kept {}
+      foreach line $lines {
+        set pin [string trim $line]
+        if {[regexp {^Warning: There are [0-9]+ unclocked} $pin]} {
+          continue
+        }
+        if {[::tied_spare_clock $block $pin]} {
+          incr spares
+        } else {
+          lappend kept $line
+        }
+      }
+      set lines $kept
+    }
+    set text [expr {[llength $lines] ? [first_lines $lines] : "none"}]
+    if {$spares} {
+      append text ", $spares spare flop clock pins on tie cells left out"
+    }
+    report [expr {![llength $lines]}] "$check $mode" $text
   }
 
   sta::clear_sta
