@@ -42,12 +42,16 @@ ci-model:
 
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
 # The mutants repeat the bench many times and take most of CI, so this
-# step runs on more threads than the flow's, which are pinned.
-CI_FUNCTION_THREADS = 8
+# step runs on more threads than the flow's, which are pinned. The
+# bench and the three planted-fault targets build in folders of their
+# own and run side by side, three threads each.
+CI_FUNCTION_THREADS = 12
+CI_BENCH_JOBS       = 4
 
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) bench check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
+	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 \
+	  bench check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
