@@ -1,0 +1,104 @@
+.. ------------------------------------------------------------------
+.. metal_eco_rehearsal.rst
+.. Rehearsal of a metal-only revision change on release 2.1
+.. ------------------------------------------------------------------
+
+=======================================
+Metal-only ECO Rehearsal on Release 2.1
+=======================================
+
+1. The change
+=============
+
+The rehearsal sets the block's revision from 0x01 to 0x02 on a copy of
+run 37's routed database, with the change list
+``eco/revision_0x02.txt``. It is a record of the stage, not a release.
+
+- Bit 0 goes from 1 to 0: its load, ``u_ring._1038_/B1``, moves from
+  its tiehi to ``revision_alt_0``, the tielo beside it.
+- Bit 1 goes from 0 to 1 through ``spare_c08_r06_inv1``: the
+  inverter's input is broken from its cluster's tie net
+  ``spare_c08_r06_lo0`` and joined to bit 1's own tielo, and the bit's
+  load, ``u_ring._1063_/A2``, moves to the inverter's output. Cluster
+  c08_r06 is the nearest to that load (its inverter 118 um away,
+  measured as x plus y, against 165 um for c08_r07 and 169 um for
+  c07_r06).
+
+The stage was run as
+
+::
+
+    make eco-metal-gds signoff-run-eco-metal ECO_METAL_FROM_RESULTS=COPY THREADS=4 \
+      SIGNOFF_FLAGS="--only frozen,routing,antenna,drc,lvs,equiv"
+
+in a development tree of commit ``63b1073`` with the layout files of
+run 37 copied to ``COPY``; the copy of the RTL with ``REVISION`` at
+8'h02 was synthesized by the same rule.
+
+2. The stage
+============
+
+The stage's own log, abridged::
+
+    eco_metal:    0 s  start: 186622 cells, 69601 nets
+    eco_metal:    0 s  start: 0 antenna violations
+    eco_metal:    0 s  6 changes on 5 pins and 5 nets
+    eco_metal:    1 s  5 nets to reroute: revision_0x02_net_1 revision_0x02_net_2 spare_c08_r06_lo0 u_ring._0327_ u_ring._0353_
+    eco_metal:    3 s  detailed route done
+    eco_metal:    3 s  antennas: 0 violations, as at the start (0)
+    eco_metal:    3 s  cells: 186622 compared, every master, place and orientation as at the start
+
+The layers changed against the start are given in the following table
+(``flow/eco_layers.py``); only the five touched nets changed wiring.
+
+==========  ==============  ============
+Layer       Shapes removed  Shapes added
+==========  ==============  ============
+Metal1      5               6
+Via1        5               6
+Metal2      10              25
+Via2        4               11
+Metal3      2               11
+Via3        0               2
+Metal4      0               1
+==========  ==============  ============
+
+Metal5, Via4, TopVia1 and TopMetal1 are unchanged. The final report is
+the start's (setup +0.475 ns at the slow corner and hold +0.021 ns at
+the fast corner in the flow's figures, no antenna violation, no router
+marker). The spare check, with the expected revision set to 0x02,
+passed 675 of 675 items on the new layout: it reads 0x02, finds bit 1
+driven by the spare inverter from bit 1's tielo, and lists that
+inverter as the one used spare.
+
+3. Sign-off
+===========
+
+``signoff run signoff/sprt_verifier_metal.toml --only
+frozen,routing,antenna,drc,lvs,equiv`` gave the results of the
+following table (SIGNOFF PARTIAL, as ``--only`` gives; 60 minutes with
+the stage, of which 57 were DRC).
+
+========  ===============  ====================================================
+Check     Result           Figures
+========  ===============  ====================================================
+frozen    PASS, 8 of 8     placement, base layers, pins, pin order, outline,
+                           clock tree, TopVia1 and TopMetal1: 0 changes
+routing   PASS, 6 of 6     no router violation
+antenna   PASS, 1 of 1
+drc       PASS, 3 of 3     862 rules of the kit's deck, 0 violations; SRAMs taken as
+                           black boxes, density not checked
+lvs       PASS, 12 of 12   SRAMs taken as black boxes
+equiv     PASS, 6 of 6     against the netlist synthesized from the RTL copy
+                           with revision 0x02, ``scan_en`` at 0
+========  ===============  ====================================================
+
+The frozen check's figures are ``cells_added`` 1, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 5. No cell
+was added: the start and final DEF and netlist hold the same 186,622
+instances and frozen placement and base layers found no change. The
+sign-off does not name the cell it counts; the only cell of the change
+whose start netlist entry has no connected pin is ``revision_alt_0``
+(its output was open), and the count is taken to be that cell.
+The bench and the ``rtl`` check were not run on the copy: the locked
+bench reads ``ID[7:0]`` as 0x01.
