@@ -100,5 +100,9 @@ instances and frozen placement and base layers found no change. The
 sign-off does not name the cell it counts; the only cell of the change
 whose start netlist entry has no connected pin is ``revision_alt_0``
 (its output was open), and the count is taken to be that cell.
-The bench and the ``rtl`` check were not run on the copy: the locked
-bench reads ``ID[7:0]`` as 0x01.
+A separate ``signoff run signoff/sprt_verifier_metal.toml --only rtl``
+(8 minutes) compared the rehearsed netlist with the RTL copy itself,
+whose revision is 0x02, and passed 7 of 7 items; as on the release, 101
+of 37,151 compare points (behind the statistics unit's multipliers)
+rest on 20,000 random cycles rather than a proof. The bench was not run
+on the copy: the locked bench reads ``ID[7:0]`` as 0x01.

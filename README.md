@@ -89,7 +89,8 @@ frozen,routing,antenna,drc,lvs,equiv` passed all six: frozen 8 of 8
 (placement, base layers, pins, pin order, outline, clock tree,
 TopVia1 and TopMetal1 unchanged), routing, antenna, the kit's DRC deck
 (0 violations), LVS, and the equivalence of the rehearsed netlist with
-the RTL copy whose revision is 0x02. The frozen figure `cells_added`
+the RTL copy whose revision is 0x02 (and, run on its own, the `rtl`
+check against that RTL copy). The frozen figure `cells_added`
 reads 1 although no cell was added; the tie that took bit 0, the only
 cell of the change with no connected pin in the start netlist, is
 taken to be the one counted (`runs/metal_eco_rehearsal.rst`).
@@ -183,8 +184,9 @@ after another) it had taken 22.7 minutes.
   added; the sign-off does not name the cell, which is taken to be the
   other-level tie that took bit 0, open in the start netlist
   (`runs/metal_eco_rehearsal.rst`).
-- The rehearsal ran neither the bench nor the `rtl` check on the copy
-  with revision 0x02, since the locked bench reads `ID[7:0]` as 0x01.
+- The rehearsal did not run the bench on the copy with revision 0x02,
+  since the locked bench reads `ID[7:0]` as 0x01; its `rtl` check
+  against that copy passed, with 101 compare points on random cycles.
 - The quiet-block cases hold each compute reset for the bench's 8
   cycles; the 4-cycle minimum is met only by the `resets` run's
   directed part, in traffic (review R7-7). A ring request exactly one
