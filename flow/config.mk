@@ -61,12 +61,15 @@ export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # Outline: width over height, utilization after placement, the share by
-# which placement grows the cell area (4.5 to 4.9 % on the placements of the
-# RTL), and the space between core and die. FLOORPLAN_CORE_SIZE (width and
-# height in um) fixes the core instead, once the RTL is frozen.
+# which placement grows the netlist's cell area, and the space between
+# core and die. The growth was measured on release 2.1's layout by make
+# placement-growth (1,250,459 um2 placed without the spares against
+# 1,195,018 um2 in the netlist with scan flops). FLOORPLAN_CORE_SIZE
+# (width and height in um) fixes the core, and make outline prints it
+# for the synthesized netlist, with the spare grid and pin mode below.
 export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_GROWTH      = 1.045
+export FLOORPLAN_GROWTH      = 1.046
 export FLOORPLAN_MARGIN      = 10
 export FLOORPLAN_CORE_SIZE  ?= 2165.76 1443.96
 
@@ -108,10 +111,12 @@ export IO_PLACER_V                   = Metal2
 
 # Spare cells: a cluster at each point of a grid over the standard-cell
 # area (specification, section 11.1), created after global placement.
-# Cluster 0, 0 stands in the channel west of rec_bank1; the pitch puts
-# a column in each channel beside the macros and one within 60 um of
-# nf_ram's west halo, so that no cell is farther than SPARE_RADIUS from
-# a cluster. Each tie drives at most the kit's fanout limit.
+# make outline derives the grid with the outline, and make spare-grid
+# on the flow's floorplan, so that every cell lies within SPARE_RADIUS
+# less SPARE_CENTRE_TOLERANCE of a point. The grid below is release
+# 2.1's, which the derivation on its floorplan gives to within 1.3 um
+# (47.20 90.73, 161.99 160.65). Each tie drives at most the kit's
+# fanout limit.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export SPARE_PREFIX           = spare
 export SPARE_CELLS            = flop:sg13g2_dfrbpq_1 inv0:sg13g2_inv_1 inv1:sg13g2_inv_1 \

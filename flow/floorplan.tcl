@@ -3,9 +3,12 @@
 # Core outline sized from the netlist
 # ------------------------------------------------------------------
 
-# The core is a rectangle FLOORPLAN_ASPECT times as wide as tall, as is the
-# die around it, and the core's area gives FLOORPLAN_UTILIZATION for the standard cells after placement
-# (with scan flops, before the clock tree) plus the macros.
+# The core is a rectangle FLOORPLAN_ASPECT times as wide as tall, as is
+# the die around it. FLOORPLAN_CORE_SIZE (width and height in um) fixes
+# the core once the outline is frozen, and make outline prints the value
+# for a netlist. Without it the core is sized here by the same rule.
+
+source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -15,41 +18,14 @@ set dbu   [$block getDefUnits]
 # Cell and macro area
 # ==================================================================
 
-set scan_twin [dict create]
-foreach pair $::env(SCAN_FLOP_PAIRS) {
-  lassign [split $pair :] plain scan
-  dict set scan_twin $plain $scan
-}
-
-proc master_area {master dbu} {
-  expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
-}
-
-set cell_area  0.0
-set macro_area 0.0
-set macro_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master $dbu]}]
-    lappend macro_masters $master
-    continue
-  }
-  # Flops are counted at the size of the scan twin that replaces them.
-  if {[dict exists $scan_twin [$master getName]]} {
-    set master [$db findMaster [dict get $scan_twin [$master getName]]]
-  }
-  set cell_area [expr {$cell_area + [master_area $master $dbu]}]
-}
+set areas [outline::netlist_areas $block]
 
 # ==================================================================
 # Outline
 # ==================================================================
 
-set aspect      $::env(FLOORPLAN_ASPECT)
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set growth      $::env(FLOORPLAN_GROWTH)
-set margin      $::env(FLOORPLAN_MARGIN)
+set aspect $::env(FLOORPLAN_ASPECT)
+set margin $::env(FLOORPLAN_MARGIN)
 
 set site "NULL"
 foreach lib [$db getLibs] {
@@ -63,16 +39,25 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && [llength $::env(FLOORPLAN_CORE_SIZE)] == 2} {
   lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
 } else {
-  set core_area   [expr {($cell_area * $growth + $macro_area) / $utilization}]
-  set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-  set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
+  # The trial floorplans of the derivation are undone, so that the flow
+  # builds its own from the sizes alone.
+  set outline [outline::derive $block $areas $site $::env(MACRO_PLACEMENT_TCL)]
+  set core_width  [dict get $outline core_width]
+  set core_height [dict get $outline core_height]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus NONE
+    }
+  }
+  puts [format "Floorplan: core sized for %d spare clusters in %d passes" \
+    [dict get $outline clusters] [dict get $outline passes]]
 }
 
 # The macros of one edge must fit with their offsets and halos.
 set offset $::env(MACRO_EDGE_OFFSET)
 set halo $::env(MACRO_HALO)
 set widths {}
-foreach master $macro_masters {
+foreach master [dict get $areas macros] {
   lappend widths [expr {double([$master getWidth]) / $dbu}]
 }
 set widths [lsort -real -decreasing [lsort -unique $widths]]
@@ -81,30 +66,14 @@ if {$core_width < $edge_need} {
   error "core width $core_width um leaves no room for the edge macros ($edge_need um)"
 }
 
-# The core starts on the site and row grid of the die, at least the
-# margin inside it. The die that the integrator receives is FLOORPLAN_ASPECT
-# times as wide as tall to within one site: the space beside the core is
-# widened (or the space above and below it, for a core wider than that)
-# by whole sites and rows, and the core keeps the size that the netlist
-# gave it.
-set core_y0 [expr {$row_height * ceil($margin / $row_height)}]
-set die_height [expr {$core_height + 2 * $core_y0}]
-set side [expr {($aspect * $die_height - $core_width) / 2}]
-if {$side >= $margin} {
-  set core_x0 [expr {$site_width * round($side / $site_width)}]
-} else {
-  set core_x0 [expr {$site_width * ceil($margin / $site_width)}]
-  set die_width [expr {$core_width + 2 * $core_x0}]
-  set core_y0 [expr {$row_height * round(($die_width / $aspect - $core_height) / 2 / $row_height)}]
-}
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+lassign [outline::die_size $core_width $core_height $aspect $margin $row_height $site_width] \
+  core_x0 core_y0 die_width die_height
 
-set ::env(CORE_AREA) [list $core_x0 $core_y0 $core_x1 $core_y1]
-set ::env(DIE_AREA)  [list 0 0 [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]
+set ::env(CORE_AREA) [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_x1 + $core_x0}] [expr {$core_y1 + $core_y0}]]
+  [dict get $areas cell_area] [dict get $areas macro_area] $core_width $core_height $die_width $die_height]
 
 # ==================================================================
 # Revision cells
