@@ -102,10 +102,14 @@ export SCAN_GROUP_BAND               = 150
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
-# The chip holds the pins of the abstract handed over before, so a
-# respin places every pin where that abstract has it. Empty lets the
-# pin placer choose within the edge regions of pins.tcl.
+# The chip holds the pins of the abstract handed over before. With
+# PIN_MODE exact, for a die of that abstract's size, every pin goes
+# where the abstract has it. With follow, for a new outline, every pin
+# keeps its edge, layer and order and moves with the macros and the
+# edge (flow/pins.tcl). An empty PIN_ABSTRACT lets the pin placer
+# choose within the edge regions of pins.tcl.
 export PIN_ABSTRACT                  = $(abspath $(FLOW_DIR)/../handoff/sprt_verifier.release.lef)
+export PIN_MODE                     ?= exact
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 
