@@ -137,20 +137,28 @@ handoff-check-bad:
 
 # The chip holds the abstract of the release handed over before, which
 # is committed in handoff/ (its header names the commit and run that
-# wrote it). A new layout must keep its outline, pins and obstructions.
-# handoff-reference writes this tree's abstract there, with the same
-# header, when a release is handed over.
+# wrote it). With PIN_MODE exact a new layout must keep its outline,
+# pins and obstructions. With PIN_MODE follow, on a new outline, every
+# pin must keep its name, direction, use, layer and edge, and each edge
+# its order, and the moves are listed. HANDOFF_ABSTRACT names the new
+# abstract, that of make handoff unless make place-abstract wrote one
+# of the placed layout. handoff-reference writes this tree's abstract
+# to handoff/, with the same header, when a release is handed over.
 HANDOFF_REFERENCE   = handoff/$(DESIGN).release.lef
 HANDOFF_RELEASE_DIR = $(abspath build/handoff-release)
+HANDOFF_ABSTRACT   ?= $(HANDOFF_DIR)/lef/$(DESIGN).lef
+HANDOFF_COMPARE     = python3 scripts/compare_abstracts.py \
+                      $(if $(filter follow,$(PIN_MODE)),--follow --moved $(HANDOFF_RELEASE_DIR)/moved_pins.tsv)
 
-.PHONY: handoff-compare handoff-compare-bad handoff-reference
+.PHONY: handoff-compare handoff-compare-bad handoff-reference place-abstract
 handoff-compare:
 	@test -f $(HANDOFF_REFERENCE) || { echo "handoff-compare: no committed abstract $(HANDOFF_REFERENCE)"; exit 1; }
-	@test -f $(HANDOFF_DIR)/lef/$(DESIGN).lef || { echo "handoff-compare: run make handoff first"; exit 1; }
+	@test -f $(HANDOFF_ABSTRACT) || { echo "handoff-compare: no abstract $(HANDOFF_ABSTRACT), run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(HANDOFF_RELEASE_DIR)/lef
 	@cp $(HANDOFF_REFERENCE) $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef
+	@cp $(HANDOFF_ABSTRACT) $(HANDOFF_RELEASE_DIR)/new.lef
 	@head -3 $(HANDOFF_REFERENCE)
-	python3 scripts/compare_abstracts.py $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_DIR)/lef/$(DESIGN).lef
+	$(HANDOFF_COMPARE) $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_RELEASE_DIR)/new.lef
 
 # HANDOFF_RELEASE names the release, for the header
 HANDOFF_RELEASE ?=
@@ -163,15 +171,44 @@ handoff-reference:
 	   grep -v '^#' $(HANDOFF_DIR)/lef/$(DESIGN).lef; } > $(HANDOFF_REFERENCE)
 	@echo "handoff-reference: wrote $(HANDOFF_REFERENCE)"
 
-# An abstract with one pin moved by a site must fail on the pin shapes.
+# The abstract of the placed layout shows the pins of a new outline
+# before the layout is finished.
+PLACE_ABSTRACT = $(FLOW_RESULTS)/3_place.lef
+
+place-abstract: place
+	PLACE_LAYOUT=$(FLOW_RESULTS)/3_place.odb PLACE_ABSTRACT=$(PLACE_ABSTRACT) \
+	  $(call run_layout_script,scripts/place_abstract.tcl) > $(FLOW_WORK)/place_abstract.log 2>&1 || \
+	  { tail -20 $(FLOW_WORK)/place_abstract.log; exit 1; }
+	@echo "place-abstract: wrote $(PLACE_ABSTRACT)"
+
+# A copy of the new abstract with one fault must fail on that fault
+# alone: with PIN_MODE exact one pin moved by a site, with follow two
+# pins of the west edge swapped.
+HANDOFF_BAD_PAIR = smp_epoch
+
 handoff-compare-bad:
-	@test -f $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef || { echo "handoff-compare-bad: run make handoff-compare first"; exit 1; }
+	@test -f $(HANDOFF_RELEASE_DIR)/new.lef || { echo "handoff-compare-bad: run make handoff-compare first"; exit 1; }
 	@mkdir -p $(HANDOFF_RELEASE_DIR)/bad
+ifeq ($(PIN_MODE),follow)
+	@awk -v first=$(HANDOFF_BAD_PIN) -v second=$(HANDOFF_BAD_PAIR) \
+	  '$$1 == "PIN" { pin = $$2 } $$1 == "RECT" && (pin == first || pin == second) && !(pin in shape) { shape[pin] = $$0; taken[FNR] = pin } \
+	   NR == FNR { next } \
+	   FNR in taken { print (taken[FNR] == first ? shape[second] : shape[first]); next } { print }' \
+	  $(HANDOFF_RELEASE_DIR)/new.lef $(HANDOFF_RELEASE_DIR)/new.lef > $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef
+	@if $(HANDOFF_COMPARE) $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef \
+	     > $(HANDOFF_RELEASE_DIR)/bad/compare.log 2>&1; \
+	  then echo "handoff-compare-bad: the check passed two swapped pins"; exit 1; fi
+	@cat $(HANDOFF_RELEASE_DIR)/bad/compare.log
+	@grep -q "^FAIL pin order: another order on west from " $(HANDOFF_RELEASE_DIR)/bad/compare.log && \
+	 grep -q "^compare_abstracts: [0-9]* passed, 1 failed$$" $(HANDOFF_RELEASE_DIR)/bad/compare.log || \
+	  { echo "handoff-compare-bad: the run did not end on exactly the swapped pins"; exit 1; }
+	@echo "handoff-compare-bad: the swap of $(HANDOFF_BAD_PIN) and $(HANDOFF_BAD_PAIR) was found"
+else
 	@awk -v pin=$(HANDOFF_BAD_PIN) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
 	  inside && $$1 == "RECT" && !moved { $$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); moved = 1 } \
 	  inside && $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
-	  $(HANDOFF_DIR)/lef/$(DESIGN).lef > $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef
-	@if python3 scripts/compare_abstracts.py $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef \
+	  $(HANDOFF_RELEASE_DIR)/new.lef > $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef
+	@if $(HANDOFF_COMPARE) $(HANDOFF_RELEASE_DIR)/lef/$(DESIGN).lef $(HANDOFF_RELEASE_DIR)/bad/$(DESIGN).lef \
 	     > $(HANDOFF_RELEASE_DIR)/bad/compare.log 2>&1; \
 	  then echo "handoff-compare-bad: the check passed a moved pin"; exit 1; fi
 	@cat $(HANDOFF_RELEASE_DIR)/bad/compare.log
@@ -179,3 +216,4 @@ handoff-compare-bad:
 	 grep -q "^compare_abstracts: [0-9]* passed, 1 failed$$" $(HANDOFF_RELEASE_DIR)/bad/compare.log || \
 	  { echo "handoff-compare-bad: the run did not end on exactly the moved pin"; exit 1; }
 	@echo "handoff-compare-bad: the moved pin $(HANDOFF_BAD_PIN) was found"
+endif
