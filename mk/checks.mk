@@ -113,10 +113,11 @@ check-spares:
 	@mkdir -p $(SPARES_DIR)
 	python3 scripts/check_spares.py --def $(SPARES_DEF) --lef $(SPARES_LEFS) --listing $(SPARES_DIR)/clusters.tsv
 
-# Eight faults are planted, and the deleted cluster also fails coverage,
-# so the expected list holds nine lines. This target passes only when
-# the check ran to its end and printed each of them.
-SPARES_BAD_LINES = 9
+# Eight faults are planted. The first deletes two neighbouring clusters,
+# which fail apart and leave cells uncovered, so the expected list holds
+# ten lines. This target passes only when the check ran to its end and
+# printed each of them.
+SPARES_BAD_LINES = 10
 
 check-spares-bad:
 	@mkdir -p $(SPARES_DIR)/bad

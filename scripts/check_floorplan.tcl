@@ -8,7 +8,8 @@
 
 # A routed layout is held to its own utilization, since the tree and
 # the repairs add cells after placement.
-set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 52.0}]
+set plan_utilization   52.0
+set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : $plan_utilization}]
 set utilization_slack  1.0
 set target_halo        40.0
 set target_offset      100.0
@@ -113,8 +114,9 @@ set placements {
   rec_bank1 MX {[near $y0 $core_y0] && [near [expr {$x0 - $core_x0}] $target_offset]}
   llr_bank0 R0 {[near $y1 $core_y1] && [near [expr {$core_x1 - $x1}] $target_offset]}
   llr_bank1 MX {[near $y0 $core_y0] && [near [expr {$core_x1 - $x1}] $target_offset]}
-  nf_ram    R0 {[near $x1 $core_x1] && abs(($y0 + $y1) - ($core_y0 + $core_y1)) / 2 <= 3.78}
+  nf_ram    R0 {[near $x1 $core_x1] && abs(($y0 + $y1) - ($core_y0 + $core_y1)) / 2 <= $row_height}
 }
+set row_height [expr {[llength [$block getRows]] ? [um [[[lindex [$block getRows] 0] getSite] getHeight]] : 0.0}]
 foreach {wrapper orientation condition} $placements {
   if {![dict exists $macros $wrapper]} {
     continue
@@ -161,6 +163,28 @@ run_check utilization {
   report [expr {abs($excess) <= $site_width + 1e-6}] "die aspect" \
     [format "%.2f x %.2f um, %.4f wide to tall, %.2f um from 1.5 times the height (limit one site, %.2f um)" \
        $die_width $die_height [expr {$die_width / $die_height}] $excess $site_width]
+}
+
+# ==================================================================
+# Outline settings
+# ==================================================================
+
+# The flow's outline settings against the plan, and the core against
+# the size that the settings fix
+run_check outline {
+  set plan [list FLOORPLAN_ASPECT 1.5 FLOORPLAN_UTILIZATION [expr {$plan_utilization / 100.0}] \
+    MACRO_HALO $target_halo MACRO_EDGE_OFFSET $target_offset]
+  foreach {name value} $plan {
+    set given [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    report [expr {[string is double -strict $given] && abs($given - $value) < 1e-6}] "setting $name" \
+      "'$given' (plan [format %g $value])"
+  }
+  if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && [llength $::env(FLOORPLAN_CORE_SIZE)] == 2} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) width height
+    report [expr {[near [expr {$core_x1 - $core_x0}] $width] && [near [expr {$core_y1 - $core_y0}] $height]}] "core size" \
+      [format "%.2f x %.2f um (FLOORPLAN_CORE_SIZE %s)" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+        $::env(FLOORPLAN_CORE_SIZE)]
+  }
 }
 
 # ==================================================================

@@ -64,19 +64,18 @@ def interior(key, clusters):
                ((column - 1, row), (column + 1, row), (column, row - 1), (column, row + 1)))
 
 
-# Cells that no other cluster covers once this one is gone
-def uncovered_without(layout, plan, key, centres, buckets):
+# Cells that no other cluster covers once these are gone
+def uncovered_without(layout, plan, keys, centres, buckets):
     reach = 2 * plan.radius + max(plan.pitch)
     others = [centre for other, centre in centres.items()
-              if other != key and math.dist(centre, centres[key]) <= reach]
-    column, row = (int(value // plan.radius) for value in centres[key])
-    count = 0
-    for step_x in (-1, 0, 1):
-        for step_y in (-1, 0, 1):
-            for x, y in buckets.get((column + step_x, row + step_y), ()):
-                if min(math.dist((x, y), centre) for centre in others) > plan.radius:
-                    count += 1
-    return count
+              if other not in keys and any(math.dist(centre, centres[key]) <= reach for key in keys)]
+    cells = set()
+    for key in keys:
+        column, row = (int(value // plan.radius) for value in centres[key])
+        for step_x in (-1, 0, 1):
+            for step_y in (-1, 0, 1):
+                cells.update(buckets.get((column + step_x, row + step_y), ()))
+    return sum(1 for x, y in cells if min(math.dist((x, y), centre) for centre in others) > plan.radius)
 
 
 def cell_buckets(layout, plan, cells):
@@ -203,20 +202,27 @@ def main():
     expected = []
     planted = []
 
-    # Cluster deleted where it leaves most cells uncovered
-    candidates = [key for key in complete if interior(key, clusters)]
-    scored = sorted(((uncovered_without(layout, plan, key, centres, buckets), key) for key in candidates), reverse=True)
+    # Two neighbouring clusters deleted where they leave most cells
+    # uncovered. One alone can leave none, where the pitch is below the
+    # radius.
+    candidates = [(key, (key[0] + 1, key[1])) for key in complete
+                  if (key[0] + 1, key[1]) in complete and interior(key, clusters)
+                  and interior((key[0] + 1, key[1]), clusters)]
+    scored = sorted(((uncovered_without(layout, plan, pair, centres, buckets), pair) for pair in candidates), reverse=True)
     if not scored or scored[0][0] == 0:
-        stop("no cluster whose removal leaves a cell uncovered")
-    count, deleted = scored[0]
-    for component in clusters[deleted].values():
-        edits.remove(component.name)
-    name = spares.cluster_name(deleted)
-    expected += [f"FAIL cluster {name}:", "FAIL coverage:"]
-    planted.append(f"cluster {name} deleted, {count} cells left uncovered")
+        stop("no pair of clusters whose removal leaves a cell uncovered")
+    count, deleted_pair = scored[0]
+    for deleted in deleted_pair:
+        for component in clusters[deleted].values():
+            edits.remove(component.name)
+        expected.append(f"FAIL cluster {spares.cluster_name(deleted)}:")
+    expected.append("FAIL coverage:")
+    names = " and ".join(spares.cluster_name(deleted) for deleted in deleted_pair)
+    planted.append(f"clusters {names} deleted, {count} cells left uncovered")
 
-    # Other faults each in a cluster of its own, away from the deleted one
-    others = sorted((key for key in complete if abs(key[0] - deleted[0]) + abs(key[1] - deleted[1]) > 2),
+    # Other faults each in a cluster of its own, away from the deleted ones
+    others = sorted((key for key in complete
+                     if all(abs(key[0] - deleted[0]) + abs(key[1] - deleted[1]) > 2 for deleted in deleted_pair)),
                     key=lambda key: (key[1], key[0]))
     others = others[::max(1, len(others) // 5)][:5]
     if len(others) < 5:
