@@ -92,6 +92,15 @@ Netlist         Linked against the kit's typical Liberty with every instance res
 Layout          No shape on TopMetal2.
 ==============  ====================================================================================
 
+``make handoff-compare`` compares the new abstract with that of the
+release handed over before, ``handoff/sprt_verifier.release.lef``
+(section 3.1 gives the two ways). That file holds release 2.1's
+abstract. It is a generated file, written by ``make handoff`` in a
+checkout of ``841bf10`` from a copy of run 37's final layout, with
+``HANDOFF_DEPENDS`` empty so that no stage of the layout ran again,
+and headed by ``make handoff-reference`` with the commit. Its outline, pins and obstructions equal release 1.2's, whose
+abstract it replaces, and only the antenna figures differ.
+
 3. Outline and pins
 ===================
 
@@ -117,6 +126,60 @@ South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 942.2
 Signals inside the block use Metal1 to Metal5, which the abstract
 obstructs over the whole outline. Chip wiring crosses the block on
 TopMetal2 only.
+
+3.1 Pins of a new outline
+-------------------------
+
+A release that keeps the outline, as releases 1.1 to 2.1 did, places
+every signal pin where the abstract handed over before has it
+(``PIN_MODE`` exact), and the flow stops on a die of another size.
+``make handoff-compare`` then holds the new abstract to the old one's
+outline, pin shapes and obstructions.
+
+A release with a new outline, such as release 3.0 (Block
+Specification, section 13.1), keeps every signal pin's name,
+direction, layer and edge, and the order of the pins along each edge,
+and the positions follow the new edges (``PIN_MODE`` follow) by the
+rules below.
+
+* Each macro keeps its distance from the corner, or the middle, of the
+  core edge that it is placed from. The halo edges of the macros,
+  taken along each block edge, are therefore points whose place on
+  the new outline is known, with the core taken to lie in the die as
+  before.
+* A stretch of edge between two points held to the same corner keeps
+  its length, and a stretch between points held to different corners
+  shrinks or grows in proportion. The ring pins stay in the north
+  corners, the sample pins stay at the middle of the west edge, level
+  with ``nf_ram``, the verdict pins stay between ``nf_ram`` and
+  ``llr_bank0``, and the clock, reset and scan pins stay in the gap
+  between ``rec_bank1`` and ``llr_bank1``.
+* Pins less than 2 um apart form a run, which keeps its pitch and
+  moves by one shift. A run that lay within one stretch stays within
+  it.
+* Every pin lies on a routing track across its edge, at least the
+  smallest pitch of the old edge from its neighbour.
+
+``make handoff-compare`` then fails if a pin changes its name,
+direction, use, layer or edge, or an edge its order. It states the
+new outline and each edge's new span, and lists every pin's move in
+``build/handoff-release/moved_pins.tsv``. ``make place-abstract``
+writes the abstract of the placed layout, so that the pins can be
+compared (``HANDOFF_ABSTRACT``) before the layout is finished. ``make
+handoff-compare-bad`` swaps ``smp_valid`` and ``smp_epoch`` in a copy
+and passes only when the order check alone fails. With the provisional
+outline of the Block Specification, section 13.1, the pins moved as
+the following table shows (``make handoff-compare`` on the placed
+layout's abstract).
+
+=====  ====  =========================  =========================
+Edge   Pins  Release 2.1 span (um)      Provisional span (um)
+=====  ====  =========================  =========================
+West   84    y = 169.26 to 744.66       y = 166.32 to 693.84
+East   66    y = 832.86 to 887.46       y = 782.04 to 836.64
+South  22    x = 942.24 to 1446.24      x = 941.76 to 1293.12
+North  98    x = 70.56 to 2129.76       x = 70.56 to 1976.64
+=====  ====  =========================  =========================
 
 4. Supplies
 ===========

@@ -1007,17 +1007,29 @@ of the north edge, and the clock, reset and scan pins the gap between
 
 From release 2.1 the standard-cell area holds clusters of spare cells,
 so that a fix after tape-out changes the metal layers alone. A cluster
-stands at each point of a regular grid, 14 columns by 9 rows, whose
-first point is 47.0 um east and 92.0 um north of the die's south-west
-corner, at a pitch of 162.0 um west to east and 160.5 um south to
-north. The first and last columns lie in the channels west of
-``rec_bank0`` and ``rec_bank1`` and east of ``llr_bank0`` and
-``llr_bank1``, the first and last rows in the channels between the
-north and south macros, and one column lies within 60 um of the west
-halo of ``nf_ram``. Points inside a macro or its halo hold no
-cluster: 105 of the 126 points hold one. No point of the
-standard-cell area is then farther than 120 um from a cluster centre,
-and every placed cell must lie within 150 um of one.
+stands at each point of a regular grid that lies outside every macro
+and its halo, and every placed cell must lie within 150 um of a
+cluster centre.
+
+``make outline`` derives the grid with the outline (section 13.1), and
+``make spare-grid`` derives it on the flow's own floorplan, by the
+same rule. The first and last columns stand in the middle
+of the channels between the core's west and east edges and the halos
+of ``rec_bank0``, ``rec_bank1``, ``llr_bank0`` and ``llr_bank1``. The
+first and last rows stand in the middle of the bands between the
+core's south and north edges and the halos of the macros on those
+edges. Columns or rows, whichever have the larger pitch, are then
+added until no point of the standard-cell area, sampled every 10 um,
+lies farther than 130 um from a point that holds a cluster. A cluster
+centre may lie up to 20 um from its point after legalization, so a
+cell within 130 um of a point is within 150 um of its cluster.
+
+Release 2.1's grid has 14 columns by 9 rows, whose first point is 47.0
+um east and 92.0 um north of the die's south-west corner, at a pitch
+of 162.0 um west to east and 160.5 um south to north, and 105 of its
+126 points hold a cluster. It was set by hand before the rule above,
+which gives the same size and count on its floorplan, with the first
+point at 47.20, 90.73 um and a pitch of 161.99 by 160.65 um.
 
 Each cluster holds the cells of the following table, 14 in all, with
 1,470 in the block (about 2% of its standard cells). The mix follows
@@ -1132,6 +1144,67 @@ power report of the routed layout showed the always-running clock
 trunk reaching every gate and ungated register across the lane band in
 idle, which took idle power to 15.2% of full load. The gate adds eight
 cells and leaves the core size unchanged.
+
+13.1 Outline of a new netlist
+-----------------------------
+
+``make outline`` derives the outline from the tree's synthesized
+netlist by the rule above and prints its table, with the settings of
+``flow/config.mk`` that fix it: ``FLOORPLAN_CORE_SIZE``, the spare grid
+of section 11.1 and ``PIN_MODE``. Two things differ from the
+derivation at the freeze. The spare clusters and the revision's
+other-level ties are added at their own area, because placement never
+resizes them, and the growth in placement is release 2.1's own, 4.6%
+(``make placement-growth`` on run 37: 1,250,459 um2 of placed cells
+without the spares against 1,195,018 um2 in the netlist with scan
+flops). Release 2.1 was placed at 52.6% because its outline left the
+spares out. The count of clusters depends on the outline, so the
+target places the macros in a trial floorplan with the flow's macro
+script, derives the grid there, and sizes the core again until the
+count holds. It fails when the die area is over the specification's
+limit of 3,230,000 um2 or the spares are over 3% of the netlist's
+cells. ``OUTLINE_CELLS`` sizes a provisional outline for a netlist of
+that many cells, with the cell area of this one scaled to it.
+
+The following table gives the derivation for the release 2.1 netlist
+and the provisional outline for 46,000 cells, release 3.0's target
+after synthesis.
+
+===========================================  ===================  ===================
+Quantity                                     56,895 cells         46,000 cells
+===========================================  ===================  ===================
+Standard-cell area with scan flops (um2)     1,195,018            966,160
+Growth in placement                          4.6%                 4.6%
+Spare cells (um2)                            18,616 (114 x 14)    15,676 (96 x 14)
+Revision ties of the other level (um2)       58.1                 58.1
+Macro area (um2)                             377,549              377,549
+Core area at 52% (um2)                       3,165,793            2,699,784
+Core height (um)                             1,451.52 (384 rows)  1,341.90 (355 rows)
+Core width (um)                              2,177.28             2,012.64
+Core offset in the die, x and y (um)         16.80, 11.34         17.28, 11.34
+Die (um)                                     2,210.88 x 1,474.20  2,047.20 x 1,364.58
+Die area (um2)                               3,259,279            2,793,568
+Spare grid, columns by rows                  15 x 9               13 x 9
+Spare grid origin (um)                       46.72, 90.73         47.20, 90.73
+Spare grid pitch (um)                        151.24, 161.59       162.73, 147.89
+===========================================  ===================  ===================
+
+With its spares the release 2.1 netlist needs a die over the limit, so
+the outline stays release 2.1's until the area of release 3.0 is
+recovered. Once the new netlist exists, its ``make outline`` settings
+go into ``flow/config.mk``. The macros, the grid and the pins follow
+the outline (*Sequential Verifier: Chip Integration Datasheet*,
+section 3.1), and the floorplan check holds the core to
+``FLOORPLAN_CORE_SIZE``.
+
+The provisional outline was tried with the release 2.1 netlist, which
+is 24% larger than the outline's. ``make place`` with the settings of
+the right-hand column and ``PIN_MODE`` follow placed 65,175 cells and
+96 clusters at 60.8% utilization, with a worst setup slack of +0.430
+ns at the slow corner. The floorplan check failed on utilization alone
+(49 of 50 passed), and the spare check (620 of 620), the constraint
+check and the three planted-fault targets passed. The layout was not
+taken to the clock tree.
 
 14. Release 1.1
 ===============
