@@ -67,6 +67,26 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	@cat $(SYNTH_DIR)/unit_cells.txt
 	@touch $@
 
+# Cells and area of each unit by kind. The kinds must sum to unit_cells.txt.
+UNIT_KINDS = python3 scripts/unit_kinds.py --liberty $(SYNTH_LIBERTY) --units $(SYNTH_DIR)/unit_cells.txt
+
+.PHONY: unit-kinds
+unit-kinds: $(STAMPS)/synth.done
+	$(UNIT_KINDS) --netlist $(SYNTH_DIR)/$(DESIGN).v --output $(SYNTH_DIR)/unit_kinds.txt
+
+# The attribution must stop on a cell type that no Liberty file holds, so
+# one NAND2 of a copy of the netlist is renamed to a type that does not exist.
+.PHONY: unit-kinds-bad
+unit-kinds-bad: $(STAMPS)/synth.done
+	@sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_9 /' $(SYNTH_DIR)/$(DESIGN).v > $(SYNTH_DIR)/unit_kinds_bad.v
+	@if $(UNIT_KINDS) --netlist $(SYNTH_DIR)/unit_kinds_bad.v --output $(SYNTH_DIR)/unit_kinds_bad.txt \
+	     > $(SYNTH_DIR)/unit_kinds_bad.log 2>&1; \
+	  then echo "unit-kinds-bad: a netlist with an unknown cell type passed"; exit 1; fi
+	@cat $(SYNTH_DIR)/unit_kinds_bad.log
+	@grep -q "unknown cell type sg13g2_nand2_9" $(SYNTH_DIR)/unit_kinds_bad.log || \
+	  { echo "unit-kinds-bad: the run failed for another reason"; exit 1; }
+	@echo "unit-kinds-bad: the unknown cell type was refused"
+
 # ==================================================================
 # Floorplan and placement
 # ==================================================================

@@ -216,6 +216,7 @@ after another) it had taken 22.7 minutes.
 |---|---|
 | `make ci` (or `bash .ci/run`) | The test command: model self test and case regeneration, the lock, design, bench, coverage and mutant checks, `make bench` with the lane-gate, unit-gate and gate-window faults, flow through placement with its checks and the spare check, equivalence of the placed netlist, early sign-off |
 | `make bench` | Every testbench run, with Verilator, and the gate window check |
+| `make unit-kinds`, `make unit-kinds-bad` | Cells and area of each unit by kind from the synthesized netlist (specification section 12.1), and the same on a copy with a cell type that no Liberty file holds, which must fail |
 | `make place`, `make layout-finish gds` | The layout, to placement or to GDS |
 | `make signoff` | The layout from a clean checkout, its sign-off and every project check, the power targets among them |
 | `make check-spares`, `make check-spares-bad` | The spare grid, clusters, ties, reach, share and revision cells of the final layout, and the same on a copy with planted faults |
