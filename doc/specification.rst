@@ -1108,6 +1108,106 @@ power estimate that meets 40% of full load. A trial placement at
 ``LANES`` = 6 gave 40.3% (placed layout, typical corner, no clock
 tree), so ``LANES`` stays at 8. At 8 lanes the placed estimate is 31.8%.
 
+12.1 Cells and area by kind
+---------------------------
+
+Release 3.0 recovers area in the lanes, the statistics unit and the
+dwell scheduler. Its base is the synthesis of the release 2.1 RTL
+(``make synth`` at commit ``95cf861``, 56,895 cells), divided by kind
+of logic with ``make unit-kinds``. The target writes
+``build/flow/synth/unit_kinds.txt`` and fails unless the kinds of every
+unit add up exactly to the unit's cells and area in ``unit_cells.txt``.
+The same target on the release 3.0 RTL gives the figures to compare.
+
+Flops, clock gates, tie cells and macros are counted by cell type.
+Every other cell is given a kind by the registers and pins that its
+output reaches, the registers that its inputs depend on and its place
+between XOR cells, as the following table gives.
+
+=======================  ==========================================================================
+Kind                     Cells counted
+=======================  ==========================================================================
+Flops                    Every register cell
+Enable and reset logic   Logic that drives only clock-gate enables or reset pins, and the hold, set
+                         and clear logic of a register bit that takes the bit's own output
+Multiplexers             AOI22, AOI221 and MUX2 cells outside the adders, and the trees and select
+                         logic that serve only them
+Adders and comparators   XOR and XNOR cells, the carry and compare logic between them, and the
+                         operand logic that feeds only them (the multipliers' partial products)
+Slot search              Logic that reaches only the registers of the pool's free-slot and
+                         snapshot searches and of the selector's walk (section 6.2)
+Tables                   Logic of the C/A code state alone (Gold generators, PRN taps, noise-code
+                         taps), decoders and tie cells. A decoder depends on at most five bits of
+                         one register, or is one of eight or more cells on the same inputs of at
+                         most 12 bits.
+Clock gates              Clock gate cells, the ring clock mux and the scan-enable buffers of the
+                         gates
+Control and other logic  Cells that fit no other kind, such as state machines, valid and event
+                         logic, and logic whose loads are of several kinds
+Buffers and inverters    Buffers and inverters whose loads are of several kinds, or that pass a
+                         register or port straight on to registers, macros or ports
+SRAM macros              The five macros
+=======================  ==========================================================================
+
+A cell is placed by the first rule that fits, in this order: the
+enable and reset nets, the slot search, the code tables, the hold
+logic of one bit, the adders, the decoders and the multiplexers. A
+cell that fits none of them takes the kind of the cells that it drives
+where these agree, and is control logic otherwise. Buffers and
+inverters take the kind of their loads, or of their driver where they
+only feed register, macro or port pins. The search and code registers
+are named by their RTL names in the target's script, which fails when
+one of them no longer exists. Only the cells and area of each unit are
+measured. The split of logic that serves several kinds is an
+attribution by these rules, and a few percent of a unit can move
+between neighbouring kinds (an accumulator's clear, for example, is
+counted with its adder).
+
+The cells of each kind at ``LANES`` = 8 are given in the following
+table. Other units are the register-ring slave, the verdict queue, the
+sample port, the broadcast, the SRAM wrappers and the top level.
+
+=======================  ======  ==========  ==========  =========  ======  ======
+Kind                     Lane    Lanes (8)   Statistics  Scheduler  Other   Block
+=======================  ======  ==========  ==========  =========  ======  ======
+Flops                    660     5,280       2,008       2,637      2,034   11,959
+Enable and reset logic   57      456         607         3,258      124     4,445
+Multiplexers             946     7,568       2,619       1,191      858     12,236
+Adders and comparators   1,452   11,616      4,627       1,287      29      17,559
+Slot search              0       0           0           2,287      0       2,287
+Tables                   295     2,360       71          290        122     2,843
+Clock gates              15      120         52          76         69      317
+Control and other logic  184     1,472       577         565        118     2,732
+Buffers and inverters    153     1,224       536         379        373     2,512
+SRAM macros              0       0           0           0          5       5
+Total                    3,762   30,096      11,097      11,970     3,732   56,895
+=======================  ======  ==========  ==========  =========  ======  ======
+
+The area of each kind (um2, from the kit's slow-corner Liberty areas)
+is given in the following table.
+
+=======================  ======  ==========  ==========  =========  =======  =========
+Kind                     Lane    Lanes (8)   Statistics  Scheduler  Other    Block
+=======================  ======  ==========  ==========  =========  =======  =========
+Flops                    32,510  260,083     98,390      129,185    99,643   587,301
+Enable and reset logic   504     4,034       5,547       26,379     978      36,938
+Multiplexers             8,737   69,896      25,624      10,584     8,719    114,823
+Adders and comparators   15,456  123,651     46,289      13,490     372      183,802
+Slot search              0       0           0           22,441     0        22,441
+Tables                   2,934   23,474      675         2,453      1,021    27,624
+Clock gates              412     3,295       1,424       2,096      1,517    8,332
+Control and other logic  1,562   12,498      4,953       4,883      1,032    23,366
+Buffers and inverters    1,003   8,027       3,395       2,602      2,482    16,506
+SRAM macros              0       0           0           0          377,549  377,549
+Total                    63,120  504,958     186,297     214,112    493,314  1,398,682
+=======================  ======  ==========  ==========  =========  =======  =========
+
+Flops take 52% of the lane's area, 53% of the statistics unit's and
+60% of the scheduler's, where 1,536 of the 2,637 flops are the slot
+bits (allocated, active and snapshot). In the lane and the statistics
+unit the adders come next (24% and 25%), then the multiplexers (14%
+each).
+
 13. RTL freeze and outline
 ==========================
 
