@@ -272,7 +272,20 @@ foreach inst [$block getInsts] {
   set row [dict get $rows_by_y $row_y]
   set row_x [[$row getBBox] xMin]
   ::spare_pair_place $inst $alt $row_y [$row getOrient] [spare_snap $x $row_x $site_width]
+
+  # The other-level tie drives a net of its own with no load, so that it
+  # stands in the netlist's connectivity like every other cell. Left
+  # unconnected, it was counted as a cell added once a metal change
+  # joined it.
+  set alt_net [odb::dbNet_create $block "revision_alt_$bit"]
+  $alt_net setSigType SIGNAL
+  foreach iterm [$alt getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $alt_net
+    }
+  }
   set_dont_touch [get_cells [$alt getName]]
+  set_dont_touch [get_nets [$alt_net getName]]
   incr revision
 }
 if {$revision != 8} {
