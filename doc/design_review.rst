@@ -22,7 +22,12 @@ two documents alone for host requests at any cycle (release 1.2)
 added R6-1 to R6-19. A reading of the release 2.0 clock gating plan
 (specification, sections 9.4 and 16) against the requirements, the
 specification and the interface specification alone, before the RTL
-change, added R7-1 to R7-14. The last column names
+change, added R7-1 to R7-14. A reading of the release 3.0 area plans
+of the scheduler, the statistics unit and the lane (specification,
+section 18) against the requirements, the specification and the
+interface specification, which worked cuts, halts, initialization, a
+full pool and resets through each plan and timed the changed paths in
+trial syntheses of the modules alone, added R8-1 to R8-8. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -403,3 +408,43 @@ The findings are listed in the following table.
      - low
      - Text corrected
      - Documents only
+   * - R8-1
+     - The plans' own targets give 48,832 cells for the block (48,500 by their estimates), over the target of 46,000
+     - high
+     - Unit targets set to the estimates (section 18.4), each unit makes one further attempt, and the block's figure is recorded against 46,000
+     - The synthesis report of the flow (``make synth``, ``make unit-kinds``)
+   * - R8-2
+     - The statistics unit's changes add up to about 820 cells, not the 1,297 of its target, and the whole 16 x 32 product is counted although the plan's own timing rule withdraws it
+     - high
+     - Target stated from the changes taken; the scale stage may use the lanes' bound with a simulation check on every admitted word
+     - The synthesis report of the flow; ``make bench``
+   * - R8-3
+     - The scheduler's target is 290 to 450 cells below its own measured parts, and 16 OR trees replace 15 summary flops at a cost
+     - medium
+     - The summary flops stay, loaded with the snapshot
+     - The synthesis report of the flow
+   * - R8-4
+     - Without a stored triple delta the chip of sample 3 takes a second carry chain in every group: 0.12 ns worse than release 2.1 in a trial of the code NCO
+     - medium
+     - A live triple delta is loaded with the context, and only the shadow's copy goes
+     - The synthesis path report; sign-off slack of the layout
+   * - R8-5
+     - The 16 x 32 product in one cycle is 0.10 ns worse than the two registered halves in a trial
+     - medium
+     - The halves stay and only the adder is shared
+     - The synthesis path report; sign-off slack of the layout
+   * - R8-6
+     - The reason that an activation only hits a free slot was wrong: after a release in cycle t_a - 1 the slot shown in t_a + 2 is allocated
+     - low
+     - Section 18.1 gives the reason (the link is closed until the fourth cycle after the activation), and the RTL reports a toggle of a bit in the wrong state in simulation
+     - ``make bench``, every run
+   * - R8-7
+     - The loader's context bus, driven from its accumulator, toggles in about 128 cycles of 1,023 at full load, not costed
+     - low
+     - Measured in the power check
+     - The power check of the routed layout
+   * - R8-8
+     - The lane's start selections move to the register inputs and take the marker from the far end of the broadcast
+     - low
+     - Paths reported
+     - The synthesis path report; sign-off slack of the layout

@@ -1435,3 +1435,134 @@ Setup and hold stay non-negative in both modes at every corner, and
 the ratios of section 16 and the gated-flop share of at least 85%
 still hold.
 
+18. Release 3.0
+===============
+
+Release 3.0 keeps release 2.1's function, cycles, interface and
+register values, so every output of the block is release 2.1's in
+every cycle, and recovers area in the dwell scheduler, the statistics
+unit and the lanes. The outline is then derived again from the
+recovered netlist by the rule of section 13, so release 3.0 is a
+derivative for the chip with a smaller outline and new pin positions,
+and its pins keep release 2.1's edges and order. ``LANES`` stays 8.
+
+Release 2.1 has 56,895 cells after synthesis (section 12). The
+scheduler holds the 512 slots in three planes of flops, the
+statistics unit holds the identities, Y values and noise floors of
+two epochs of services, and each lane stores multiples of its steps,
+24-bit accumulators and 24-bit result words whose top bits can never
+differ. The changes of sections 18.1 to 18.3 remove logic and
+redundant stored bits, and no register that holds a distinct value in
+some cycle is removed.
+
+18.1 Dwell scheduler
+--------------------
+
+The three slot planes stay. Between a snapshot's cycle s and the end
+of its search only intake activations change a slot's bits, since a
+verdict is written at most 37 cycles after the marker and s is cycle
+40 or later, an epoch begun by a cut has no results, and a release
+only frees a slot whose candidate has ended. Keeping the slot state
+once in two bits is therefore exact, but neither the free view nor the
+snapshot view is then a plane, and the two views cost more than the
+third plane saves.
+
+The allocated and active bits are written as toggles of the bit that
+a decoded event hits. This equals setting and clearing because an
+activation only hits a free slot, a release only an allocated slot,
+and an ending verdict only an active slot. The first holds because
+the link is closed from the transfer until the fourth cycle after the
+activation, and every search that is complete from then on started
+after the activation. A slot shown for one cycle after an activation
+in the same group can be allocated, but no transfer can take it. The
+RTL reports each of the three cases in simulation.
+
+The snapshot search reads one 32-slot group of the snapshot in each
+of the two cycles of a decision: the own group in the first cycle,
+and in the second the same group masked from the position or the
+first nonempty group above it. Both cycles read the same snapshot and
+the same position, so each decision gives the same slot in the same
+cycle as before. The group summary stays a register loaded with the
+snapshot.
+
+The loader computes the code delta and the phase u of section 6.1.4
+in one 45-bit accumulator and one adder, four digits of the multiplier
+a cycle, between the record's arrival in cycle r_j + 2 and cycle
+r_j + 22. The chip index is added in the same sum, so the correction
+steps that follow see the same value h, and the context is written in
+cycle r_j + 25 + c_j as before. The arithmetic is exact modulo 2^45.
+
+18.2 Statistics unit
+--------------------
+
+Every stored value of the statistics unit is live for most of an
+epoch. The identities of epoch e are read until the last stage of its
+processing, 37 cycles after marker e+1, while the loader writes those
+of epoch e+1 from about cycle 70 of epoch e. The Y values, counts and
+floors of epoch e are read at the prefetch from cycle 42 and consumed
+at processing after epoch e closes, and the configuration captured at
+marker e+1 must stay while epoch e is processed. The per-lane
+registers of both epochs therefore stay.
+
+Processing (admissions up to cycle 32, last stage at cycle 37) and the
+prefetch (from cycle 42) never overlap, so one adder forms both the Y
+of a prefetch and the LLR sum of an admitted result. The multiplier
+keeps its two registered halves. The next tag and noise-floor
+address move behind a gate of their own for each lane, enabled by the
+loader's write to that lane, in place of hold selections. The SRAM
+port registers take one selection of the current slot and entry for
+both the processing and the prefetch, and the per-lane floors take one
+shared input.
+
+The scale stage takes sat16 of the accumulator shifted right by
+``SHIFT``. Every accumulator word lies within 49,104 in magnitude
+(section 18.3), so only a shift of 0 can saturate, and the stage is
+built for that range. The unit reports in simulation any admitted
+result word outside it.
+
+18.3 Lane
+---------
+
+Each accumulation starts at a restart and adds at most 1,023 group
+sums of at most 48 in magnitude, so every accumulator value and every
+result word lies within 49,104 in magnitude, below 2^16. The
+accumulators and the result chain hold 17 bits, and bits 23 to 17 of
+each 24-bit word are copies of bit 16, as section 2's two's complement
+gives. The words that the statistics unit reads are release 2.1's in
+every cycle.
+
+The carrier phase register holds the phase of the group's second
+sample, so the four table indices come from shifts of the step and
+the update stays four steps a group, and the stored triple step goes.
+The code NCO keeps a live triple delta, loaded with the context, and
+the shadow's copy goes. The live context and the NCO state are loaded
+at the lane's marker cycle, directly from the shadow, in place of
+selections in the first cycle of a service. The noise code's taps are
+decoded from the epoch's noise code, which is constant over every
+service. The PRN is held as five bits and decoded in the live NCO.
+The despreading of each group forms the sum of the four mixed samples
+and the sum of the run on the first chip, and takes the prompt and
+noise sums from them, since the four samples of a group lie on at most
+two chips.
+
+18.4 Targets
+------------
+
+The cell targets of release 3.0 are given in the following table
+against release 2.1's synthesis (section 12).
+
+=====================  =============  =============
+Unit                   Release 2.1    Target
+=====================  =============  =============
+Dwell scheduler        11,970         9,300
+Statistics unit        11,097         9,800
+Lane (each of 8)       3,762          3,100
+Other units            3,732          3,732
+Total                  56,895         46,000
+=====================  =============  =============
+
+At their targets the units come to 47,632 cells, 1,632 above the
+block's target of 46,000, since the stored state that remains is live
+(sections 18.1 and 18.2). Each unit therefore makes a further attempt
+once its changes pass. The gate table of section 9.4, the spare and
+revision cells and the full scan stay, and no latch is added.
