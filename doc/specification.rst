@@ -1566,3 +1566,21 @@ block's target of 46,000, since the stored state that remains is live
 (sections 18.1 and 18.2). Each unit therefore makes a further attempt
 once its changes pass. The gate table of section 9.4, the spare and
 revision cells and the full scan stay, and no latch is added.
+
+The other targets of release 3.0 are given in the following table,
+with release 2.1's sign-off figures (run 37). Power is measured as in
+section 16, and hold and delay cells are counted as in section 17.
+
+=====================================  ==============  ==============
+Quantity                               Release 2.1     Target
+=====================================  ==============  ==============
+Idle                                   1.307 mW        1.307 mW
+Two lanes busy                         8.679 mW        8.679 mW
+Full load                              29.832 mW       29.832 mW
+Hold cells and delay cells together    1,619           1,700
+Utilization after placement            52.6%           52%
+=====================================  ==============  ==============
+
+Setup and hold stay non-negative in both modes at every corner, the
+ratios of section 16 and the gated-flop share of at least 85% still
+hold, and the die area stays within the specification's limit.
