@@ -872,12 +872,13 @@ Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         43
                           ``next_release``, ``current_release``,
                           ``slot_release``, ``llr_request``, ``nf_request``,
                           ``void_increment``
-Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                60 gates, 87 registers
+Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                58 gates, 87 registers
                           ``marker_cycle`` = 40, ``start_pending``,
                           ``selecting``, ``loading``, the intake's
                           ``record_request`` and ``clear_request``,
                           ``candidate_end``, ``slot_release``, the pool's
-                          ``changed`` and ``changed_delayed``,
+                          ``changed``, ``changed_delayed`` and
+                          ``occupy_pending``,
                           ``config_update``, ``config_nf_init``,
                           ``init_state`` waiting or running,
                           ``mem_request``, ``ring_state`` not idle, a bank

@@ -32,26 +32,27 @@ module context_loader #(
   output logic                  loading
 );
 
-  localparam logic signed [13:0] CHIPS_PER_EPOCH = 14'sd1023;
+  localparam logic signed [12:0] CHIPS_PER_EPOCH = 13'sd1023;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     LOAD_IDLE,
     LOAD_WAIT_SLOT,
     LOAD_READ,
     LOAD_READ_WAIT,
     LOAD_CAPTURE,
-    LOAD_STEP_TERMS,
-    LOAD_STEP_SUM,
-    LOAD_MULTIPLY,
-    LOAD_PHASE_SUM,
-    LOAD_CHIP_SUM,
+    LOAD_COMPUTE,
     LOAD_REDUCE,
     LOAD_SEND
   } load_state_t;
 
+  // Steps of LOAD_COMPUTE
+  localparam logic [4:0] STEP_PLACE = 5'd7;
+  localparam logic [4:0] STEP_HOLD  = 5'd16;
+  localparam logic [4:0] STEP_LAST  = 5'd19;
+
   load_state_t load_state;
   logic [3:0]  lane;
-  logic [3:0]  multiply_step;
+  logic [4:0]  compute_step;
 
   assign loading = (load_state != LOAD_IDLE);
 
@@ -72,12 +73,12 @@ module context_loader #(
 
   load_state_t load_state_next;
   logic [3:0]  lane_next;
-  logic [3:0]  multiply_step_next;
+  logic [4:0]  compute_step_next;
 
   always_comb begin
-    load_state_next    = load_state;
-    lane_next          = lane;
-    multiply_step_next = multiply_step;
+    load_state_next   = load_state;
+    lane_next         = lane;
+    compute_step_next = compute_step;
     if (abort) begin
       load_state_next = LOAD_IDLE;
     end else begin
@@ -102,26 +103,14 @@ module context_loader #(
           load_state_next = LOAD_CAPTURE;
         end
         LOAD_CAPTURE: begin
-          load_state_next = LOAD_STEP_TERMS;
+          load_state_next   = LOAD_COMPUTE;
+          compute_step_next = 5'd0;
         end
-        LOAD_STEP_TERMS: begin
-          load_state_next = LOAD_STEP_SUM;
-        end
-        LOAD_STEP_SUM: begin
-          load_state_next    = LOAD_MULTIPLY;
-          multiply_step_next = 4'd0;
-        end
-        LOAD_MULTIPLY: begin
-          multiply_step_next = multiply_step + 4'd1;
-          if (multiply_step == 4'd15) begin
-            load_state_next = LOAD_PHASE_SUM;
+        LOAD_COMPUTE: begin
+          compute_step_next = compute_step + 5'd1;
+          if (compute_step == STEP_LAST) begin
+            load_state_next = LOAD_REDUCE;
           end
-        end
-        LOAD_PHASE_SUM: begin
-          load_state_next = LOAD_CHIP_SUM;
-        end
-        LOAD_CHIP_SUM: begin
-          load_state_next = LOAD_REDUCE;
         end
         LOAD_REDUCE: begin
           if (chip_in_range) begin
@@ -138,13 +127,13 @@ module context_loader #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_state    <= LOAD_IDLE;
-      lane          <= 4'd0;
-      multiply_step <= 4'd0;
+      load_state   <= LOAD_IDLE;
+      lane         <= 4'd0;
+      compute_step <= 5'd0;
     end else begin
-      load_state    <= load_state_next;
-      lane          <= lane_next;
-      multiply_step <= multiply_step_next;
+      load_state   <= load_state_next;
+      lane         <= lane_next;
+      compute_step <= compute_step_next;
     end
   end
 
@@ -213,139 +202,117 @@ module context_loader #(
   assign carrier_step    = record[25:0];
 
   // ----------------------------------------------------------------
-  // Code step d = (s * 10894) >>> 24
+  // Accumulator steps P <- 4P + k * X
   // ----------------------------------------------------------------
 
-  // 10894 = 2^13 + 2^11 + 2^9 + 2^7 + 2^4 - 2^1, summed in two stages
-  logic signed [39:0] step_wide;
-  logic signed [39:0] step_term_high;
-  logic signed [39:0] step_term_middle;
-  logic signed [39:0] step_term_low;
+  // Steps 0 to 6 form 5447 * s from its base-4 digits 1 1 1 1 0 2 -1,
+  // so d = (s * 10894) >>> 24 is bits 38:23. Step 7 places the record's
+  // chip and fraction at 2^16 and 2^6, and steps 8 to 15 add
+  // (E+1) * 4092 * d in radix-4 Booth digits of d, top digit first. The
+  // accumulator then holds the phase with the chip index added in bits
+  // 44:32, and steps 16 to 19 keep the context cycle of the lane.
+  logic signed [44:0] accumulator;
   logic signed [15:0] code_delta;
-  logic               step_terms_clk;
-  logic               step_sum_clk;
+  logic               horner_step;
+  logic               booth_step;
+  logic [2:0]         booth_index;
+  logic [2:0]         booth_bits;
+  logic [16:0]        delta_extended;
+  logic               digit_zero;
+  logic               digit_double;
+  logic               digit_negate;
+  logic signed [44:0] step_operand;
+  logic signed [44:0] step_magnitude;
+  logic signed [44:0] step_term;
+  logic signed [44:0] step_sum;
 
-  assign step_wide = 40'(carrier_step);
+  assign horner_step    = (load_state == LOAD_COMPUTE) & (compute_step < STEP_PLACE);
+  assign booth_step     = (load_state == LOAD_COMPUTE) & (compute_step > STEP_PLACE) & (compute_step < STEP_HOLD);
+  assign booth_index    = 3'd7 - compute_step[2:0];
+  assign delta_extended = {code_delta, 1'b0};
+  assign booth_bits     = delta_extended[2 * booth_index +: 3];
 
-  clock_gate u_step_terms_gate (
-    .clk         (clk),
-    .enable      (load_state == LOAD_STEP_TERMS),
-    .test_enable (scan_en),
-    .gated_clk   (step_terms_clk)
-  );
-
-  always_ff @(posedge step_terms_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step_term_high   <= '0;
-      step_term_middle <= '0;
-      step_term_low    <= '0;
+  always_comb begin
+    digit_zero   = 1'b0;
+    digit_double = 1'b0;
+    digit_negate = 1'b0;
+    if (horner_step) begin
+      digit_zero   = (compute_step == 5'd4);
+      digit_double = (compute_step == 5'd5);
+      digit_negate = (compute_step == 5'd6);
     end else begin
-      step_term_high   <= (step_wide <<< 13) + (step_wide <<< 11);
-      step_term_middle <= (step_wide <<< 9) + (step_wide <<< 7);
-      step_term_low    <= (step_wide <<< 4) - (step_wide <<< 1);
+      case (booth_bits)
+        3'b000:  digit_zero   = 1'b1;
+        3'b011:  digit_double = 1'b1;
+        3'b100:  begin
+          digit_double = 1'b1;
+          digit_negate = 1'b1;
+        end
+        3'b101:  digit_negate = 1'b1;
+        3'b110:  digit_negate = 1'b1;
+        3'b111:  digit_zero   = 1'b1;
+        default: begin
+        end
+      endcase
     end
   end
 
-  logic signed [39:0] step_product;
+  // A negative digit adds the complement and a carry
+  assign step_operand   = horner_step ? 45'(carrier_step) : 45'(epoch_phase_factor);
+  assign step_magnitude = digit_zero ? '0 : digit_double ? (step_operand <<< 1) : step_operand;
+  assign step_term      = step_magnitude ^ {45{digit_negate}};
+  assign step_sum       = ((compute_step == 5'd0) ? '0 : (accumulator <<< 2)) + step_term + 45'(digit_negate);
 
-  assign step_product = step_term_high + step_term_middle + step_term_low;
+  // Code step d
+  logic delta_clk;
 
-  clock_gate u_step_sum_gate (
+  clock_gate u_delta_gate (
     .clk         (clk),
-    .enable      (load_state == LOAD_STEP_SUM),
+    .enable      ((load_state == LOAD_COMPUTE) & (compute_step == STEP_PLACE)),
     .test_enable (scan_en),
-    .gated_clk   (step_sum_clk)
+    .gated_clk   (delta_clk)
   );
 
-  always_ff @(posedge step_sum_clk or negedge rst_n) begin
+  always_ff @(posedge delta_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_delta <= '0;
     end else begin
-      code_delta <= step_product[39:24];
+      code_delta <= accumulator[38:23];
     end
   end
 
   // ----------------------------------------------------------------
-  // Phase advance (E+1) * 4092 * d, shift and add
+  // Chip index modulo 1023
   // ----------------------------------------------------------------
 
-  // One bit of d per cycle from bit 0. Bit 15 carries negative weight.
-  logic signed [44:0] advance;
-  logic signed [44:0] multiplicand;
-  logic [15:0]        multiplier;
-  logic               multiply_clk;
+  logic signed [12:0] chip;
+  logic signed [12:0] chip_corrected;
 
-  clock_gate u_multiply_gate (
-    .clk         (clk),
-    .enable      ((load_state == LOAD_STEP_SUM) | (load_state == LOAD_MULTIPLY)),
-    .test_enable (scan_en),
-    .gated_clk   (multiply_clk)
-  );
-
-  always_ff @(posedge multiply_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      advance      <= '0;
-      multiplicand <= '0;
-      multiplier   <= '0;
-    end else if (load_state == LOAD_STEP_SUM) begin
-      advance      <= '0;
-      multiplicand <= 45'(epoch_phase_factor);
-      multiplier   <= 16'(step_product >>> 24);
-    end else begin
-      multiplicand <= multiplicand <<< 1;
-      multiplier   <= multiplier >> 1;
-      if (multiplier[0] && (multiply_step == 4'd15)) begin
-        advance <= advance - multiplicand;
-      end else if (multiplier[0]) begin
-        advance <= advance + multiplicand;
-      end
-    end
-  end
-
-  // ----------------------------------------------------------------
-  // Phase p(E+1) and its chip index modulo 1023
-  // ----------------------------------------------------------------
-
-  logic signed [44:0] phase;
-  logic signed [13:0] chip;
-  logic               phase_clk;
-  logic               chip_clk;
-
-  clock_gate u_phase_gate (
-    .clk         (clk),
-    .enable      (load_state == LOAD_PHASE_SUM),
-    .test_enable (scan_en),
-    .gated_clk   (phase_clk)
-  );
-
-  always_ff @(posedge phase_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-    end else begin
-      phase <= advance + 45'({record_fraction, 22'd0});
-    end
-  end
-
-  assign chip_in_range = !chip[13] & (chip < CHIPS_PER_EPOCH);
-
-  clock_gate u_chip_gate (
-    .clk         (clk),
-    .enable      ((load_state == LOAD_CHIP_SUM) | (load_state == LOAD_REDUCE)),
-    .test_enable (scan_en),
-    .gated_clk   (chip_clk)
-  );
+  assign chip           = accumulator[44:32];
+  assign chip_in_range  = !chip[12] & (chip < CHIPS_PER_EPOCH);
+  assign chip_corrected = chip[12] ? (chip + CHIPS_PER_EPOCH) : (chip - CHIPS_PER_EPOCH);
 
   // At most two corrections are needed, because the chip sum lies
   // within two periods of the range.
-  always_ff @(posedge chip_clk or negedge rst_n) begin
+  logic accumulator_clk;
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (horner_step | booth_step | ((load_state == LOAD_COMPUTE) & (compute_step == STEP_PLACE))
+                  | ((load_state == LOAD_REDUCE) & !chip_in_range)),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip <= '0;
-    end else if (load_state == LOAD_CHIP_SUM) begin
-      chip <= 14'(signed'(phase[44:32])) + 14'(record_chip);
-    end else if (chip[13]) begin
-      chip <= chip + CHIPS_PER_EPOCH;
-    end else if (!chip_in_range) begin
-      chip <= chip - CHIPS_PER_EPOCH;
+      accumulator <= '0;
+    end else if (load_state == LOAD_REDUCE) begin
+      accumulator[44:32] <= chip_corrected;
+    end else if (compute_step == STEP_PLACE) begin
+      accumulator <= 45'({record_chip, record_fraction, 6'd0});
+    end else begin
+      accumulator <= step_sum;
     end
   end
 
@@ -353,12 +320,22 @@ module context_loader #(
   // Context and service buses
   // ----------------------------------------------------------------
 
+  // The record, the code step and the accumulator hold from the send
+  // until the next lane's capture, so the buses are driven from them and
+  // read under the strobes.
   logic             send;
   logic             bus_clk;
   logic [LANES-1:0] load_strobe;
   logic             service_strobe;
-
   logic [LANES-1:0] load_strobe_next;
+
+  assign ctx_carrier_step = 32'(carrier_step);
+  assign ctx_code_delta   = 32'(code_delta);
+  assign ctx_chip         = accumulator[41:32];
+  assign ctx_fraction     = accumulator[31:0];
+  assign ctx_prn          = record_prn;
+  assign svc_tag          = record_tag;
+  assign svc_nf_addr      = {record_prn, carrier_step[25:23]};
 
   assign send = (load_state == LOAD_SEND) & !abort;
 
@@ -377,25 +354,11 @@ module context_loader #(
 
   always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctx_carrier_step <= '0;
-      ctx_code_delta   <= '0;
-      ctx_chip         <= '0;
-      ctx_fraction     <= '0;
-      ctx_prn          <= '0;
-      svc_lane         <= '0;
-      svc_slot         <= '0;
-      svc_tag          <= '0;
-      svc_nf_addr      <= '0;
+      svc_lane <= '0;
+      svc_slot <= '0;
     end else begin
-      ctx_carrier_step <= 32'(carrier_step);
-      ctx_code_delta   <= 32'(code_delta);
-      ctx_chip         <= chip[9:0];
-      ctx_fraction     <= phase[31:0];
-      ctx_prn          <= record_prn;
-      svc_lane         <= lane;
-      svc_slot         <= selected_slot[lane_index];
-      svc_tag          <= record_tag;
-      svc_nf_addr      <= {record_prn, carrier_step[25:23]};
+      svc_lane <= lane;
+      svc_slot <= selected_slot[lane_index];
     end
   end
 

@@ -146,12 +146,17 @@ module dwell_scheduler #(
   logic [8:0] free_slot;
   logic       snapshot_take;
   logic       search_enable;
+  logic       search_first;
   logic [8:0] search_position;
   logic       search_found;
   logic [8:0] search_slot;
   logic       free_searching;
 
-  slot_pool u_slot_pool (
+  logic       occupy_pending;
+
+  slot_pool #(
+    .LANES (LANES)
+  ) u_slot_pool (
     .clk               (scheduler_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -165,11 +170,13 @@ module dwell_scheduler #(
     .free_slot         (free_slot),
     .snapshot_take     (snapshot_take),
     .search_enable     (search_enable),
+    .search_first      (search_first),
     .search_position   (search_position),
     .search_found      (search_found),
     .search_slot       (search_slot),
     .allocated_count   (active_count),
-    .free_searching    (free_searching)
+    .free_searching    (free_searching),
+    .occupy_pending    (occupy_pending)
   );
 
   logic        record_write_request;
@@ -232,6 +239,7 @@ module dwell_scheduler #(
     .snapshot_take    (snapshot_take),
     .load_start       (load_start),
     .search_enable    (search_enable),
+    .search_first     (search_first),
     .search_position  (search_position),
     .search_found     (search_found),
     .search_slot      (search_slot),
@@ -372,7 +380,7 @@ module dwell_scheduler #(
 
   assign scheduler_enable = epoch_marker | epoch_started | selection_due | start_pending
                           | selecting | loading
-                          | record_write_request | clear_request | candidate_end | slot_release | free_searching
+                          | record_write_request | clear_request | candidate_end | slot_release | free_searching | occupy_pending
                           | config_update | config_nf_init | init_running
                           | mem_request | arbiter_active
                           | void_increment | group_dropped;
@@ -437,7 +445,7 @@ module dwell_scheduler #(
 `ifndef SYNTHESIS
   // A closed scheduler gate must hold back no edge that a gate below it
   // or a register that it clocks directly would take.
-  localparam int INNER_GATES = LANES + 52;
+  localparam int INNER_GATES = LANES + 50;
 
   logic [INNER_GATES-1:0] inner_enables;
   logic                   register_change;
@@ -451,13 +459,12 @@ module dwell_scheduler #(
     assign inner_enables[32+lane] = u_selector.g_selected[lane].u_selected_gate.enable;
   end
 
-  assign inner_enables[INNER_GATES-1 -: 20] = {
+  assign inner_enables[INNER_GATES-1 -: 18] = {
     u_slot_pool.u_snapshot_gate.enable, u_slot_pool.u_free_group_gate.enable, u_slot_pool.u_free_slot_gate.enable,
-    u_slot_pool.u_search_gate.enable, u_slot_pool.u_count_gate.enable,
+    u_slot_pool.u_search_gate.enable, u_slot_pool.u_count_gate.enable, u_slot_pool.u_queue_gate.enable,
     u_selector.u_current_gate.enable, u_selector.u_pending_gate.enable, u_selector.u_cut_gate.enable,
-    u_loader.u_factor_gate.enable, u_loader.u_record_gate.enable, u_loader.u_step_terms_gate.enable,
-    u_loader.u_step_sum_gate.enable, u_loader.u_multiply_gate.enable, u_loader.u_phase_gate.enable,
-    u_loader.u_chip_gate.enable, u_loader.u_bus_gate.enable,
+    u_loader.u_factor_gate.enable, u_loader.u_record_gate.enable, u_loader.u_delta_gate.enable,
+    u_loader.u_accumulator_gate.enable, u_loader.u_bus_gate.enable,
     u_noise_floor_init.u_value_gate.enable, u_arbiter.u_ring_data_gate.enable,
     u_void_gate.enable, u_drop_gate.enable
   };
@@ -467,7 +474,7 @@ module dwell_scheduler #(
                             u_selector.select_state_next, u_selector.pointer_next, u_selector.origin_next,
                             u_selector.search_position_next, u_selector.second_pass_next, u_selector.wrapped_next,
                             u_selector.first_pass_took_next, u_selector.last_taken_next, u_selector.selected_count_next,
-                            u_loader.load_state_next, u_loader.lane_next, u_loader.multiply_step_next,
+                            u_loader.load_state_next, u_loader.lane_next, u_loader.compute_step_next,
                             u_loader.load_strobe_next, u_loader.send,
                             u_noise_floor_init.init_state_next, u_noise_floor_init.write_address_next,
                             u_arbiter.llr_bank_delay_next, u_arbiter.record_bank_delay_next,
@@ -477,7 +484,7 @@ module dwell_scheduler #(
                             u_selector.select_state, u_selector.pointer, u_selector.origin,
                             u_selector.search_position, u_selector.second_pass, u_selector.wrapped,
                             u_selector.first_pass_took, u_selector.last_taken, u_selector.selected_count,
-                            u_loader.load_state, u_loader.lane, u_loader.multiply_step,
+                            u_loader.load_state, u_loader.lane, u_loader.compute_step,
                             u_loader.load_strobe, u_loader.service_strobe,
                             u_noise_floor_init.init_state, u_noise_floor_init.write_address,
                             u_arbiter.llr_bank_delay, u_arbiter.record_bank_delay,

@@ -3,7 +3,9 @@
 // Allocated and active slot bits with two-level searches
 // ------------------------------------------------------------------
 
-module slot_pool (
+module slot_pool #(
+  parameter int LANES = 8
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
@@ -17,14 +19,20 @@ module slot_pool (
   output logic [8:0] free_slot,
   input  logic       snapshot_take,
   input  logic       search_enable,
+  input  logic       search_first,
   input  logic [8:0] search_position,
   output logic       search_found,
   output logic [8:0] search_slot,
   output logic [9:0] allocated_count,
-  output logic       free_searching
+  output logic       free_searching,
+  output logic       occupy_pending
 );
 
   localparam int GROUPS = 16;
+
+  // Activations are five cycles apart at the closest and deactivations
+  // come in bursts of at most LANES cycles, one a cycle.
+  localparam int QUEUE = (LANES + 4) / 5;
 
   // Lowest set bit of a group
   function automatic logic [4:0] first_set(input logic [31:0] bits);
@@ -53,27 +61,90 @@ module slot_pool (
   logic [GROUPS-1:0][31:0] allocated;
   logic [GROUPS-1:0][31:0] active;
   logic [GROUPS-1:0][31:0] snapshot;
-  logic [GROUPS-1:0]       snapshot_summary;
+
+  // ----------------------------------------------------------------
+  // Active bits write port
+  // ----------------------------------------------------------------
+
+  // The active bits take one write a cycle. A deactivation is written in
+  // its own cycle, because the snapshot must not hold a candidate whose
+  // verdict was written before it. An activation that meets one waits in
+  // a queue for a cycle without one. The active bits are read only by the
+  // snapshot, which the allocated bits do not depend on.
+  logic [QUEUE-1:0]      queue_valid;
+  logic [QUEUE-1:0][8:0] queue_slot;
+  logic [QUEUE-1:0]      queue_valid_next;
+  logic [QUEUE-1:0][8:0] queue_slot_next;
+  logic                  queue_clk;
+  logic                  active_write;
+  logic [8:0]            active_slot;
+  logic                  queue_placed;
+
+  assign occupy_pending = queue_valid[0];
+  assign active_write   = deactivate | queue_valid[0] | occupy;
+  assign active_slot    = deactivate ? deactivate_slot : queue_valid[0] ? queue_slot[0] : occupy_slot;
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    queue_slot_next  = queue_slot;
+    queue_placed     = 1'b0;
+    if (!deactivate && queue_valid[0]) begin
+      for (int entry = 0; entry < QUEUE - 1; entry++) begin
+        queue_valid_next[entry] = queue_valid[entry+1];
+        queue_slot_next[entry]  = queue_slot[entry+1];
+      end
+      queue_valid_next[QUEUE-1] = 1'b0;
+    end
+    if (occupy && (deactivate || queue_valid[0])) begin
+      for (int entry = 0; entry < QUEUE; entry++) begin
+        if (!queue_valid_next[entry] && !queue_placed) begin
+          queue_valid_next[entry] = 1'b1;
+          queue_slot_next[entry]  = occupy_slot;
+          queue_placed            = 1'b1;
+        end
+      end
+    end
+  end
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (occupy | queue_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_slot  <= '0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      queue_slot  <= queue_slot_next;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Slot bits, gated per group
   // ----------------------------------------------------------------
 
+  // The bits are written as toggles, which take fewer cells than a set
+  // and a clear. An occupy only meets a free slot, a release only an
+  // allocated one and a deactivation only an active one, which the
+  // checks at the end of the module report otherwise.
   logic [31:0] occupy_decode;
   logic [31:0] release_decode;
-  logic [31:0] deactivate_decode;
+  logic [31:0] active_decode;
 
-  assign occupy_decode     = 32'd1 << occupy_slot[4:0];
-  assign release_decode    = 32'd1 << release_slot[4:0];
-  assign deactivate_decode = 32'd1 << deactivate_slot[4:0];
+  assign occupy_decode  = 32'd1 << occupy_slot[4:0];
+  assign release_decode = 32'd1 << release_slot[4:0];
+  assign active_decode  = 32'd1 << active_slot[4:0];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic        occupy_hit;
     logic        release_hit;
-    logic        deactivate_hit;
+    logic        active_hit;
     logic [31:0] occupy_bit;
     logic [31:0] release_bit;
-    logic [31:0] deactivate_bit;
     logic        allocated_clk;
     logic        active_clk;
     logic [31:0] allocated_bits;
@@ -82,12 +153,11 @@ module slot_pool (
     assign allocated[group] = allocated_bits;
     assign active[group]    = active_bits;
 
-    assign occupy_hit     = occupy & (occupy_slot[8:5] == 4'(group));
-    assign release_hit    = free_slot_release & (release_slot[8:5] == 4'(group));
-    assign deactivate_hit = deactivate & (deactivate_slot[8:5] == 4'(group));
-    assign occupy_bit     = occupy_hit ? occupy_decode : 32'd0;
-    assign release_bit    = release_hit ? release_decode : 32'd0;
-    assign deactivate_bit = deactivate_hit ? deactivate_decode : 32'd0;
+    assign occupy_hit  = occupy & (occupy_slot[8:5] == 4'(group));
+    assign release_hit = free_slot_release & (release_slot[8:5] == 4'(group));
+    assign active_hit  = active_write & (active_slot[8:5] == 4'(group));
+    assign occupy_bit  = occupy_hit ? occupy_decode : 32'd0;
+    assign release_bit = release_hit ? release_decode : 32'd0;
 
     clock_gate u_allocated_gate (
       .clk         (clk),
@@ -100,13 +170,13 @@ module slot_pool (
       if (!rst_n) begin
         allocated_bits <= '0;
       end else begin
-        allocated_bits <= (allocated_bits | occupy_bit) & ~release_bit;
+        allocated_bits <= allocated_bits ^ (occupy_bit | release_bit);
       end
     end
 
     clock_gate u_active_gate (
       .clk         (clk),
-      .enable      (occupy_hit | deactivate_hit),
+      .enable      (active_hit),
       .test_enable (scan_en),
       .gated_clk   (active_clk)
     );
@@ -115,7 +185,7 @@ module slot_pool (
       if (!rst_n) begin
         active_bits <= '0;
       end else begin
-        active_bits <= (active_bits | occupy_bit) & ~deactivate_bit;
+        active_bits <= active_bits ^ active_decode;
       end
     end
   end
@@ -132,14 +202,40 @@ module slot_pool (
 
   always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot         <= '0;
-      snapshot_summary <= '0;
+      snapshot <= '0;
     end else begin
       snapshot <= active;
-      for (int group = 0; group < GROUPS; group++) begin
-        snapshot_summary[group] <= |active[group];
+    end
+  end
+
+  // Activation still waiting at the snapshot. Deactivations end three
+  // cycles before the earliest snapshot, so the queue holds at most one
+  // entry then, and none with a queue of two or less.
+  logic [GROUPS-1:0] late_groups;
+  logic [3:0]        late_group;
+  logic [31:0]       late_bits;
+
+  if (QUEUE > 2) begin : g_late
+    logic       late_valid;
+    logic [8:0] late_slot;
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        late_valid <= 1'b0;
+        late_slot  <= 9'd0;
+      end else begin
+        late_valid <= queue_valid[0];
+        late_slot  <= queue_slot[0];
       end
     end
+
+    assign late_group  = late_slot[8:5];
+    assign late_groups = late_valid ? (GROUPS'(1) << late_slot[8:5]) : '0;
+    assign late_bits   = late_valid ? (32'd1 << late_slot[4:0]) : 32'd0;
+  end else begin : g_no_late
+    assign late_group  = 4'd0;
+    assign late_groups = '0;
+    assign late_bits   = 32'd0;
   end
 
   // ----------------------------------------------------------------
@@ -215,22 +311,35 @@ module slot_pool (
   // First snapshot bit at or above the search position
   // ----------------------------------------------------------------
 
-  // The first cycle picks the first nonempty group above the position's
-  // own group. The second looks into the own group above the position
-  // and falls back to that group.
+  // One group selection serves both cycles of a search. The first cycle
+  // reads the position's own group, keeps whether it holds a bit at or
+  // above the position, and registers the group for the second: the own
+  // group if so, else the first nonempty group above it.
   logic [3:0]        position_group;
   logic [GROUPS-1:0] groups_above;
   logic              any_above;
-  logic [3:0]        above_group;
+  logic [3:0]        wait_group;
+  logic              own_found;
+  logic [3:0]        chosen_group;
+  logic [31:0]       chosen_bits;
+  logic [31:0]       position_mask;
+  logic [31:0]       own_bits;
+  logic [31:0]       found_bits;
   logic              search_clk;
 
   assign position_group = search_position[8:5];
+  assign position_mask  = '1 << search_position[4:0];
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      groups_above[group] = snapshot_summary[group] & (4'(group) > position_group);
+      groups_above[group] = ((|snapshot[group]) | late_groups[group]) & (4'(group) > position_group);
     end
   end
+
+  assign chosen_group = search_first ? position_group : wait_group;
+  assign chosen_bits  = snapshot[chosen_group] | ((chosen_group == late_group) ? late_bits : 32'd0);
+  assign own_bits     = chosen_bits & position_mask;
+  assign found_bits   = own_found ? own_bits : chosen_bits;
 
   clock_gate u_search_gate (
     .clk         (clk),
@@ -241,28 +350,17 @@ module slot_pool (
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
-      any_above   <= 1'b0;
-      above_group <= 4'd0;
-    end else begin
-      any_above   <= |groups_above;
-      above_group <= first_group(groups_above);
-    end
-  end
-
-  logic [31:0] own_bits;
-
-  assign own_bits = snapshot[position_group] & ('1 << search_position[4:0]);
-
-  always_ff @(posedge search_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      any_above    <= 1'b0;
+      wait_group   <= 4'd0;
+      own_found    <= 1'b0;
       search_found <= 1'b0;
       search_slot  <= 9'd0;
-    end else if (|own_bits) begin
-      search_found <= 1'b1;
-      search_slot  <= {position_group, first_set(own_bits)};
     end else begin
-      search_found <= any_above;
-      search_slot  <= {above_group, first_set(snapshot[above_group])};
+      any_above    <= |groups_above;
+      wait_group   <= !search_first ? wait_group : (|own_bits) ? position_group : first_group(groups_above);
+      own_found    <= search_first ? (|own_bits) : own_found;
+      search_found <= own_found | any_above;
+      search_slot  <= {chosen_group, first_set(found_bits)};
     end
   end
 
@@ -288,5 +386,36 @@ module slot_pool (
       allocated_count <= allocated_count - 10'd1;
     end
   end
+
+  // ----------------------------------------------------------------
+  // Toggle and queue checks
+  // ----------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  localparam int LATE_ENTRIES = (QUEUE > 2) ? 1 : 0;
+
+  always @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      if (occupy && allocated[occupy_slot[8:5]][occupy_slot[4:0]]) begin
+        $error("slot pool: occupy of slot %0d, which is allocated", occupy_slot);
+      end
+      if (free_slot_release && !allocated[release_slot[8:5]][release_slot[4:0]]) begin
+        $error("slot pool: release of slot %0d, which is free", release_slot);
+      end
+      if (deactivate && !active[deactivate_slot[8:5]][deactivate_slot[4:0]]) begin
+        $error("slot pool: deactivation of slot %0d, which is not active", deactivate_slot);
+      end
+      if (!deactivate && active_write && active[active_slot[8:5]][active_slot[4:0]]) begin
+        $error("slot pool: activation of slot %0d, which is active", active_slot);
+      end
+      if (occupy && (deactivate || queue_valid[0]) && !queue_placed) begin
+        $error("slot pool: activation queue overflow");
+      end
+      if (snapshot_take && queue_valid[LATE_ENTRIES]) begin
+        $error("slot pool: activations still waiting at the snapshot");
+      end
+    end
+  end
+`endif
 
 endmodule

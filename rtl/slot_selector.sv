@@ -17,6 +17,7 @@ module slot_selector #(
   output logic                  snapshot_take,
   output logic                  load_start,
   output logic                  search_enable,
+  output logic                  search_first,
   output logic [8:0]            search_position,
   input  logic                  search_found,
   input  logic [8:0]            search_slot,
@@ -45,7 +46,8 @@ module slot_selector #(
   logic          launch_cut;
   logic          pass_done;
 
-  assign search_enable = (select_state == SELECT_ISSUE) | (select_state == SELECT_WAIT);
+  assign search_first  = (select_state == SELECT_ISSUE);
+  assign search_enable = search_first | (select_state == SELECT_WAIT);
   assign selecting     = (select_state != SELECT_IDLE);
 
   // ----------------------------------------------------------------
