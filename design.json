@@ -78,10 +78,10 @@
     "plusargs": [
       "+test=workload",
       "+test=idle +then=cuts_early:offers_any:cuts_release:idle_search:idle_llr_words",
-      "+test=two_lanes +then=cuts_selection:ring_marker_a:ring_marker_b",
+      "+test=two_lanes +then=cuts_selection:ring_marker_a:ring_marker_b:slots_verdicts",
       "+test=noise_floor +then=ring_marker_c:ring_marker_d:ring_marker_e:ring_init_write_a:ring_init_write_b",
       "+test=backpressure +then=races:pool_full:ring_marker_f:ring_marker_g:ring_marker_h:idle_verdicts",
-      "+test=epochs +then=round_robin:ring_halt_a:ring_halt_b:slots_search",
+      "+test=epochs +then=round_robin:ring_halt_a:ring_halt_b:slots_search:slots_shown",
       "+test=config +then=cuts_loading:ring_halt_c:ring_halt_d",
       "+test=slots +then=ring_halt_e:ring_mem_busy:ring_mem_error",
       "+test=ring +then=ring_any:ring_restart:ring_mem_halt:ring_queued:idle_commands",
