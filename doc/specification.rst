@@ -864,7 +864,7 @@ Gate               Level  Enable                                              Si
 Lane gate (8)      1      ``ctx_load``, ``shadow_loaded``, ``lane_running``,  12 gates, 15 registers
                           ``lane_active``, marker or close on the sample
                           bus, ``chain_shift``, the eleven stage flags
-Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         43 gates, 124 registers
+Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         51 gates, 116 registers
                           (``marker_cycle`` = 40), ``svc_load``, ``state``
                           closing or processing, ``cut_pending``, the five
                           stage valid bits, ``prefetch_pending``, the three

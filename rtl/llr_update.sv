@@ -97,14 +97,25 @@ module llr_update #(
   // Y at prefetch and LLR sum
   // ----------------------------------------------------------------
 
+  // One adder forms Y = (LLR << 8) - K2 * N in a prefetch cycle and
+  // Y + K1 * P in a product cycle, which never meet.
   logic signed [49:0] product_high;
   logic signed [49:0] product_low;
+  logic signed [49:0] product_term;
   logic signed [49:0] stored_llr;
+  logic signed [49:0] sum_base;
+  logic signed [49:0] sum_addend;
+  logic signed [49:0] sum_total;
 
-  assign product_high   = signed'({2'b00, partial_high, 16'h0000});
-  assign product_low    = signed'({18'h00000, partial_low});
-  assign stored_llr     = signed'({{10{prefetch_word[31]}}, prefetch_word[31:0], 8'h00});
-  assign prefetch_y     = stored_llr - product_high - product_low;
+  assign product_high = signed'({2'b00, partial_high, 16'h0000});
+  assign product_low  = signed'({18'h00000, partial_low});
+  assign product_term = product_high + product_low;
+  assign stored_llr   = signed'({{10{prefetch_word[31]}}, prefetch_word[31:0], 8'h00});
+  assign sum_base     = prefetch_done ? stored_llr : product_y;
+  assign sum_addend   = prefetch_done ? ~product_term : product_term;
+  assign sum_total    = sum_base + sum_addend + 50'(prefetch_done);
+
+  assign prefetch_y     = sum_total;
   assign prefetch_count = prefetch_word[47:32];
 
   logic               sum_clk;
@@ -123,7 +134,7 @@ module llr_update #(
       sum_shifted <= '0;
     end else begin
       sum_lane    <= product_lane;
-      sum_shifted <= 42'((product_y + product_high + product_low) >>> 8);
+      sum_shifted <= 42'(sum_total >>> 8);
     end
   end
 

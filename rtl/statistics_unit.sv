@@ -142,6 +142,10 @@ module statistics_unit #(
   logic [15:0] current_dwell;
   logic        current_void;
 
+  // The discard flags of the next entries move with the transfer
+  logic [LANES-1:0] next_discard;
+  logic [LANES-1:0] current_discard;
+
   clock_gate u_current_gate (
     .clk         (statistics_clk),
     .enable      (transfer),
@@ -151,19 +155,21 @@ module statistics_unit #(
 
   always_ff @(posedge current_clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_shift <= '0;
-      current_k1    <= '0;
-      current_upper <= '0;
-      current_lower <= '0;
-      current_dwell <= '0;
-      current_void  <= 1'b0;
+      current_shift   <= '0;
+      current_k1      <= '0;
+      current_upper   <= '0;
+      current_lower   <= '0;
+      current_dwell   <= '0;
+      current_void    <= 1'b0;
+      current_discard <= '0;
     end else begin
-      current_shift <= running_shift;
-      current_k1    <= running_k1;
-      current_upper <= running_upper;
-      current_lower <= running_lower;
-      current_dwell <= running_dwell;
-      current_void  <= running_void;
+      current_shift   <= running_shift;
+      current_k1      <= running_k1;
+      current_upper   <= running_upper;
+      current_lower   <= running_lower;
+      current_dwell   <= running_dwell;
+      current_void    <= running_void;
+      current_discard <= next_discard;
     end
   end
 
@@ -174,10 +180,8 @@ module statistics_unit #(
   // next_* entries are filled by the loader for the following epoch.
   // current_* entries are the epoch that runs, then is processed.
   logic [LANES-1:0] next_valid;
-  logic [LANES-1:0] next_discard;
   logic [LANES-1:0] next_release;
   logic [LANES-1:0] current_valid;
-  logic [LANES-1:0] current_discard;
   logic [LANES-1:0] current_release;
   logic [LANES-1:0] prefetch_pending;
   logic [LANES-1:0] cut_started;
@@ -317,13 +321,11 @@ module statistics_unit #(
   logic [49:0] product_y;
   logic [15:0] sum_count;
   logic [11:0] sum_tag;
-  logic [8:0]  sum_slot;
 
   always_comb begin
     product_y = '0;
     sum_count = '0;
     sum_tag   = '0;
-    sum_slot  = '0;
     for (int i = 0; i < LANES; i++) begin
       if (product_lane == INDEX_WIDTH'(i)) begin
         product_y = current_y[i];
@@ -331,7 +333,6 @@ module statistics_unit #(
       if (sum_lane == INDEX_WIDTH'(i)) begin
         sum_count = current_count[i];
         sum_tag   = current_tag[i];
-        sum_slot  = current_slot[i];
       end
     end
   end
@@ -386,13 +387,19 @@ module statistics_unit #(
   logic [31:0]      floor_updated;
   logic [LANES-1:0] floor_match;
 
+  // One entry select for the power stage and the prefetch address
+  logic [LANES-1:0] entry_pick;
+
   always_comb begin
     floor_selected = '0;
     entry_selected = '0;
     for (int i = 0; i < LANES; i++) begin
+      entry_pick[i] = power_valid ? (power_lane == INDEX_WIDTH'(i)) : prefetch_select[i];
       if (power_lane == INDEX_WIDTH'(i)) begin
         floor_selected = current_floor[i];
-        entry_selected = current_nf_addr[i];
+      end
+      if (entry_pick[i]) begin
+        entry_selected = entry_selected | current_nf_addr[i];
       end
     end
   end
@@ -477,7 +484,6 @@ module statistics_unit #(
   logic [LANES-1:0] next_discard_new;
   logic [LANES-1:0] next_release_new;
   logic [LANES-1:0] current_valid_new;
-  logic [LANES-1:0] current_discard_new;
   logic [LANES-1:0] current_release_new;
   logic [5:0]       void_added;
   logic [5:0]       void_pending_new;
@@ -499,7 +505,6 @@ module statistics_unit #(
     next_discard_new    = next_discard;
     next_release_new    = next_release & ~release_next_clear;
     current_valid_new   = current_valid & ~position_select;
-    current_discard_new = current_discard;
     current_release_new = current_release & ~release_current_clear;
 
     // Positions leaving the chain
@@ -534,7 +539,6 @@ module statistics_unit #(
       next_release_new    = next_release_new | current_release_new;
       current_release_new = next_valid & next_discard & ~start_mask;
       current_valid_new   = next_valid & start_mask;
-      current_discard_new = next_discard;
       next_valid_new      = '0;
     end
 
@@ -572,7 +576,6 @@ module statistics_unit #(
       next_discard    <= '0;
       next_release    <= '0;
       current_valid   <= '0;
-      current_discard <= '0;
       current_release <= '0;
       void_pending    <= '0;
       slot_release    <= 1'b0;
@@ -581,7 +584,6 @@ module statistics_unit #(
       next_discard    <= next_discard_new;
       next_release    <= next_release_new;
       current_valid   <= current_valid_new;
-      current_discard <= current_discard_new;
       current_release <= current_release_new;
       void_pending    <= void_pending_new;
       slot_release    <= slot_release_new;
@@ -672,8 +674,6 @@ module statistics_unit #(
   logic             port_busy;
   logic             prefetch_issue;
   logic [LANES-1:0] prefetch_select;
-  logic [8:0]       prefetch_slot;
-  logic [7:0]       prefetch_entry;
 
   logic [LANES-1:0] prefetch_pending_new;
 
@@ -683,17 +683,6 @@ module statistics_unit #(
 
   assign prefetch_pending_new = transfer ? (next_valid & start_mask & ~next_discard & {LANES{~running_void}})
                                          : (prefetch_pending & ~prefetch_select);
-
-  always_comb begin
-    prefetch_slot  = '0;
-    prefetch_entry = '0;
-    for (int i = 0; i < LANES; i++) begin
-      if (prefetch_select[i]) begin
-        prefetch_slot  = prefetch_slot | current_slot[i];
-        prefetch_entry = prefetch_entry | current_nf_addr[i];
-      end
-    end
-  end
 
   always_ff @(posedge statistics_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -740,6 +729,20 @@ module statistics_unit #(
     end
   end
 
+  // One slot select for both kinds of LLR access
+  logic [LANES-1:0] slot_pick;
+  logic [8:0]       port_slot;
+
+  always_comb begin
+    port_slot = '0;
+    for (int i = 0; i < LANES; i++) begin
+      slot_pick[i] = sum_valid ? (sum_lane == INDEX_WIDTH'(i)) : prefetch_select[i];
+      if (slot_pick[i]) begin
+        port_slot = port_slot | current_slot[i];
+      end
+    end
+  end
+
   logic llr_port_clk;
   logic nf_port_clk;
 
@@ -754,7 +757,7 @@ module statistics_unit #(
     if (!rst_n) begin
       llr_slot <= '0;
     end else begin
-      llr_slot <= sum_valid ? sum_slot : prefetch_slot;
+      llr_slot <= port_slot;
     end
   end
 
@@ -770,7 +773,7 @@ module statistics_unit #(
       nf_address    <= '0;
       nf_write_data <= '0;
     end else begin
-      nf_address    <= power_valid ? entry_selected : prefetch_entry;
+      nf_address    <= entry_selected;
       nf_write_data <= floor_updated;
     end
   end
@@ -781,6 +784,7 @@ module statistics_unit #(
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic        next_clk;
+    logic        service_clk;
     logic        identity_clk;
     logic        floor_clk;
     logic        word_clk;
@@ -799,7 +803,7 @@ module statistics_unit #(
     assign floor_write = (prefetch_data_valid & prefetch_data_lane[i]) | floor_match[i];
     assign word_write  = prefetch_done & prefetch_done_lane[i];
 
-    // Next entry, also parking a released slot after the transfer
+    // Next entry, the slot also parking a released slot after the transfer
     clock_gate u_next_gate (
       .clk         (statistics_clk),
       .enable      (svc_select[i] | release_moved[i]),
@@ -809,15 +813,28 @@ module statistics_unit #(
 
     always_ff @(posedge next_clk or negedge rst_n) begin
       if (!rst_n) begin
-        next_slot_register    <= '0;
-        next_tag_register     <= '0;
-        next_nf_addr_register <= '0;
+        next_slot_register <= '0;
       end else if (svc_select[i]) begin
-        next_slot_register    <= svc_slot;
-        next_tag_register     <= svc_tag;
-        next_nf_addr_register <= svc_nf_addr;
+        next_slot_register <= svc_slot;
       end else begin
         next_slot_register <= slot_register;
+      end
+    end
+
+    clock_gate u_service_gate (
+      .clk         (statistics_clk),
+      .enable      (svc_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (service_clk)
+    );
+
+    always_ff @(posedge service_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_tag_register     <= '0;
+        next_nf_addr_register <= '0;
+      end else begin
+        next_tag_register     <= svc_tag;
+        next_nf_addr_register <= svc_nf_addr;
       end
     end
 
@@ -899,9 +916,9 @@ module statistics_unit #(
 `ifndef SYNTHESIS
   // A closed unit gate must hold back no edge that a gate below it or a
   // register that it clocks directly would take.
-  localparam int REGISTER_BITS = 12 * LANES + INDEX_WIDTH + 25;
+  localparam int REGISTER_BITS = 11 * LANES + INDEX_WIDTH + 25;
 
-  logic [4*LANES+10:0]      inner_enables;
+  logic [5*LANES+10:0]      inner_enables;
   logic [REGISTER_BITS-1:0] register_state;
   logic [REGISTER_BITS-1:0] register_next;
 
@@ -912,12 +929,13 @@ module statistics_unit #(
                                 u_llr_update.u_sum_gate.enable, u_llr_update.u_verdict_gate.enable};
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_check
-    assign inner_enables[11+4*i +: 4] = {g_lane[i].u_next_gate.enable, g_lane[i].u_identity_gate.enable,
-                                         g_lane[i].u_floor_gate.enable, g_lane[i].u_word_gate.enable};
+    assign inner_enables[11+5*i +: 5] = {g_lane[i].u_next_gate.enable, g_lane[i].u_service_gate.enable,
+                                         g_lane[i].u_identity_gate.enable, g_lane[i].u_floor_gate.enable,
+                                         g_lane[i].u_word_gate.enable};
   end
 
   assign register_state = {next_valid, next_discard, next_release,
-                           current_valid, current_discard, current_release,
+                           current_valid, current_release,
                            void_pending, slot_release, state, close_wait, position,
                            next_started, cut_pending, cut_started, prefetch_pending,
                            prefetch_request_valid, prefetch_wait_valid, prefetch_data_valid,
@@ -926,7 +944,7 @@ module statistics_unit #(
                            operand_valid, power_valid, product_valid, sum_valid, verdict_valid, prefetch_done};
 
   assign register_next = {next_valid_new, next_discard_new, next_release_new,
-                          current_valid_new, current_discard_new, current_release_new,
+                          current_valid_new, current_release_new,
                           void_pending_new, slot_release_new, state_new, close_wait_new, position_new,
                           next_started_new, cut_pending_new, cut_started_new, prefetch_pending_new,
                           prefetch_issue, prefetch_request_valid, prefetch_wait_valid,
