@@ -242,6 +242,11 @@ With ``sh = 8`` the operands are the accumulators' top 16 bits. A
 smaller shift keeps the operands above the truncation, so the noise
 floor follows the real noise power. P and Pn are 32-bit unsigned.
 
+An accumulator is at most 49,104 in magnitude (1,023 groups of at most
+48), so bits 23 to 17 of each accumulator in a result word equal its
+bit 16, and only ``sh = 0`` can saturate. The statistics unit relies on
+this bound, and the RTL checks it in simulation on every admitted word.
+
 5.2 Noise floor and LLR
 -----------------------
 

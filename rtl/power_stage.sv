@@ -20,25 +20,19 @@ module power_stage #(
   output logic [31:0]            noise_power
 );
 
-  // The shift is at most 8, so amount[3] stands for exactly 8. The
-  // shifted value fits in 16 bits when accumulator bits 23 down to
-  // 15 + amount all equal the sign.
+  // Every admitted accumulator lies within 17 bits, so only an
+  // unshifted value can saturate.
   function automatic logic signed [15:0] scale(
     input logic signed [23:0] accumulator,
     input logic [3:0]         amount
   );
-    logic signed [23:0] shifted;
-    logic [7:0]         agree;
-    logic               fits;
-    shifted = amount[3] ? (accumulator >>> 8) : (accumulator >>> amount[2:0]);
-    agree[7] = (accumulator[22] == accumulator[23]);
-    for (int i = 6; i >= 0; i--) begin
-      agree[i] = agree[i+1] & (accumulator[15+i] == accumulator[23]);
-    end
-    fits = amount[3] | agree[amount[2:0]];
-    if (fits) begin
+    logic signed [16:0] bounded;
+    logic signed [16:0] shifted;
+    bounded = accumulator[16:0];
+    shifted = bounded >>> amount;
+    if ((amount != 4'd0) || (accumulator[16] == accumulator[15])) begin
       scale = shifted[15:0];
-    end else if (accumulator[23]) begin
+    end else if (accumulator[16]) begin
       scale = 16'sh8000;
     end else begin
       scale = 16'sh7FFF;

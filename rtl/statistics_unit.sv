@@ -952,6 +952,19 @@ module statistics_unit #(
                           llr_request_new, nf_request_new,
                           admit, operand_valid, power_valid, product_valid, sum_valid, prefetch_data_valid};
 
+  // The scale stage relies on every admitted accumulator lying within
+  // 17 bits, which a full epoch of 1,023 groups cannot exceed.
+  always @(posedge clk) begin
+    if (rst_n && !scan_en && admit) begin
+      for (int k = 0; k < 4; k++) begin
+        if (chain_data[24*k+16 +: 8] != {8{chain_data[24*k+16]}}) begin
+          $error("statistics unit: admitted accumulator %0d of lane %0d is %h, beyond 17 bits",
+                 k, position, chain_data[24*k +: 24]);
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && !scan_en && !statistics_enable) begin
       if (inner_enables != '0) begin
