@@ -49,7 +49,11 @@ infinity (floor division by a power of two). ``sat16`` and ``sat32``
 clamp a signed value to the range of a 16-bit or 32-bit two's
 complement number. Additions on NCO registers wrap modulo 2^32.
 Accumulators are 24-bit two's complement and wrap modulo 2^24 (an
-epoch sum stays below 2^17, so they never wrap in practice).
+epoch sum stays below 2^17, so they never wrap in practice). An epoch
+adds at most 1,023 group sums of at most 48 in magnitude, so every
+accumulator value lies within +-49,104. The lanes therefore store 17
+bits of each accumulator and of each result chain word, and extend the
+sign to 24 bits at the chain output.
 
 3. Sample stream
 ================

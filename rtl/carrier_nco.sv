@@ -7,61 +7,50 @@ module carrier_nco (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
-  input  logic            start,
+  input  logic            load,
   input  logic            advance,
   input  logic [25:0]     shadow_step,
-  input  logic [27:0]     shadow_step_triple,
   output logic [3:0][4:0] table_index
 );
 
-  logic [25:0]       step;
-  logic [27:0]       step_triple;
-  logic [25:0]       step_now;
-  logic [27:0]       step_triple_now;
-  logic [31:0]       phase;
-  logic [31:0]       phase_now;
-  logic [3:0][31:0]  sample_offset;
-  logic              context_clock;
-  logic              phase_clock;
+  logic [25:0] step;
+  logic [31:0] step_wide;
+  logic [31:0] phase;
+  logic        context_clock;
+  logic        phase_clock;
 
-  // running steps
+  // running step
   clock_gate context_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (context_clock)
   );
 
   always_ff @(posedge context_clock or negedge rst_n) begin
     if (!rst_n) begin
-      step        <= '0;
-      step_triple <= '0;
+      step <= '0;
     end else begin
-      step        <= shadow_step;
-      step_triple <= shadow_step_triple;
+      step <= shadow_step;
     end
   end
 
-  // The first group of a service reads the shadow context directly,
-  // because the running steps are loaded only at the end of that cycle.
-  assign step_now        = start ? shadow_step : step;
-  assign step_triple_now = start ? shadow_step_triple : step_triple;
-  assign phase_now       = start ? '0 : phase;
+  assign step_wide = 32'(signed'(step));
 
   // sample phases
-  assign sample_offset[0] = '0;
-  assign sample_offset[1] = 32'(signed'(step_now));
-  assign sample_offset[2] = 32'(signed'({step_now, 1'b0}));
-  assign sample_offset[3] = 32'(signed'(step_triple_now));
-
-  for (genvar k = 0; k < 4; k++) begin : samples
-    assign table_index[k] = 5'((phase_now + sample_offset[k]) >> 27);
-  end
+  // The phase register holds the phase of sample 1, so the four samples
+  // lie at -1, 0, +1 and +2 steps from it and no triple step is needed.
+  assign table_index[0] = 5'((phase - step_wide) >> 27);
+  assign table_index[1] = phase[31:27];
+  assign table_index[2] = 5'((phase + step_wide) >> 27);
+  assign table_index[3] = 5'((phase + {step_wide[30:0], 1'b0}) >> 27);
 
   // phase update
+  // The load in the marker cycle takes priority over the advance of the
+  // previous service's last group, which is never used again.
   clock_gate phase_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance | load),
     .test_enable (scan_en),
     .gated_clk   (phase_clock)
   );
@@ -69,8 +58,10 @@ module carrier_nco (
   always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+    end else if (load) begin
+      phase <= 32'(signed'(shadow_step));
     end else begin
-      phase <= phase_now + 32'(signed'({step_now, 2'b00}));
+      phase <= phase + {step_wide[29:0], 2'b00};
     end
   end
 

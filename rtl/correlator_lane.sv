@@ -24,7 +24,10 @@ module correlator_lane (
   output logic        lane_running,
   input  logic        chain_shift,
   input  logic        chain_in_valid,
+  // Words arrive sign-extended from 17 bits, so the upper bits are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [95:0] chain_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        chain_out_valid,
   output logic [95:0] chain_out
 );
@@ -35,11 +38,13 @@ module correlator_lane (
 
   logic marker_group;
   logic close_group;
+  logic start_group;
   logic take_group;
   logic shadow_loaded;
 
   assign marker_group = bus_valid & bus_marker;
   assign close_group  = bus_valid & bus_close;
+  assign start_group  = marker_group & start;
   assign take_group   = bus_valid & (bus_marker ? start : lane_running);
 
   // stage flags
@@ -115,7 +120,7 @@ module correlator_lane (
       served_result <= 1'b0;
     end else begin
       valid_input   <= take_group;
-      start_input   <= marker_group & start;
+      start_input   <= start_group;
       close_input   <= close_group;
       valid_mix     <= valid_input;
       start_mix     <= start_input;
@@ -133,13 +138,11 @@ module correlator_lane (
   // ------------------------------------------------------------------
 
   logic [25:0] shadow_step;
-  logic [27:0] shadow_step_triple;
   logic [15:0] shadow_delta;
-  logic [17:0] shadow_delta_triple;
   logic [31:0] shadow_fraction;
   logic [10:1] shadow_g1;
   logic [10:1] shadow_g2;
-  logic [10:1] shadow_prn_mask;
+  logic [4:0]  shadow_prn;
 
   lane_context shadow (
     .clk            (lane_clock),
@@ -155,13 +158,11 @@ module correlator_lane (
     .loaded         (shadow_loaded),
     .ready          (shadow_ready),
     .step           (shadow_step),
-    .step_triple    (shadow_step_triple),
     .delta          (shadow_delta),
-    .delta_triple   (shadow_delta_triple),
     .start_fraction (shadow_fraction),
     .g1             (shadow_g1),
     .g2             (shadow_g2),
-    .prn_mask       (shadow_prn_mask)
+    .prn_number     (shadow_prn)
   );
 
   // ------------------------------------------------------------------
@@ -194,36 +195,42 @@ module correlator_lane (
   // NCOs
   // ------------------------------------------------------------------
 
+  // The live context is loaded from the shadow in the marker cycle, so
+  // the first group of a service reads registers only.
   logic [3:0][4:0] table_index;
-  logic [3:0]      prn_chips;
-  logic [3:0]      noise_chips;
+  logic [3:1]      next_chip;
+  logic            prn_this;
+  logic            prn_next;
+  logic            noise_this;
+  logic            noise_next;
 
   carrier_nco carrier (
-    .clk                (lane_clock),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .start              (start_input),
-    .advance            (valid_input),
-    .shadow_step        (shadow_step),
-    .shadow_step_triple (shadow_step_triple),
-    .table_index        (table_index)
+    .clk         (lane_clock),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load        (start_group),
+    .advance     (valid_input),
+    .shadow_step (shadow_step),
+    .table_index (table_index)
   );
 
   code_nco code (
-    .clk                 (lane_clock),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .start               (start_input),
-    .advance             (valid_input),
-    .shadow_delta        (shadow_delta),
-    .shadow_delta_triple (shadow_delta_triple),
-    .shadow_fraction     (shadow_fraction),
-    .shadow_g1           (shadow_g1),
-    .shadow_g2           (shadow_g2),
-    .shadow_prn_mask     (shadow_prn_mask),
-    .noise_code          (noise_code_input),
-    .prn_chips           (prn_chips),
-    .noise_chips         (noise_chips)
+    .clk             (lane_clock),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .load            (start_group),
+    .advance         (valid_input),
+    .shadow_delta    (shadow_delta),
+    .shadow_fraction (shadow_fraction),
+    .shadow_g1       (shadow_g1),
+    .shadow_g2       (shadow_g2),
+    .shadow_prn      (shadow_prn),
+    .noise_code      (noise_code_input),
+    .next_chip       (next_chip),
+    .prn_this        (prn_this),
+    .prn_next        (prn_next),
+    .noise_this      (noise_this),
+    .noise_next      (noise_next)
   );
 
   // ------------------------------------------------------------------
@@ -234,8 +241,9 @@ module correlator_lane (
   logic [3:0][4:0] mixed_quadrature;
   logic [3:0][4:0] mix_in_phase;
   logic [3:0][4:0] mix_quadrature;
-  logic [3:0]      mix_prn_chips;
-  logic [3:0]      mix_noise_chips;
+  logic [3:1]      mix_next_chip;
+  logic [1:0]      mix_prn_chips;
+  logic [1:0]      mix_noise_chips;
   logic            mix_clock;
 
   for (genvar k = 0; k < 4; k++) begin : samples
@@ -258,13 +266,15 @@ module correlator_lane (
     if (!rst_n) begin
       mix_in_phase    <= '0;
       mix_quadrature  <= '0;
+      mix_next_chip   <= '0;
       mix_prn_chips   <= '0;
       mix_noise_chips <= '0;
     end else begin
       mix_in_phase    <= mixed_in_phase;
       mix_quadrature  <= mixed_quadrature;
-      mix_prn_chips   <= prn_chips;
-      mix_noise_chips <= noise_chips;
+      mix_next_chip   <= next_chip;
+      mix_prn_chips   <= {prn_next, prn_this};
+      mix_noise_chips <= {noise_next, noise_this};
     end
   end
 
@@ -272,37 +282,56 @@ module correlator_lane (
   // Code wipe-off and group sums
   // ------------------------------------------------------------------
 
-  logic [6:0] prompt_in_phase_next;
-  logic [6:0] prompt_quadrature_next;
-  logic [6:0] noise_in_phase_next;
-  logic [6:0] noise_quadrature_next;
+  // The chip offsets grow with the sample index, so a group is a run of
+  // samples on chip n followed by a run on chip n+1. Its despread sum is
+  // the group total when both chips agree and the first run less the
+  // second otherwise, with the sign of chip n. Both codes share the runs.
+  logic [1:0][3:0][4:0] mix_values;
+  logic [1:0][6:0]      prompt_group;
+  logic [1:0][6:0]      noise_group;
+  logic                 prompt_split;
+  logic                 noise_split;
+
+  assign mix_values   = {mix_in_phase, mix_quadrature};
+  assign prompt_split = mix_prn_chips[0] ^ mix_prn_chips[1];
+  assign noise_split  = mix_noise_chips[0] ^ mix_noise_chips[1];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : axes
+    logic [6:0] two_samples;
+    logic [6:0] three_samples;
+    logic [6:0] total;
+    logic [6:0] first_run;
+    logic [6:0] difference;
+
+    assign two_samples   = 7'(signed'(mix_values[axis][0])) + 7'(signed'(mix_values[axis][1]));
+    assign three_samples = two_samples + 7'(signed'(mix_values[axis][2]));
+    assign total         = three_samples + 7'(signed'(mix_values[axis][3]));
+
+    always_comb begin
+      if (mix_next_chip[1]) begin
+        first_run = 7'(signed'(mix_values[axis][0]));
+      end else if (mix_next_chip[2]) begin
+        first_run = two_samples;
+      end else if (mix_next_chip[3]) begin
+        first_run = three_samples;
+      end else begin
+        first_run = total;
+      end
+    end
+
+    assign difference = first_run + first_run - total;
+
+    assign prompt_group[axis] = prompt_split ? difference : total;
+    assign noise_group[axis]  = noise_split ? difference : total;
+  end
+
   logic [6:0] prompt_in_phase_sum;
   logic [6:0] prompt_quadrature_sum;
   logic [6:0] noise_in_phase_sum;
   logic [6:0] noise_quadrature_sum;
+  logic       prompt_negate;
+  logic       noise_negate;
   logic       sum_clock;
-
-  // Chip value 1 negates the sample.
-  function automatic logic [6:0] despread(
-    input logic [3:0]      chips,
-    input logic [3:0][4:0] values
-  );
-    logic [6:0] total;
-    total = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (chips[k]) begin
-        total = total - 7'(signed'(values[k]));
-      end else begin
-        total = total + 7'(signed'(values[k]));
-      end
-    end
-    return total;
-  endfunction
-
-  assign prompt_in_phase_next   = despread(mix_prn_chips, mix_in_phase);
-  assign prompt_quadrature_next = despread(mix_prn_chips, mix_quadrature);
-  assign noise_in_phase_next    = despread(mix_noise_chips, mix_in_phase);
-  assign noise_quadrature_next  = despread(mix_noise_chips, mix_quadrature);
 
   clock_gate sum_gate (
     .clk         (lane_clock),
@@ -317,11 +346,15 @@ module correlator_lane (
       prompt_quadrature_sum <= '0;
       noise_in_phase_sum    <= '0;
       noise_quadrature_sum  <= '0;
+      prompt_negate         <= 1'b0;
+      noise_negate          <= 1'b0;
     end else begin
-      prompt_in_phase_sum   <= prompt_in_phase_next;
-      prompt_quadrature_sum <= prompt_quadrature_next;
-      noise_in_phase_sum    <= noise_in_phase_next;
-      noise_quadrature_sum  <= noise_quadrature_next;
+      prompt_in_phase_sum   <= prompt_group[1];
+      prompt_quadrature_sum <= prompt_group[0];
+      noise_in_phase_sum    <= noise_group[1];
+      noise_quadrature_sum  <= noise_group[0];
+      prompt_negate         <= mix_prn_chips[0];
+      noise_negate          <= mix_noise_chips[0];
     end
   end
 
@@ -329,10 +362,10 @@ module correlator_lane (
   // Accumulators
   // ------------------------------------------------------------------
 
-  logic [23:0] prompt_in_phase;
-  logic [23:0] prompt_quadrature;
-  logic [23:0] noise_in_phase;
-  logic [23:0] noise_quadrature;
+  logic [16:0] prompt_in_phase;
+  logic [16:0] prompt_quadrature;
+  logic [16:0] noise_in_phase;
+  logic [16:0] noise_quadrature;
 
   lane_accumulator prompt (
     .clk            (lane_clock),
@@ -340,6 +373,7 @@ module correlator_lane (
     .scan_en        (scan_en),
     .accumulate     (valid_sum),
     .restart        (start_sum),
+    .negate         (prompt_negate),
     .in_phase_sum   (prompt_in_phase_sum),
     .quadrature_sum (prompt_quadrature_sum),
     .in_phase       (prompt_in_phase),
@@ -352,6 +386,7 @@ module correlator_lane (
     .scan_en        (scan_en),
     .accumulate     (valid_sum),
     .restart        (start_sum),
+    .negate         (noise_negate),
     .in_phase_sum   (noise_in_phase_sum),
     .quadrature_sum (noise_quadrature_sum),
     .in_phase       (noise_in_phase),
@@ -373,17 +408,25 @@ module correlator_lane (
     .gated_clk   (chain_clock)
   );
 
+  // Each word is held in the 17 bits that an accumulator stores and is
+  // sign-extended to 24 bits on the way out.
+  logic [3:0][16:0] chain_result;
+
   always_ff @(posedge chain_clock or negedge rst_n) begin
     if (!rst_n) begin
       chain_out_valid <= 1'b0;
-      chain_out       <= '0;
+      chain_result    <= '0;
     end else if (close_result) begin
       chain_out_valid <= served_result;
-      chain_out       <= {prompt_in_phase, prompt_quadrature, noise_in_phase, noise_quadrature};
+      chain_result    <= {prompt_in_phase, prompt_quadrature, noise_in_phase, noise_quadrature};
     end else begin
       chain_out_valid <= chain_in_valid;
-      chain_out       <= chain_in;
+      chain_result    <= {chain_in[88:72], chain_in[64:48], chain_in[40:24], chain_in[16:0]};
     end
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : chain_words
+    assign chain_out[24*word+23:24*word] = 24'(signed'(chain_result[word]));
   end
 
   // ------------------------------------------------------------------

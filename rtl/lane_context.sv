@@ -21,13 +21,11 @@ module lane_context (
   output logic        loaded,
   output logic        ready,
   output logic [25:0] step,
-  output logic [27:0] step_triple,
   output logic [15:0] delta,
-  output logic [17:0] delta_triple,
   output logic [31:0] start_fraction,
   output logic [10:1] g1,
   output logic [10:1] g2,
-  output logic [10:1] prn_mask
+  output logic [4:0]  prn_number
 );
 
   logic              accept;
@@ -35,7 +33,6 @@ module lane_context (
   logic [9:0]        remaining;
   logic [4:1][10:1]  g1_ahead;
   logic [4:1][10:1]  g2_ahead;
-  logic [10:1]       taps;
   logic              data_clock;
   logic              slew_clock;
 
@@ -64,44 +61,6 @@ module lane_context (
     end
   end
 
-  // PRN taps
-  always_comb begin
-    case (prn)
-      5'd1:    taps = 10'b0000100010;
-      5'd2:    taps = 10'b0001000100;
-      5'd3:    taps = 10'b0010001000;
-      5'd4:    taps = 10'b0100010000;
-      5'd5:    taps = 10'b0100000001;
-      5'd6:    taps = 10'b1000000010;
-      5'd7:    taps = 10'b0010000001;
-      5'd8:    taps = 10'b0100000010;
-      5'd9:    taps = 10'b1000000100;
-      5'd10:   taps = 10'b0000000110;
-      5'd11:   taps = 10'b0000001100;
-      5'd12:   taps = 10'b0000110000;
-      5'd13:   taps = 10'b0001100000;
-      5'd14:   taps = 10'b0011000000;
-      5'd15:   taps = 10'b0110000000;
-      5'd16:   taps = 10'b1100000000;
-      5'd17:   taps = 10'b0000001001;
-      5'd18:   taps = 10'b0000010010;
-      5'd19:   taps = 10'b0000100100;
-      5'd20:   taps = 10'b0001001000;
-      5'd21:   taps = 10'b0010010000;
-      5'd22:   taps = 10'b0100100000;
-      5'd23:   taps = 10'b0000000101;
-      5'd24:   taps = 10'b0000101000;
-      5'd25:   taps = 10'b0001010000;
-      5'd26:   taps = 10'b0010100000;
-      5'd27:   taps = 10'b0101000000;
-      5'd28:   taps = 10'b1010000000;
-      5'd29:   taps = 10'b0000100001;
-      5'd30:   taps = 10'b0001000010;
-      5'd31:   taps = 10'b0010000100;
-      default: taps = 10'b0100001000;
-    endcase
-  end
-
   // context words
   clock_gate data_gate (
     .clk         (clk),
@@ -115,18 +74,16 @@ module lane_context (
       step           <= '0;
       delta          <= '0;
       start_fraction <= '0;
-      prn_mask       <= '0;
+      prn_number     <= '0;
     end else begin
       step           <= carrier_step[25:0];
       delta          <= code_delta[15:0];
       start_fraction <= fraction;
-      prn_mask       <= taps;
+      prn_number     <= prn;
     end
   end
 
   // code slew
-  // The triple steps are formed in every slew cycle. The one formed in the
-  // load cycle uses the old steps, and the first slew cycle corrects it.
   gold_generator #(
     .STEPS (4)
   ) slew_generator (
@@ -145,41 +102,35 @@ module lane_context (
 
   always_ff @(posedge slew_clock or negedge rst_n) begin
     if (!rst_n) begin
-      remaining    <= '0;
-      g1           <= '1;
-      g2           <= '1;
-      step_triple  <= '0;
-      delta_triple <= '0;
+      remaining <= '0;
+      g1        <= '1;
+      g2        <= '1;
+    end else if (accept) begin
+      remaining <= chip;
+      g1        <= '1;
+      g2        <= '1;
+    end else if (remaining >= 10'd4) begin
+      remaining <= remaining - 10'd4;
+      g1        <= g1_ahead[4];
+      g2        <= g2_ahead[4];
     end else begin
-      step_triple  <= 28'(signed'(step)) + 28'(signed'({step, 1'b0}));
-      delta_triple <= 18'(signed'(delta)) + 18'(signed'({delta, 1'b0}));
-      if (accept) begin
-        remaining <= chip;
-        g1        <= '1;
-        g2        <= '1;
-      end else if (remaining >= 10'd4) begin
-        remaining <= remaining - 10'd4;
-        g1        <= g1_ahead[4];
-        g2        <= g2_ahead[4];
-      end else begin
-        remaining <= '0;
-        case (remaining[1:0])
-          2'd1: begin
-            g1 <= g1_ahead[1];
-            g2 <= g2_ahead[1];
-          end
-          2'd2: begin
-            g1 <= g1_ahead[2];
-            g2 <= g2_ahead[2];
-          end
-          2'd3: begin
-            g1 <= g1_ahead[3];
-            g2 <= g2_ahead[3];
-          end
-          default: begin
-          end
-        endcase
-      end
+      remaining <= '0;
+      case (remaining[1:0])
+        2'd1: begin
+          g1 <= g1_ahead[1];
+          g2 <= g2_ahead[1];
+        end
+        2'd2: begin
+          g1 <= g1_ahead[2];
+          g2 <= g2_ahead[2];
+        end
+        2'd3: begin
+          g1 <= g1_ahead[3];
+          g2 <= g2_ahead[3];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
