@@ -237,23 +237,26 @@ module correlator_lane (
   // Carrier mix
   // ------------------------------------------------------------------
 
-  logic [3:0][4:0] mixed_in_phase;
-  logic [3:0][4:0] mixed_quadrature;
-  logic [3:0][4:0] mix_in_phase;
-  logic [3:0][4:0] mix_quadrature;
+  // The table is symmetric by quarter turns, so each sample is turned back
+  // by its quadrant ahead of the mix register and mixed after it.
+  function automatic logic [3:0] turn_back(
+    input logic [3:0] sample,
+    input logic [1:0] quadrant
+  );
+    case (quadrant)
+      2'd0:    return sample;
+      2'd1:    return {~sample[1], sample[0], sample[3], sample[2]};
+      2'd2:    return {~sample[3], sample[2], ~sample[1], sample[0]};
+      default: return {sample[1], sample[0], ~sample[3], sample[2]};
+    endcase
+  endfunction
+
+  logic [3:0][3:0] mix_sample;
+  logic [3:0][2:0] mix_index;
   logic [3:1]      mix_next_chip;
   logic [1:0]      mix_prn_chips;
   logic [1:0]      mix_noise_chips;
   logic            mix_clock;
-
-  for (genvar k = 0; k < 4; k++) begin : samples
-    carrier_mixer mixer (
-      .sample           (sample_input[4*k+3:4*k]),
-      .table_index      (table_index[k]),
-      .mixed_in_phase   (mixed_in_phase[k]),
-      .mixed_quadrature (mixed_quadrature[k])
-    );
-  end
 
   clock_gate mix_gate (
     .clk         (lane_clock),
@@ -264,18 +267,32 @@ module correlator_lane (
 
   always_ff @(posedge mix_clock or negedge rst_n) begin
     if (!rst_n) begin
-      mix_in_phase    <= '0;
-      mix_quadrature  <= '0;
+      mix_sample      <= '0;
+      mix_index       <= '0;
       mix_next_chip   <= '0;
       mix_prn_chips   <= '0;
       mix_noise_chips <= '0;
     end else begin
-      mix_in_phase    <= mixed_in_phase;
-      mix_quadrature  <= mixed_quadrature;
+      for (int k = 0; k < 4; k++) begin
+        mix_sample[k] <= turn_back(sample_input[4*k +: 4], table_index[k][4:3]);
+        mix_index[k]  <= table_index[k][2:0];
+      end
       mix_next_chip   <= next_chip;
       mix_prn_chips   <= {prn_next, prn_this};
       mix_noise_chips <= {noise_next, noise_this};
     end
+  end
+
+  logic [3:0][4:0] mix_in_phase;
+  logic [3:0][4:0] mix_quadrature;
+
+  for (genvar k = 0; k < 4; k++) begin : samples
+    carrier_mixer mixer (
+      .sample           (mix_sample[k]),
+      .quadrant_index   (mix_index[k]),
+      .mixed_in_phase   (mix_in_phase[k]),
+      .mixed_quadrature (mix_quadrature[k])
+    );
   end
 
   // ------------------------------------------------------------------
