@@ -23,6 +23,7 @@ module code_nco (
 );
 
   logic [15:0]      delta;
+  logic [17:0]      delta_triple;
   logic [4:0]       prn;
   logic [31:0]      fraction;
   logic [10:1]      g1;
@@ -32,11 +33,12 @@ module code_nco (
   logic [2:1][10:1] g1_ahead;
   logic [2:1][10:1] g2_ahead;
   logic [33:0]      fraction_sum;
-  logic [17:0]      delta_triple;
   logic             context_clock;
   logic             code_clock;
 
   // running context
+  // The triple step is formed from the shadow in the marker cycle, which
+  // keeps its adder out of the group loop.
   clock_gate context_gate (
     .clk         (clk),
     .enable      (load),
@@ -46,11 +48,13 @@ module code_nco (
 
   always_ff @(posedge context_clock or negedge rst_n) begin
     if (!rst_n) begin
-      delta <= '0;
-      prn   <= '0;
+      delta        <= '0;
+      delta_triple <= '0;
+      prn          <= '0;
     end else begin
-      delta <= shadow_delta;
-      prn   <= shadow_prn;
+      delta        <= shadow_delta;
+      delta_triple <= 18'(signed'(shadow_delta)) + 18'(signed'({shadow_delta, 1'b0}));
+      prn          <= shadow_prn;
     end
   end
 
@@ -126,8 +130,6 @@ module code_nco (
   assign fraction_sum = {2'b00, fraction} + 34'(signed'({delta, 2'b00}));
 
   // carry of fraction + k * (2^30 + d)
-  assign delta_triple = 18'(signed'(delta)) + 18'(signed'({delta, 1'b0}));
-
   assign next_chip[1] = fraction > ~(32'h4000_0000 + 32'(signed'(delta)));
   assign next_chip[2] = fraction > ~(32'h8000_0000 + 32'(signed'({delta, 1'b0})));
   assign next_chip[3] = fraction > ~(32'hC000_0000 + 32'(signed'(delta_triple)));
