@@ -14,7 +14,7 @@ module code_nco (
   input  logic [10:1] shadow_g1,
   input  logic [10:1] shadow_g2,
   input  logic [4:0]  shadow_prn,
-  input  logic [7:0]  noise_code,
+  input  logic [10:1] noise_taps,
   output logic [3:1]  next_chip,
   output logic        prn_this,
   output logic        prn_next,
@@ -29,7 +29,6 @@ module code_nco (
   logic [10:1]      g1;
   logic [10:1]      g2;
   logic [10:1]      prn_taps;
-  logic [10:1]      noise_taps;
   logic [2:1][10:1] g1_ahead;
   logic [2:1][10:1] g2_ahead;
   logic [33:0]      fraction_sum;
@@ -95,19 +94,6 @@ module code_nco (
       default: prn_taps = 10'b0100001000;
     endcase
   end
-
-  // G2 stage selected by a noise-code tap
-  function automatic logic [10:1] tap_stage(input logic [3:0] tap);
-    if (tap >= 4'd1 && tap <= 4'd10) begin
-      return 10'(1) << (tap - 4'd1);
-    end
-    return 10'(1);
-  endfunction
-
-  // The noise code reaches the lane with the marker group and holds for the
-  // whole service, so its taps are decoded in every cycle and not stored.
-  // Equal taps cancel, which leaves the G1 sequence as the code.
-  assign noise_taps = tap_stage(noise_code[3:0]) ^ tap_stage(noise_code[7:4]);
 
   // chip n and chip n+1
   gold_generator #(

@@ -12,7 +12,7 @@ module correlator_lane (
   input  logic        bus_close,
   input  logic [15:0] bus_data,
   input  logic        start,
-  input  logic [7:0]  noise_code,
+  input  logic [10:1] noise_taps,
   input  logic        ctx_load,
   input  logic [31:0] ctx_carrier_step,
   input  logic [31:0] ctx_code_delta,
@@ -170,10 +170,12 @@ module correlator_lane (
   // ------------------------------------------------------------------
 
   logic [15:0] sample_input;
-  logic [7:0]  noise_code_input;
+  logic [10:1] noise_taps_input;
   logic        input_clock;
 
   // operand isolation
+  // The noise taps change only with a marker group, so this register also
+  // serves as the service's copy of them.
   clock_gate input_gate (
     .clk         (lane_clock),
     .enable      (lane_active),
@@ -184,10 +186,10 @@ module correlator_lane (
   always_ff @(posedge input_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample_input     <= '0;
-      noise_code_input <= '0;
+      noise_taps_input <= '0;
     end else begin
       sample_input     <= bus_data;
-      noise_code_input <= noise_code;
+      noise_taps_input <= noise_taps;
     end
   end
 
@@ -225,7 +227,7 @@ module correlator_lane (
     .shadow_g1       (shadow_g1),
     .shadow_g2       (shadow_g2),
     .shadow_prn      (shadow_prn),
-    .noise_code      (noise_code_input),
+    .noise_taps      (noise_taps_input),
     .next_chip       (next_chip),
     .prn_this        (prn_this),
     .prn_next        (prn_next),

@@ -123,6 +123,7 @@ module sprt_verifier #(
 
   logic [LANES-1:0]        start_mask;
   logic [7:0]              noise_code;
+  logic [10:1]             noise_taps;
   logic [LANES-1:0]        ctx_load;
   logic [31:0]             ctx_carrier_step;
   logic [31:0]             ctx_code_delta;
@@ -136,6 +137,18 @@ module sprt_verifier #(
   assign chain_valid[0] = 1'b0;
   assign chain_data[0]  = '0;
 
+  // G2 stage selected by a noise-code tap
+  function automatic logic [10:1] tap_stage(input logic [3:0] tap);
+    if (tap >= 4'd1 && tap <= 4'd10) begin
+      return 10'(1) << (tap - 4'd1);
+    end
+    return 10'(1);
+  endfunction
+
+  // The noise code is decoded once for every lane. Equal taps cancel,
+  // which leaves the G1 sequence as the code.
+  assign noise_taps = tap_stage(noise_code[3:0]) ^ tap_stage(noise_code[7:4]);
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     correlator_lane u_lane (
       .clk              (clk),
@@ -146,7 +159,7 @@ module sprt_verifier #(
       .bus_close        (pair_close[i/2]),
       .bus_data         (pair_data[i/2]),
       .start            (start_mask[i]),
-      .noise_code       (noise_code),
+      .noise_taps       (noise_taps),
       .ctx_load         (ctx_load[i]),
       .ctx_carrier_step (ctx_carrier_step),
       .ctx_code_delta   (ctx_code_delta),
