@@ -53,7 +53,8 @@ epoch sum stays below 2^17, so they never wrap in practice). An epoch
 adds at most 1,023 group sums of at most 48 in magnitude, so every
 accumulator value lies within +-49,104. The lanes therefore store 17
 bits of each accumulator and of each result chain word, and extend the
-sign to 24 bits at the chain output.
+sign to 24 bits at the chain output, so bits 23 to 17 of every chain
+word equal its bit 16.
 
 3. Sample stream
 ================
