@@ -1273,8 +1273,10 @@ spares out. The count of clusters depends on the outline, so the
 target places the macros in a trial floorplan with the flow's macro
 script, derives the grid there, and sizes the core again until the
 count holds. It fails when the die area is over the specification's
-limit of 3,230,000 um2 or the spares are over 3% of the netlist's
-cells. ``OUTLINE_CELLS`` sizes a provisional outline for a netlist of
+limit of 3,230,000 um2 or the spares are over 3% of the placed cells,
+which it estimates from the netlist's cells and release 2.1's growth
+in cell count in placement (63,871 placed cells besides the spares
+from 56,895, 1.12). ``OUTLINE_CELLS`` sizes a provisional outline for a netlist of
 that many cells, with the cell area of this one scaled to it.
 
 The following table gives the derivation for the release 2.1 netlist

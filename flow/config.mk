@@ -71,7 +71,7 @@ export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_GROWTH      = 1.046
 export FLOORPLAN_MARGIN      = 10
-export FLOORPLAN_CORE_SIZE  ?= 2165.76 1443.96
+export FLOORPLAN_CORE_SIZE  ?= 2058.24 1372.14
 
 export SCAN_FLOP_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                          sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
@@ -109,7 +109,7 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 # edge (flow/pins.tcl). An empty PIN_ABSTRACT lets the pin placer
 # choose within the edge regions of pins.tcl.
 export PIN_ABSTRACT                  = $(abspath $(FLOW_DIR)/../handoff/sprt_verifier.release.lef)
-export PIN_MODE                     ?= exact
+export PIN_MODE                     ?= follow
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 
@@ -117,10 +117,11 @@ export IO_PLACER_V                   = Metal2
 # area (specification, section 11.1), created after global placement.
 # make outline derives the grid with the outline, and make spare-grid
 # on the flow's floorplan, so that every cell lies within SPARE_RADIUS
-# less SPARE_CENTRE_TOLERANCE of a point. The grid below is release
-# 2.1's, which the derivation on its floorplan gives to within 1.3 um
-# (47.20 90.73, 161.99 160.65). Each tie drives at most the kit's
-# fanout limit.
+# less SPARE_CENTRE_TOLERANCE of a point. Release 2.1's grid was set
+# by hand, and the derivation on its floorplan gives it to within 1.3 um
+# (47.20 90.73, 161.99 160.65). The grid below is release 3.0's, from
+# make outline on its netlist. Each tie drives at most the kit's fanout
+# limit.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
 export SPARE_PREFIX           = spare
 export SPARE_CELLS            = flop:sg13g2_dfrbpq_1 inv0:sg13g2_inv_1 inv1:sg13g2_inv_1 \
@@ -129,8 +130,8 @@ export SPARE_CELLS            = flop:sg13g2_dfrbpq_1 inv0:sg13g2_inv_1 inv1:sg13
                                 xor2:sg13g2_xor2_1 buf:sg13g2_buf_2 \
                                 tielo0:sg13g2_tielo tielo1:sg13g2_tielo tiehi:sg13g2_tiehi
 export SPARE_TIE_FANOUT       = 8
-export SPARE_GRID_ORIGIN      = 47.0 92.0
-export SPARE_GRID_PITCH       = 162.0 160.5
+export SPARE_GRID_ORIGIN      = 46.72 90.73
+export SPARE_GRID_PITCH       = 153.72 151.67
 export SPARE_GRID_SIZE        = 14 9
 
 # Figures that the spare check holds the layout to

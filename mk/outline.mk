@@ -16,11 +16,15 @@ OUTLINE_LIMITS  = signoff/$(DESIGN).limits.toml
 # cells from this one's area.
 OUTLINE_CELLS ?=
 
+# Placed cells besides the spares over the netlist's cells: release 2.1
+# placed 63,871 from 56,895.
+OUTLINE_CELL_GROWTH = 1.12
+
 .PHONY: outline
 outline: $(STAMPS)/synth.done
 	@mkdir -p $(OUTLINE_DIR)
 	@OUTLINE_LEFS="$(OUTLINE_LEFS)" OUTLINE_NETLIST=$(SYNTH_DIR)/$(DESIGN).v OUTLINE_DESIGN=$(DESIGN) \
-	  OUTLINE_CELLS=$(OUTLINE_CELLS) OUTLINE_LIMITS=$(OUTLINE_LIMITS) OUTLINE_MACRO_SCRIPT=$(abspath flow/macros.tcl) \
+	  OUTLINE_CELLS=$(OUTLINE_CELLS) OUTLINE_CELL_GROWTH=$(OUTLINE_CELL_GROWTH) OUTLINE_LIMITS=$(OUTLINE_LIMITS) OUTLINE_MACRO_SCRIPT=$(abspath flow/macros.tcl) \
 	  OUTLINE_REPORT=$(OUTLINE_DIR)/outline$(if $(OUTLINE_CELLS),_$(OUTLINE_CELLS)).txt \
 	  $(call run_layout_script,scripts/outline.tcl) > $(OUTLINE_DIR)/outline.log 2>&1; \
 	  status=$$?; \

@@ -60,7 +60,10 @@ if {$::env(PIN_ABSTRACT) ne ""} {
 }
 
 set spare_cells [expr {$clusters * $cluster_cells}]
-set spare_share [expr {100.0 * $spare_cells / ([dict get $areas cells] * $scale + $spare_cells)}]
+# The share rule counts the placed cells, which placement's buffers and
+# ties make more than the netlist's.
+set cell_growth $::env(OUTLINE_CELL_GROWTH)
+set spare_share [expr {100.0 * $spare_cells / ([dict get $areas cells] * $scale * $cell_growth + $spare_cells)}]
 set utilization_placed [expr {100.0 * ($placed_area + [dict get $areas macro_area]) / ($core_width * $core_height)}]
 
 # ==================================================================
@@ -95,7 +98,7 @@ lappend lines [list "Spare grid origin (um)" [format "%.2f, %.2f" $origin_x $ori
 lappend lines [list "Spare grid pitch (um)" [format "%.2f, %.2f" $pitch_x $pitch_y] ""]
 lappend lines [list "Farthest standard-cell point (um)" [format "%.1f" [dict get $grid farthest]] \
   "reach [format %g [outline::spare_reach]]"]
-lappend lines [list "Spare cells" [grouped $spare_cells] [format "%.2f%% of the netlist's cells" $spare_share]]
+lappend lines [list "Spare cells" [grouped $spare_cells] [format "%.2f%% of the placed cells, estimated" $spare_share]]
 
 set report {}
 lappend report "outline: [file tail $::env(OUTLINE_NETLIST)], settled in $passes passes"
