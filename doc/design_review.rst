@@ -27,7 +27,10 @@ of the scheduler, the statistics unit and the lane (specification,
 section 18) against the requirements, the specification and the
 interface specification, which worked cuts, halts, initialization, a
 full pool and resets through each plan and timed the changed paths in
-trial syntheses of the modules alone, added R8-1 to R8-8. The last column names
+trial syntheses of the modules alone, added R8-1 to R8-8. A reading of
+the scheduler's one-write active bits, added after that reading, with
+an exhaustive search of verdict and activation timings and random
+trials of the slot pool at ``LANES`` = 6 to 12, added R8-9 and R8-10. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -421,7 +424,7 @@ The findings are listed in the following table.
    * - R8-3
      - The scheduler's target is 290 to 450 cells below its own measured parts, and 16 OR trees replace 15 summary flops at a cost
      - medium
-     - The summary flops stay, loaded with the snapshot
+     - Measured: the summary formed from the snapshot plane took 24 cells fewer than the 16 flops, so it is formed there
      - The synthesis report of the flow
    * - R8-4
      - Without a stored triple delta the chip of sample 3 takes a second carry chain in every group: 0.12 ns worse than release 2.1 in a trial of the code NCO
@@ -441,10 +444,20 @@ The findings are listed in the following table.
    * - R8-7
      - The loader's context bus, driven from its accumulator, toggles in about 128 cycles of 1,023 at full load, not costed
      - low
-     - Measured in the power check
+     - Holding the bus at zero between strobes cost 153 cells, so the bus is left as it is and measured
      - The power check of the routed layout
    * - R8-8
      - The lane's start selections move to the register inputs and take the marker from the far end of the broadcast
      - low
      - Paths reported
      - The synthesis path report; sign-off slack of the layout
+   * - R8-9
+     - At ``LANES`` = 9 or 10, verdicts in cycles 29 to 37 with activations in 29, 34 and 39 leave the third activation waiting at the snapshot, which then lacks it (the candidate is served an epoch late)
+     - high
+     - Above eight lanes the snapshot takes a waiting entry from a register of its own (section 18.1)
+     - The pool's search and random trials at ``LANES`` = 6 to 12 (5,000 each, none differing after the fix, 35 and 101 before it at 9 and 10); the bench builds ``LANES`` = 8 only, where the netlist is unchanged
+   * - R8-10
+     - Section 18.1 did not describe the queue, still named the summary register, and section 6.1.3 set the active bit at the end of t_a
+     - low
+     - Text corrected
+     - Documents only

@@ -373,7 +373,9 @@ from t+1 in which no unit of higher priority uses the same bank, where
 the bank is bit 8 of the slot. The candidate becomes active (its
 allocated and active bits are set) at the end of the activation cycle
 ``t_a``, in which the later of the two writes is done, so t_a = t+1
-without a conflict. The users of the two ports and their priority are given in
+without a conflict. The active bit of an activation that meets an
+ending verdict is written a few cycles later (section 18.1), which no
+snapshot can see. The users of the two ports and their priority are given in
 the following table.
 
 ==============  ============================================  ========  ==================================
@@ -1490,13 +1492,29 @@ after the activation. A slot shown for one cycle after an activation
 in the same group can be allocated, but no transfer can take it. The
 RTL reports each of the three cases in simulation.
 
+The active bits take one write a cycle. An ending verdict is written
+in its own cycle, and an activation that meets one, or that finds an
+earlier activation still waiting, waits in a queue of (``LANES`` + 4)
+/ 5 entries and is written in the first cycle without either.
+Verdicts are written in bursts of at most ``LANES`` cycles that end by
+cycle 37 after the marker, and activations come at least five cycles
+apart, so the queue never overflows. At ``LANES`` = 8 or fewer it is
+empty at cycle 40. Above eight lanes an activation in cycle 38 or 39
+can still find an entry waiting, so one entry can be left at the
+snapshot, and a register of its own adds it to the snapshot. A queued
+activation's active bit is thus set after the end of its cycle t_a,
+but every snapshot holds the candidate exactly as section 6.1.4 gives,
+and nothing else reads the active bits. The RTL reports an overflow
+and any entry left at a snapshot beyond these in simulation.
+
 The snapshot search reads one 32-slot group of the snapshot in each
 of the two cycles of a decision: the own group in the first cycle,
 and in the second the same group masked from the position or the
 first nonempty group above it. Both cycles read the same snapshot and
 the same position, so each decision gives the same slot in the same
-cycle as before. The group summary stays a register loaded with the
-snapshot.
+cycle as before. The group summary is formed from the snapshot plane,
+which took 24 cells fewer than its 16 flops in a trial of the pool
+alone.
 
 The loader computes the code delta and the phase u of section 6.1.4
 in one 45-bit accumulator and one adder, four digits of the multiplier

@@ -208,14 +208,14 @@ module slot_pool #(
     end
   end
 
-  // Activation still waiting at the snapshot. Deactivations end three
-  // cycles before the earliest snapshot, so the queue holds at most one
-  // entry then, and none with a queue of two or less.
+  // Activation still waiting at the snapshot. Deactivations end in
+  // cycle 37, but above eight lanes an activation in cycle 38 or 39 can
+  // still find an entry waiting, so one entry can be left at cycle 40.
   logic [GROUPS-1:0] late_groups;
   logic [3:0]        late_group;
   logic [31:0]       late_bits;
 
-  if (QUEUE > 2) begin : g_late
+  if (LANES > 8) begin : g_late
     logic       late_valid;
     logic [8:0] late_slot;
 
@@ -392,7 +392,7 @@ module slot_pool #(
   // ----------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  localparam int LATE_ENTRIES = (QUEUE > 2) ? 1 : 0;
+  localparam int LATE_ENTRIES = (LANES > 8) ? 1 : 0;
 
   always @(posedge clk) begin
     if (rst_n && !scan_en) begin
