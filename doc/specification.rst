@@ -1282,44 +1282,38 @@ from 56,895, 1.12). ``OUTLINE_CELLS`` sizes a provisional outline for a netlist 
 that many cells, with the cell area of this one scaled to it.
 
 The following table gives the derivation for the release 2.1 netlist
-and the provisional outline for 46,000 cells, release 3.0's target
-after synthesis.
+and for the release 3.0 netlist (``make outline`` at commit
+``8d3f08e``).
 
 ===========================================  ===================  ===================
-Quantity                                     56,895 cells         46,000 cells
+Quantity                                     Release 2.1          Release 3.0
 ===========================================  ===================  ===================
-Standard-cell area with scan flops (um2)     1,195,018            966,160
+Cells after synthesis                        56,895               47,402
+Standard-cell area with scan flops (um2)     1,195,018            1,023,675
 Growth in placement                          4.6%                 4.6%
-Spare cells (um2)                            18,616 (114 x 14)    15,676 (96 x 14)
+Spare cells (um2)                            18,616 (114 x 14)    17,146 (105 x 14)
 Revision ties of the other level (um2)       58.1                 58.1
 Macro area (um2)                             377,549              377,549
-Core area at 52% (um2)                       3,165,793            2,699,784
-Core height (um)                             1,451.52 (384 rows)  1,341.90 (355 rows)
-Core width (um)                              2,177.28             2,012.64
-Core offset in the die, x and y (um)         16.80, 11.34         17.28, 11.34
-Die (um)                                     2,210.88 x 1,474.20  2,047.20 x 1,364.58
-Die area (um2)                               3,259,279            2,793,568
-Spare grid, columns by rows                  15 x 9               13 x 9
-Spare grid origin (um)                       46.72, 90.73         47.20, 90.73
-Spare grid pitch (um)                        151.24, 161.59       162.73, 147.89
+Core area at 52% (um2)                       3,165,793            2,818,304
+Core height (um)                             1,451.52 (384 rows)  1,372.14 (363 rows)
+Core width (um)                              2,177.28             2,058.24
+Core offset in the die, x and y (um)         16.80, 11.34         16.80, 11.34
+Die (um)                                     2,210.88 x 1,474.20  2,091.84 x 1,394.82
+Die area (um2)                               3,259,279            2,917,740
+Spare grid, columns by rows                  15 x 9               14 x 9
+Spare grid origin (um)                       46.72, 90.73         46.72, 90.73
+Spare grid pitch (um)                        151.24, 161.59       153.72, 151.67
 ===========================================  ===================  ===================
 
-With its spares the release 2.1 netlist needs a die over the limit, so
-the outline stays release 2.1's until the area of release 3.0 is
-recovered. Once the new netlist exists, its ``make outline`` settings
-go into ``flow/config.mk``. The macros, the grid and the pins follow
+With its spares the release 2.1 netlist would need a die over the
+limit, so release 2.1 keeps the outline of the freeze. The release 3.0
+settings are in ``flow/config.mk``, and its die is 9.6% smaller than
+release 2.1's (3,227,077 um2). The macros, the grid and the pins follow
 the outline (*Sequential Verifier: Chip Integration Datasheet*,
 section 3.1), and the floorplan check holds the core to
-``FLOORPLAN_CORE_SIZE``.
-
-The provisional outline was tried with the release 2.1 netlist, which
-is 24% larger than the outline's. ``make place`` with the settings of
-the right-hand column and ``PIN_MODE`` follow placed 65,175 cells and
-96 clusters at 60.8% utilization, with a worst setup slack of +0.430
-ns at the slow corner. The floorplan check failed on utilization alone
-(49 of 50 passed), and the spare check (620 of 620), the constraint
-check and the three planted-fault targets passed. The layout was not
-taken to the clock tree.
+``FLOORPLAN_CORE_SIZE``. Before the release 3.0 RTL existed, a
+provisional outline for 46,000 cells was tried with the release 2.1
+netlist to prove the pins, grid and checks on a smaller die.
 
 14. Release 1.1
 ===============
@@ -1538,18 +1532,21 @@ registers of both epochs therefore stay.
 Processing (admissions up to cycle 32, last stage at cycle 37) and the
 prefetch (from cycle 42) never overlap, so one adder forms both the Y
 of a prefetch and the LLR sum of an admitted result. The multiplier
-keeps its two registered halves. The next tag and noise-floor
-address move behind a gate of their own for each lane, enabled by the
-loader's write to that lane, in place of hold selections. The SRAM
-port registers take one selection of the current slot and entry for
-both the processing and the prefetch, and the per-lane floors take one
-shared input.
+keeps its two registered halves, which are added ahead of the shared
+adder, since the whole product in one cycle was slower (review R8-5).
+The next tag and noise-floor address move behind a gate of their own
+for each lane, enabled by the loader's write to that lane, in place of
+hold selections, and the current discard flags move onto the transfer
+gate. The LLR slot and noise-floor address registers each take one
+lane selection for both the processing and the prefetch.
 
 The scale stage takes sat16 of the accumulator shifted right by
-``SHIFT``. Every accumulator word lies within 49,104 in magnitude
-(section 18.3), so only a shift of 0 can saturate, and the stage is
-built for that range. The unit reports in simulation any admitted
-result word outside it.
+``SHIFT``, which is at most 8. Saturation is found from the run of
+sign bits above the result instead of a compare of the shifted value.
+Every accumulator word lies within 49,104 in magnitude (section
+18.3), so only a shift of 0 can saturate, and the stage is built for
+that range. The unit reports in simulation any admitted result word
+outside it.
 
 18.3 Lane
 ---------
@@ -1568,35 +1565,72 @@ the update stays four steps a group, and the stored triple step goes.
 The code NCO keeps a live triple delta, loaded with the context, and
 the shadow's copy goes. The live context and the NCO state are loaded
 at the lane's marker cycle, directly from the shadow, in place of
-selections in the first cycle of a service. The noise code's taps are
-decoded from the epoch's noise code, which is constant over every
-service. The PRN is held as five bits and decoded in the live NCO.
+selections in the first cycle of a service. The live noise mask goes,
+since the noise code is constant over every service: its taps are
+decoded once at the top level for every lane. The PRN is held as five
+bits and decoded in the live NCO.
 The despreading of each group forms the sum of the four mixed samples
 and the sum of the run on the first chip, and takes the prompt and
 noise sums from them, since the four samples of a group lie on at most
-two chips.
+two chips. The mix register holds each sample turned by its quadrant
+and its index within the quadrant, 7 bits a sample in place of 10
+mixed bits, and the table and products follow it.
 
-18.4 Targets
-------------
+18.4 Targets and cells
+----------------------
 
 The cell targets of release 3.0 are given in the following table
-against release 2.1's synthesis (section 12).
+against release 2.1's synthesis (section 12) and release 3.0's
+(``make synth`` at commit ``bba5913``, the RTL of the sign-off).
 
-=====================  =============  =============
-Unit                   Release 2.1    Target
-=====================  =============  =============
-Dwell scheduler        11,970         9,300
-Statistics unit        11,097         9,800
-Lane (each of 8)       3,762          3,100
-Other units            3,732          3,732
-Total                  56,895         46,000
-=====================  =============  =============
+=====================  =============  =============  =============
+Unit                   Release 2.1    Target         Release 3.0
+=====================  =============  =============  =============
+Dwell scheduler        11,970         9,300          9,336
+Statistics unit        11,097         9,800          10,341
+Lane (each of 8)       3,762          3,100          2,990
+Other units            3,732          3,732          3,805
+Total                  56,895         46,000         47,402
+=====================  =============  =============  =============
 
-At their targets the units come to 47,632 cells, 1,632 above the
+At their targets the units came to 47,632 cells, 1,632 above the
 block's target of 46,000, since the stored state that remains is live
-(sections 18.1 and 18.2). Each unit therefore makes a further attempt
-once its changes pass. The gate table of section 9.4, the spare and
-revision cells and the full scan stay, and no latch is added.
+(sections 18.1 and 18.2). Each unit made a further attempt once its
+changes passed (the one-write active bits, the bounded scale stage and
+the noise taps decoded once at the top level). The lanes beat their
+target by 110 cells each, the scheduler missed its own by 36 cells
+and the statistics unit by 541, and the block is 1,402 cells over
+46,000 (3.0%). A unit's count moves by a few tens of cells with the
+rest of the design: in their own trees the scheduler synthesized to
+9,285, the statistics unit to 10,268 and the lane to 2,974. The
+top level grew by 71 cells with the decoder of the noise taps. The
+gate table of section 9.4, the spare and revision cells and the full
+scan stay, and no latch is added.
+
+The cells of each kind at ``LANES`` = 8 after the recovery are given in
+the following table (``make unit-kinds`` at the same commit). The
+rules of section 12.1 follow the new structures, so some cells moved
+between kinds: the pool's single group selection now counts with the
+multiplexers, and its toggled bits have no hold logic of their own.
+
+=======================  ======  ==========  ==========  =========  ======  ======
+Kind                     Lane    Lanes (8)   Statistics  Scheduler  Other   Block
+=======================  ======  ==========  ==========  =========  ======  ======
+Flops                    501     4,008       2,008       2,294      2,034   10,344
+Enable and reset logic   142     1,136       279         405        95      1,915
+Multiplexers             632     5,056       2,554       2,607      840     11,057
+Adders and comparators   1,189   9,512       4,332       1,876      72      15,792
+Slot search              0       0           0           1,007      0       1,007
+Tables                   41      328         62          276        91      757
+Clock gates              15      120         60          72         70      322
+Control and other logic  277     2,216       543         569        133     3,461
+Buffers and inverters    193     1,544       503         230        465     2,742
+SRAM macros              0       0           0           0          5       5
+Total                    2,990   23,920      10,341      9,336      3,805   47,402
+=======================  ======  ==========  ==========  =========  ======  ======
+
+Flops fell from 11,959 to 10,344 and the adders from 17,559 to 15,792
+cells. The miss stands in ``tb/pending`` with its figure and cause.
 
 The other targets of release 3.0 are given in the following table,
 with release 2.1's sign-off figures (run 37). Power is measured as in
