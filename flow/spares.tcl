@@ -276,8 +276,9 @@ foreach inst [$block getInsts] {
   # The other-level tie drives a net of its own with no load, so that it
   # stands in the netlist's connectivity like every other cell. Left
   # unconnected, it was counted as a cell added once a metal change
-  # joined it.
-  set alt_net [odb::dbNet_create $block "revision_alt_$bit"]
+  # joined it. The net's name differs from the cell's, since netlist
+  # readers refuse a net and a cell of one name.
+  set alt_net [odb::dbNet_create $block "revision_alt_${bit}_output"]
   $alt_net setSigType SIGNAL
   foreach iterm [$alt getITerms] {
     if {[$iterm isOutputSignal]} {
