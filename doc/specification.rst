@@ -1120,6 +1120,8 @@ nearest (about 49,300 cells), but a lane count below 8 needs a two-lane
 power estimate that meets 40% of full load. A trial placement at
 ``LANES`` = 6 gave 40.3% (placed layout, typical corner, no clock
 tree), so ``LANES`` stays at 8. At 8 lanes the placed estimate is 31.8%.
+Section 18.4 gives the counts and the estimate again after the area
+recovery of release 3.0.
 
 12.1 Cells and area by kind
 ---------------------------
@@ -1631,6 +1633,16 @@ Total                    2,990   23,920      10,341      9,336      3,805   47,4
 
 Flops fell from 11,959 to 10,344 and the adders from 17,559 to 15,792
 cells. The miss stands in ``tb/pending`` with its figure and cause.
+
+At ``LANES`` = 6 the release 3.0 RTL synthesizes to 39,947 cells
+(lane 2,992, statistics unit 9,417, scheduler 9,178), against 47,402
+at 8. A trial placement at 6 lanes in the release 3.0 outline, with
+the three power workloads generated for 6 lanes in a scratch copy of
+the cases, gave a two-lane power of 37.0% of full load (placed layout,
+typical corner, no clock tree; 28.1% at 8 lanes measured the same way).
+The 6-lane block would thus meet the two-lane ratio of 40% by this
+estimate, which section 12 found missed before the recovery, but
+``LANES`` stays 8 in release 3.0.
 
 The other targets of release 3.0 are given in the following table,
 with release 2.1's sign-off figures (run 37). Power is measured as in
