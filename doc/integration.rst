@@ -104,23 +104,23 @@ abstract it replaces, and only the antenna figures differ.
 3. Outline and pins
 ===================
 
-The block is a rectangle of 2200.32 x 1466.64 um (1.5 times as wide as
-tall, 3,227,077 um2) with its origin at the
-south-west corner. It has 270 signal pins and the two supply pins, and
-the edges below hold in orientation N. The signal pins are grouped by edge as
-the following table shows. The span runs from the first to the last
-pin centre of the current layout, and the abstract gives every pin's
-shape.
+The block is a rectangle of 2091.84 x 1394.82 um (1.5 times as wide as
+tall, 2,917,740 um2) with its origin at the south-west corner, from
+release 3.0 on (releases 1.0 to 2.1: 2200.32 x 1466.64 um). It has
+270 signal pins and the two supply pins, and the edges below hold in
+orientation N. The signal pins are grouped by edge as the following
+table shows. The span runs from the first to the last pin centre of
+the release 3.0 layout, and the abstract gives every pin's shape.
 
 =====  ===================================================  =========  ===========================
 Edge   Ports                                                Layer      Pin centres (um)
 =====  ===================================================  =========  ===========================
-West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 169.3 to 223.9
-West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 730.4 to 744.7
-East   ``vrd_valid``, ``vrd_data``, ``vrd_ready``           Metal3     y = 832.9 to 887.5
+West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 167.2 to 221.8
+West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 694.7 to 709.0
+East   ``vrd_valid``, ``vrd_data``, ``vrd_ready``           Metal3     y = 797.2 to 851.8
 North  ``ring_in_valid``, ``ring_in_data``                  Metal2     x = 70.6 to 116.6
-North  ``ring_out_valid``, ``ring_out_data``                Metal2     x = 2083.7 to 2129.8
-South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 942.2 to 1446.2
+North  ``ring_out_valid``, ``ring_out_data``                Metal2     x = 1975.2 to 2021.3
+South  Clocks, resets, ``test_mode`` and scan ports         Metal2     x = 941.3 to 1338.2
 =====  ===================================================  =========  ===========================
 
 Signals inside the block use Metal1 to Metal5, which the abstract
@@ -669,3 +669,58 @@ following also changed.
   ties with open outputs. They switch never and load nothing, and the
   spare flops' clock pins are tied low.
 
+
+16. Release 3.0
+===============
+
+Release 3.0 keeps release 2.1's function, cycles, interface and
+register values, and recovers area in the scheduler, the statistics
+unit and the lanes (specification, section 18): 47,402 cells after
+synthesis against 56,895. Its outline is derived again from the new
+netlist at 52%, so it is a derivative for the chip and not a drop-in
+for release 2.1. ``ID`` still reads 0x5350_0801, since the register
+values are release 2.1's, so software cannot tell release 3.0 from
+2.1.
+
+16.1 Outline and pins
+---------------------
+
+The die is 2091.84 x 1394.82 um (2,917,740 um2, 9.6% less than release
+2.1's), with the core at the same offsets (section 3). Every signal pin
+keeps its name, direction, layer and edge, and the order along each
+edge, and the pins move with the edges by the rules of section 3.1.
+``make handoff-compare`` against release 2.1's abstract shows this and
+lists each pin's move, as the following table summarizes.
+
+=====  ====  ==========================  ==========================  ================
+Edge   Pins  Release 2.1 span (um)       Release 3.0 span (um)       Moves (um)
+=====  ====  ==========================  ==========================  ================
+West   84    y = 169.26 to 744.66        y = 167.16 to 708.96        -35.70 to -2.10
+East   66    y = 832.86 to 887.46        y = 797.16 to 851.76        -35.70
+South  22    x = 942.24 to 1446.24       x = 941.28 to 1338.24       -108.00 to -0.96
+North  98    x = 70.56 to 2129.76        x = 70.56 to 2021.28        -108.48 to 0
+=====  ====  ==========================  ==========================  ================
+
+The ring input pins keep their places at the north-west corner, and
+the ring output pins move with the north-east corner.
+
+16.2 What changes for the chip
+------------------------------
+
+The chip must take every view again (GDS, LEF, netlist, parasitics,
+timing views and the ``_final`` constraints) and must place and route
+to the new footprint and pin positions. The constraints themselves are
+unchanged. The following also changed.
+
+* The scan chains keep their number, and each now holds 1,293 flops
+  (release 2.1: seven of 1,495 and one of 1,494), so test patterns must
+  be generated again from the new netlist.
+* The spare grid has 14 columns by 9 rows at a pitch of 153.72 um
+  (west to east) and 151.67 um (south to north), whose first point lies
+  at 46.72, 90.73 um; 105 clusters of the same 14 cells, 1,470 in all.
+  ``handoff/spare_clusters.tsv`` lists them.
+* Each other-level revision tie drives a net of its own without a load
+  (``revision_alt_B_output``), so that it appears in the netlist's
+  connectivity.
+* The mean clock arrival of ``clk`` at the registers, as the sign-off
+  gives it, is 2.68 ns at the slow corner (2.76 ns in release 2.1).
