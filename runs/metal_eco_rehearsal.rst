@@ -1,18 +1,20 @@
 .. ------------------------------------------------------------------
 .. metal_eco_rehearsal.rst
-.. Rehearsal of a metal-only revision change on release 2.1
+.. Rehearsals of a metal-only revision change
 .. ------------------------------------------------------------------
 
-=======================================
-Metal-only ECO Rehearsal on Release 2.1
-=======================================
+=================================================
+Metal-only ECO Rehearsals on Releases 2.1 and 3.0
+=================================================
 
 1. The change
 =============
 
 The rehearsal sets the block's revision from 0x01 to 0x02 on a copy of
 run 37's routed database, with the change list
-``eco/revision_0x02.txt``. It is a record of the stage, not a release.
+``eco/revision_0x02.txt`` as it stood at commit ``63b1073``. It is a
+record of the stage, not a release. Sections 1 to 3 give release 2.1's
+rehearsal, and section 4 release 3.0's.
 
 - Bit 0 goes from 1 to 0: its load, ``u_ring._1038_/B1``, moves from
   its tiehi to ``revision_alt_0``, the tielo beside it.
@@ -106,3 +108,55 @@ whose revision is 0x02, and passed 7 of 7 items; as on the release, 101
 of 37,151 compare points (behind the statistics unit's multipliers)
 rest on 20,000 random cycles rather than a proof. The bench was not run
 on the copy: the locked bench reads ``ID[7:0]`` as 0x01.
+
+4. Release 3.0
+==============
+
+The rehearsal was made again on a copy of release 3.0's routed
+database (run 40's layout, byte for byte run 41's) with the change list
+of commit ``175d8cf`` and later. Bit 0's load, ``u_ring._1044_/B1``,
+moves to ``revision_alt_0``, and bit 1's load, ``u_ring._1078_/A2``,
+to ``spare_c07_r06_inv0``, the spare inverter nearest to it (83.6 um,
+measured as x plus y; 85.0 um for the cluster's other inverter). The
+stage and the sign-off were run as in section 1, in a tree of commit
+``f7663c4``.
+
+::
+
+    eco_metal:    1 s  start: 163127 cells, 59027 nets
+    eco_metal:    1 s  5 changes on 4 pins and 5 nets
+    eco_metal:    1 s  5 nets to reroute: revision_0x02_net_1 revision_alt_0_output spare_c07_r06_lo0 u_ring._0331_ u_ring._0366_
+    eco_metal:    3 s  detailed route done
+    eco_metal:    3 s  antennas: 0 violations, as at the start (0)
+    eco_metal:    3 s  cells: 163127 compared, every master, place and orientation as at the start
+
+``signoff run signoff/sprt_verifier_metal.toml --only
+frozen,routing,antenna,drc,lvs,equiv`` (57 minutes with the stage, of
+which 55 were DRC) passed all six: frozen 8 of 8, routing 6 of 6,
+antenna, DRC 3 of 3 (862 rules, 0 violations), LVS 12 of 12 and the
+equivalence with the netlist of the RTL copy at 0x02 6 of 6 (10,349
+registers' next states, 115 outputs). The frozen figures are
+``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 5. The spare check with the
+expected revision at 0x02 passed 675 of 675 items on the rehearsed
+layout: it reads 0x02 and lists ``spare_c07_r06_inv0`` as the one used
+spare.
+
+``cells_added`` read 1 on release 2.1 because ``revision_alt_0`` had no
+connected pin in the start netlist (``sg13g2_tielo revision_alt_0
+();``) and one in the final netlist. Every other cell of the change
+had a connected pin in both, and both netlists and DEFs held the same
+instances, so the count was of that cell. Release 2.1's hand-off
+netlist does hold every spare and revision cell of its layout (1,470
+spares, eight revision ties and their eight other-level ties), but
+the other-level ties stand there without a connection. From release
+3.0 each other-level tie drives a net of its own without a load
+(``revision_alt_B_output``), and the count reads 0. The first rehearsal
+of release 3.0 had named that net as its cell, ``revision_alt_0``,
+which the sign-off's netlist reader refused in the equivalence check
+(``Cannot add cell `\revision_alt_0' because a signal with the same
+name was already created``); the nets were renamed, and the layout was
+built again (run 40) before run 41.
+
+The bench and the ``rtl`` check against the RTL copy were not run on
+the release 3.0 rehearsal.
