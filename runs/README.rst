@@ -62,6 +62,10 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 36   Slack, power     0.000     0.000     +0.830    +0.021    6         0      1,317,958     54.2   ``hold_recovery_2_1.rst``
 37   Sign-off         0.000     0.000     +0.830    +0.021    6         0      1,317,958     54.2   ``release_2_1.rst``
 38   Release          0.000     0.000     +0.830    +0.021    -         0      1,317,958     54.2   ``excerpts/signoff_release_2_1.txt``
+39   Slack, power     0.000     0.000     +0.851    +0.018    2         0      1,140,035     53.7   ``release_3_0.rst``
+40   Slack, equiv     0.000     0.000     +0.851    +0.018    2         0      1,140,035     53.7   ``release_3_0.rst``
+41   Sign-off         0.000     0.000     +0.851    +0.018    2         0      1,140,035     53.7   ``release_3_0.rst``
+42   Release          0.000     0.000     +0.851    +0.018    -         0      1,140,035     53.7   ``excerpts/signoff_release_3_0.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -97,6 +101,15 @@ their hold is the flow's final report at the fast corner, except runs
 Overflow was kept for runs 31 and 36 only. Run 37 is ``make signoff``
 from a clean checkout of ``841bf10``, whose layout equals run 36's
 byte for byte, and run 38 is ``signoff run --release`` on it.
+
+Runs 39 to 42 are release 3.0, the area-recovered RTL on its own
+outline (``release_3_0.rst``). Run 39 is the first layout from
+synthesis, checked with ``signoff run --only slack,electrical,clocks``
+and the project's checks. Run 40 renames the other-level ties' nets,
+which the sign-off's netlist reader had refused, and was checked with
+``signoff run --only equiv,slack``. Run 41 is ``make signoff`` from a
+clean checkout of ``f7663c4``, whose layout equals run 40's byte for
+byte, and run 42 is ``signoff run --release`` on it.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -226,6 +239,8 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 29   1.335       8.984       30.539      4.4         29.4
 36   1.307       8.679       29.832      4.4         29.1
 37   1.307       8.679       29.832      4.4         29.1
+39   1.293       7.811       26.826      4.8         29.1
+41   1.293       7.811       26.826      4.8         29.1
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
