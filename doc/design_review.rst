@@ -415,12 +415,12 @@ The findings are listed in the following table.
      - The plans' own targets give 48,832 cells for the block (48,500 by their estimates), over the target of 46,000
      - high
      - Unit targets set to the estimates (section 18.4), each unit makes one further attempt, and the block's figure is recorded against 46,000
-     - The synthesis report of the flow (``make synth``, ``make unit-kinds``)
+     - The synthesis report of the flow (``make synth``, ``make unit-kinds``): 47,402 cells, the miss listed in ``tb/pending``
    * - R8-2
      - The statistics unit's changes add up to about 820 cells, not the 1,297 of its target, and the whole 16 x 32 product is counted although the plan's own timing rule withdraws it
      - high
      - Target stated from the changes taken; the scale stage may use the lanes' bound with a simulation check on every admitted word
-     - The synthesis report of the flow; ``make bench``
+     - The synthesis report of the flow (10,341 cells, over the target, listed in ``tb/pending``); ``make bench``, whose bound check fires on a copy with a head word out of range
    * - R8-3
      - The scheduler's target is 290 to 450 cells below its own measured parts, and 16 OR trees replace 15 summary flops at a cost
      - medium
@@ -430,27 +430,27 @@ The findings are listed in the following table.
      - Without a stored triple delta the chip of sample 3 takes a second carry chain in every group: 0.12 ns worse than release 2.1 in a trial of the code NCO
      - medium
      - A live triple delta is loaded with the context, and only the shadow's copy goes
-     - The synthesis path report; sign-off slack of the layout
+     - The synthesis path report (chip 3 registers +3.20 ns); sign-off slack of run 41, +0.851 ns
    * - R8-5
      - The 16 x 32 product in one cycle is 0.10 ns worse than the two registered halves in a trial
      - medium
      - The halves stay and only the adder is shared
-     - The synthesis path report; sign-off slack of the layout
+     - The synthesis path report; sign-off slack of run 41, +0.851 ns
    * - R8-6
      - The reason that an activation only hits a free slot was wrong: after a release in cycle t_a - 1 the slot shown in t_a + 2 is allocated
      - low
      - Section 18.1 gives the reason (the link is closed until the fourth cycle after the activation), and the RTL reports a toggle of a bit in the wrong state in simulation
-     - ``make bench``, every run
+     - ``make bench``, every run, and the new case ``slots_shown``
    * - R8-7
      - The loader's context bus, driven from its accumulator, toggles in about 128 cycles of 1,023 at full load, not costed
      - low
      - Holding the bus at zero between strobes cost 153 cells, so the bus is left as it is and measured
-     - The power check of the routed layout
+     - The power check of run 41 (full load 26.826 mW against 29.832), with the bus's toggling not measured apart
    * - R8-8
      - The lane's start selections move to the register inputs and take the marker from the far end of the broadcast
      - low
      - Paths reported
-     - The synthesis path report; sign-off slack of the layout
+     - The synthesis path report (+3.48 ns to the lane 7 NCO registers); sign-off slack of run 41, +0.851 ns
    * - R8-9
      - At ``LANES`` = 9 or 10, verdicts in cycles 29 to 37 with activations in 29, 34 and 39 leave the third activation waiting at the snapshot, which then lacks it (the candidate is served an epoch late)
      - high

@@ -1645,18 +1645,19 @@ estimate, which section 12 found missed before the recovery, but
 ``LANES`` stays 8 in release 3.0.
 
 The other targets of release 3.0 are given in the following table,
-with release 2.1's sign-off figures (run 37). Power is measured as in
-section 16, and hold and delay cells are counted as in section 17.
+with release 2.1's sign-off figures (run 37) and release 3.0's (run
+41). Power is measured as in section 16, and hold and delay cells are
+counted as in section 17.
 
-=====================================  ==============  ==============
-Quantity                               Release 2.1     Target
-=====================================  ==============  ==============
-Idle                                   1.307 mW        1.307 mW
-Two lanes busy                         8.679 mW        8.679 mW
-Full load                              29.832 mW       29.832 mW
-Hold cells and delay cells together    1,619           1,700
-Utilization after placement            52.6%           52%
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Quantity                               Release 2.1     Target          Release 3.0
+=====================================  ==============  ==============  ==============
+Idle                                   1.307 mW        1.307 mW        1.293 mW
+Two lanes busy                         8.679 mW        8.679 mW        7.811 mW
+Full load                              29.832 mW       29.832 mW       26.826 mW
+Hold cells and delay cells together    1,619           1,700           1,210
+Utilization after placement            52.6%           52%             51.9%
+=====================================  ==============  ==============  ==============
 
 Setup and hold stay non-negative in both modes at every corner, the
 ratios of section 16 and the gated-flop share of at least 85% still
