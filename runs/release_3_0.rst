@@ -16,6 +16,17 @@ output of the block release 2.1's in every cycle (``make bench``, the
 locked cases unchanged, and two new cases), and lays the block out on
 an outline derived from the new netlist (section 13.1).
 
+The outline was judged at placement before the rest of the flow: the
+placed design reached 51.86% of the core (plan 52%) with a worst setup
+slack of +0.514 ns at the slow corner, the floorplan, spare and
+constraint checks passed, and the picture showed the five macros on
+their edges with the logic filling the core between them. Global
+routing then left 2 tracks of overflow on 2 gcell edges of Metal2,
+near the scheduler and statistics unit in the middle of the die, at
+27% of the routing resources overall (the tightest area at 94% of
+what detailed routing can fill), so the layout went on to detailed
+routing.
+
 Run 39 was the first layout of the release 3.0 netlist on its outline,
 ``make gds`` from synthesis (about 3 minutes) and ``signoff run --only
 slack,electrical,clocks``: all three passed, setup +0.851 ns at the
