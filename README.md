@@ -158,8 +158,9 @@ check, with `scan_en` at 0) is not a full proof: 100 of 32,306 compare points, t
 (`equiv`) and the equivalence of the placed netlist in CI are proofs.
 
 The bench has 12 runs over 77 case folders (about 1.25 million stream
-cycles). CI took 16.6 minutes (996 s, 5 steps passed) in a fresh clone
-of `3cf9fc6` with an empty HOME, beside run 42 on the same machine.
+cycles). CI took 16.6 minutes (993 s, 5 steps passed) in a fresh clone
+of `1c7b7b4` with an empty HOME, alone on the machine, and 996 s on
+`3cf9fc6` beside run 42.
 
 ## Open items and known limits
 
