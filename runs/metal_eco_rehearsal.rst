@@ -158,5 +158,9 @@ which the sign-off's netlist reader refused in the equivalence check
 name was already created``); the nets were renamed, and the layout was
 built again (run 40) before run 41.
 
-The bench and the ``rtl`` check against the RTL copy were not run on
-the release 3.0 rehearsal.
+A separate ``signoff run signoff/sprt_verifier_metal.toml --only rtl``
+(10 minutes) compared the rehearsed netlist with the RTL copy whose
+revision is 0x02 and passed 7 of 7 items; 100 of 32,306 compare points
+(the multiplier's halves) rest on 20,000 random cycles rather than a
+proof, as on the release. The bench was not run on the copy, since the
+locked bench reads ``ID[7:0]`` as 0x01.

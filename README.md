@@ -182,8 +182,9 @@ of `1c7b7b4` with an empty HOME, alone on the machine, and 996 s on
   between strobes (review R8-7); the power check measures it with the
   rest, and it was not measured apart.
 - The rehearsal did not run the bench on the copy with revision 0x02,
-  since the locked bench reads `ID[7:0]` as 0x01. Release 3.0 reads the
-  same `ID` as release 2.1.
+  since the locked bench reads `ID[7:0]` as 0x01; its `rtl` check
+  against that copy passed, with 100 compare points on random cycles.
+  Release 3.0 reads the same `ID` as release 2.1.
 - The quiet-block cases hold each compute reset for the bench's 8
   cycles; the 4-cycle minimum is met only by the `resets` run's
   directed part, in traffic (review R7-7). A ring request exactly one
