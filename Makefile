@@ -10,6 +10,9 @@ SHIFT_SDC     := constraints/shift.sdc
 FLOW_BUILD    ?= build/flow
 THREADS       ?= 8
 
+# The lane count is the top level's parameter, and the cases are built for it.
+LANES         := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\)$$/\1/p' rtl/$(DESIGN).sv)
+
 # The layout steps repeat exactly only at one thread count, so the flow
 # always runs at this one, whatever THREADS the caller gives.
 FLOW_THREADS  := 6

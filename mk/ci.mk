@@ -35,7 +35,8 @@ ci-tools:
 
 ci-model:
 	python3 model/self_test.py
-	python3 model/generate.py --jobs $(CI_FUNCTION_THREADS)
+	@test -n "$(LANES)" || { echo "ci-model: no lane count in the top level"; exit 1; }
+	python3 model/generate.py --lanes $(LANES) --jobs $(CI_FUNCTION_THREADS)
 	git diff --exit-code --stat -- tests/cases
 	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }

@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module epoch_timer #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,

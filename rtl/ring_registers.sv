@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module ring_registers #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module sample_broadcast #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   localparam int PAIRS = (LANES + 1) / 2
 ) (
   input  logic                  clk,

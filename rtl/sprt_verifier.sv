@@ -4,7 +4,7 @@
 // ------------------------------------------------------------------
 
 module sprt_verifier #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        ring_clk,
