@@ -71,7 +71,7 @@ export FLOORPLAN_ASPECT      = 1.5
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_GROWTH      = 1.046
 export FLOORPLAN_MARGIN      = 10
-export FLOORPLAN_CORE_SIZE  ?= 2058.24 1372.14
+export FLOORPLAN_CORE_SIZE  ?= 1939.20 1292.76
 
 export SCAN_FLOP_PAIRS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
                          sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
@@ -119,7 +119,7 @@ export IO_PLACER_V                   = Metal2
 # on the flow's floorplan, so that every cell lies within SPARE_RADIUS
 # less SPARE_CENTRE_TOLERANCE of a point. Release 2.1's grid was set
 # by hand, and the derivation on its floorplan gives it to within 1.3 um
-# (47.20 90.73, 161.99 160.65). The grid below is release 3.0's, from
+# (47.20 90.73, 161.99 160.65). The grid below is release 4.0's, from
 # make outline on its netlist. Each tie drives at most the kit's fanout
 # limit.
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares.tcl
@@ -131,8 +131,8 @@ export SPARE_CELLS            = flop:sg13g2_dfrbpq_1 inv0:sg13g2_inv_1 inv1:sg13
                                 tielo0:sg13g2_tielo tielo1:sg13g2_tielo tiehi:sg13g2_tiehi
 export SPARE_TIE_FANOUT       = 8
 export SPARE_GRID_ORIGIN      = 46.72 90.73
-export SPARE_GRID_PITCH       = 153.72 151.67
-export SPARE_GRID_SIZE        = 14 9
+export SPARE_GRID_PITCH       = 156.61 141.75
+export SPARE_GRID_SIZE        = 13 9
 
 # Figures that the spare check holds the layout to
 export SPARE_REQUIRED         = sg13g2_dfrbpq_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 \

@@ -28,9 +28,9 @@ POWER_NETLIST   = $(POWER_WORK)/netlist.v
 POWER_FILE_LIST = $(POWER_WORK)/gate.f
 POWER_LIBERTY   = $(LIB_FILES)
 
-# Power targets of release 3.0 in mW, cells and SRAMs together
-# (specification, section 18.4): release 2.1's sign-off figures.
-POWER_TARGETS = idle 1.307 two_lanes 8.679 full 29.832
+# Power targets of release 4.0 in mW, cells and SRAMs together
+# (specification, section 12): release 3.0's sign-off figures.
+POWER_TARGETS = idle 1.293 two_lanes 7.811 full 26.826
 
 POWER_LAYOUT_ENV = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
                    POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF) \
