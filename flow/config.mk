@@ -212,6 +212,14 @@ export CTS_DELAY_CELLS       = sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.
 export CTS_PAD_ROUNDS        = 16
 export CTS_GATE_TARGET_SHARE = 0.95
 export CTS_PAD_TOLERANCE     = 0.05
+
+# The snapshot copies the 512 active bits in one cycle without logic, and
+# its tree of 512 registers lies about 0.4 ns below those of the active
+# groups of 32 at the slow corner, so that each copy needed a hold cell.
+# The active groups follow the snapshot's latest arrival less the lead
+# (ns), leader, follower pattern and lead in each entry.
+export CTS_GATE_FOLLOW       = u_scheduler.u_slot_pool.u_snapshot_gate.u_cell \
+                               u_scheduler.u_slot_pool.g_group*.u_active_gate.u_cell 0.2
 export CTS_PORT_SKEW         = 0.3
 
 # In shift the ring registers are padded to within CTS_SHIFT_SKEW (ns)

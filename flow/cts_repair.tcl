@@ -252,6 +252,29 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     set target [lindex $sorted [expr {int($::env(CTS_GATE_TARGET_SHARE) * ([llength $sorted] - 1))}]]
     puts [format "Gate subtrees: latest register %.3f to %.3f ns, target %.3f ns" \
       [lindex $sorted 0] [lindex $sorted end] $target]
+
+    # Gates whose registers feed a later gate's registers without logic
+    # follow that gate's latest arrival, less the lead, where it lies
+    # above the common target.
+    set follow_targets [dict create]
+    foreach {leader_name follower_pattern lead} $::env(CTS_GATE_FOLLOW) {
+      set leader [$block findInst $leader_name]
+      if {$leader eq "NULL" || ![dict exists $latest $leader]} {
+        error "cts_repair: no clocked gate $leader_name to follow"
+      }
+      set goal [expr {[dict get $latest $leader] - $lead}]
+      set followers 0
+      foreach gate $all_gates {
+        if {[string match $follower_pattern [$gate getName]] && $goal > $target} {
+          dict set follow_targets $gate $goal
+          incr followers
+        }
+      }
+      if {!$followers} {
+        error "cts_repair: no gate $follower_pattern follows $leader_name"
+      }
+      puts [format "Gate subtrees: %d gates follow %s to %.3f ns" $followers $leader_name $goal]
+    }
   }
 
   # Below a gate that clocks other gates, only the early leaves of its
@@ -260,7 +283,11 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   # stronger cell than the pads behind gates.
   set inserted 0
   dict for {gate arrival} $latest {
-    if {$arrival >= $target - $::env(CTS_PAD_TOLERANCE)} {
+    set goal $target
+    if {[dict exists $follow_targets $gate]} {
+      set goal [dict get $follow_targets $gate]
+    }
+    if {$arrival >= $goal - $::env(CTS_PAD_TOLERANCE)} {
       continue
     }
     if {[dict exists $parent_gates $gate]} {
@@ -271,7 +298,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
       }
       dict for {leaf entries} $leaves {
         set leaf_latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-        if {$leaf_latest >= $target - $::env(CTS_PAD_TOLERANCE)} {
+        if {$leaf_latest >= $goal - $::env(CTS_PAD_TOLERANCE)} {
           continue
         }
         set driver [[::net_driver [$block findNet $leaf]] getInst]
@@ -279,7 +306,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
           set pad [insert_buffer -buffer_cell $leaf_pad_cell -load_pins [lmap entry $entries {lindex $entry 0}] \
             -buffer_name clock_leaf_pad -net_name clock_leaf_padded]
         } else {
-          set cell [::delay_cell [expr {$target - $leaf_latest}]]
+          set cell [::delay_cell [expr {$goal - $leaf_latest}]]
           if {$cell eq ""} {
             continue
           }
@@ -297,7 +324,7 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     set cell $pad_cell
     set loads [::net_loads [[::inst_output $gate] getNet]]
     if {[llength $loads] == 1 && [string match clock_gate_pad* [[[lindex $loads 0] getInst] getName]]} {
-      set cell [::delay_cell [expr {$target - $arrival}]]
+      set cell [::delay_cell [expr {$goal - $arrival}]]
       if {$cell eq ""} {
         continue
       }
