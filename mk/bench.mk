@@ -33,6 +33,72 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
 # ==================================================================
+# Cases
+# ==================================================================
+
+# The model builds every case for the top level's lane count, or the
+# cases named in CASES.
+CASES ?=
+
+.PHONY: cases
+cases:
+	@test -n "$(LANES)" || { echo "cases: no lane count in the top level"; exit 1; }
+	python3 model/generate.py --lanes $(LANES) --jobs $(THREADS) $(CASES)
+
+# ==================================================================
+# Runs at another lane count
+# ==================================================================
+
+# At 6 lanes a selection that waits for a cut first pass always starts
+# by cycle 40, so the waiting and cut-pass launches of the selector act
+# only at 7 lanes or more. A copy of the RTL at BENCH_LANES plays the
+# runs that hold the cut and intake cases, with every case of their
+# chains built by the model for that lane count.
+BENCH_LANES       ?= 8
+BENCH_LANES_DIR    = $(BENCH_DIR)/lanes_$(BENCH_LANES)
+BENCH_LANES_CASES  = $(BENCH_LANES_DIR)/cases
+BENCH_LANES_RUNS   = idle two_lanes epochs reinit
+
+# The runs and the cases of their chains, from design.json
+bench_lanes_runs = python3 -c 'import json, sys; runs = sys.argv[1].split(); \
+  [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"] \
+   if entry.split()[0].removeprefix("+test=") in runs]' "$(BENCH_LANES_RUNS)"
+
+# CI builds these cases beside its own, so bench-lanes builds them only
+# where they are missing.
+.PHONY: cases-lanes bench-lanes
+cases-lanes:
+	@rm -rf $(BENCH_LANES_CASES) && mkdir -p $(BENCH_LANES_CASES)
+	@$(bench_lanes_runs) | sed 's/+test=//; s/+then=//; s/:/ /g' | tr ' ' '\n' | grep . > $(BENCH_LANES_DIR)/cases.txt
+	python3 model/generate.py --lanes $(BENCH_LANES) --jobs $(THREADS) --output $(BENCH_LANES_CASES) \
+	  $$(cat $(BENCH_LANES_DIR)/cases.txt) > $(BENCH_LANES_DIR)/cases.log 2>&1 || \
+	  { tail -20 $(BENCH_LANES_DIR)/cases.log; rm -rf $(BENCH_LANES_CASES); exit 1; }
+	@echo "cases-lanes: $$(wc -l < $(BENCH_LANES_DIR)/cases.txt) cases at $(BENCH_LANES) lanes"
+
+bench-lanes:
+	@test -d $(BENCH_LANES_CASES) || $(MAKE) --no-print-directory cases-lanes
+	@rm -rf $(BENCH_LANES_DIR)/rtl $(BENCH_LANES_DIR)/obj && mkdir -p $(BENCH_LANES_DIR)/rtl
+	@cp rtl/*.sv $(BENCH_LANES_DIR)/rtl/
+	@sed -i 's/^\( *parameter int LANES = \)$(LANES)$$/\1$(BENCH_LANES)/' $(BENCH_LANES_DIR)/rtl/*.sv
+	@grep -q '^ *parameter int LANES = $(BENCH_LANES)$$' $(BENCH_LANES_DIR)/rtl/$(DESIGN).sv || \
+	  { echo "bench-lanes: LANES could not be set to $(BENCH_LANES) in the copy"; exit 1; }
+	@$(bench_lanes_runs) > $(BENCH_LANES_DIR)/runs.txt
+	@test "$$(wc -l < $(BENCH_LANES_DIR)/runs.txt)" = "$(words $(BENCH_LANES_RUNS))" || \
+	  { echo "bench-lanes: design.json does not list every run of $(BENCH_LANES_RUNS)"; exit 1; }
+	@sed -e 's|^rtl/|$(BENCH_LANES_DIR)/rtl/|' rtl/files.f > $(BENCH_LANES_DIR)/rtl.f
+	@grep -v '^-f rtl/files.f' tb/files.f > $(BENCH_LANES_DIR)/bench.f
+	$(BENCH_BUILD) -Mdir $(BENCH_LANES_DIR)/obj -f $(BENCH_LANES_DIR)/rtl.f -f $(BENCH_LANES_DIR)/bench.f \
+	  -f tb/kit_models.f > $(BENCH_LANES_DIR)/build.log 2>&1 || { tail -20 $(BENCH_LANES_DIR)/build.log; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	  run=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
+	  $(BENCH_LANES_DIR)/obj/Vsprt_verifier_tb $$plusargs +cases=$(BENCH_LANES_CASES) > $(BENCH_LANES_DIR)/$$run.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LANES_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
+	     grep -q "LANES $(BENCH_LANES)$$" $(BENCH_LANES_DIR)/$$run.log && \
+	     ! grep -q -E "$(GATE_CHECK_MESSAGES)" $(BENCH_LANES_DIR)/$$run.log; \
+	  then echo "PASS $$run at $(BENCH_LANES) lanes"; else echo "FAIL $$run at $(BENCH_LANES) lanes"; failed=1; fi; \
+	done < $(BENCH_LANES_DIR)/runs.txt; exit $$failed
+
+# ==================================================================
 # Lane clock gate
 # ==================================================================
 

@@ -33,10 +33,16 @@ ci-tools:
 	if [ $$missing = 0 ]; then echo "ci-tools: $(words $(CI_TOOLS)) tools found"; fi; \
 	exit $$missing
 
+# The cases at BENCH_LANES for ci-function build beside the check of
+# the committed ones, since the longest of each takes most of the step.
+CI_LANES_JOBS = 4
+
 ci-model:
 	python3 model/self_test.py
 	@test -n "$(LANES)" || { echo "ci-model: no lane count in the top level"; exit 1; }
-	python3 model/generate.py --lanes $(LANES) --jobs $(CI_FUNCTION_THREADS)
+	$(MAKE) --no-print-directory THREADS=$(CI_LANES_JOBS) cases-lanes > build/ci/cases_lanes.log 2>&1 & lanes=$$!; \
+	  python3 model/generate.py --lanes $(LANES) --jobs $$(( $(CI_FUNCTION_THREADS) - $(CI_LANES_JOBS) )); status=$$?; \
+	  wait $$lanes || { tail -20 build/ci/cases_lanes.log; exit 1; }; cat build/ci/cases_lanes.log; exit $$status
 	git diff --exit-code --stat -- tests/cases
 	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
@@ -44,15 +50,15 @@ ci-model:
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
 # The mutants repeat the bench many times and take most of CI, so this
 # step runs on more threads than the flow's, which are pinned. The
-# bench and the three planted-fault targets build in folders of their
-# own and run side by side, three threads each.
+# bench at both lane counts and the three planted-fault targets build
+# in folders of their own and run side by side, three threads each.
 CI_FUNCTION_THREADS = 12
-CI_BENCH_JOBS       = 4
+CI_BENCH_JOBS       = 5
 
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 \
-	  bench check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
+	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
