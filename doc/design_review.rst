@@ -30,7 +30,9 @@ full pool and resets through each plan and timed the changed paths in
 trial syntheses of the modules alone, added R8-1 to R8-8. A reading of
 the scheduler's one-write active bits, added after that reading, with
 an exhaustive search of verdict and activation timings and random
-trials of the slot pool at ``LANES`` = 6 to 12, added R8-9 and R8-10. The last column names
+trials of the slot pool at ``LANES`` = 6 to 12, added R8-9 and R8-10. A
+reading of release 4.0, which sets ``LANES`` = 6 on the release 3.0
+RTL, added R9-1 to R9-7. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -110,7 +112,7 @@ The findings are listed in the following table.
      - At LANES = 6 the two-lane power target leaves only 10% for shared logic
      - medium
      - Pair registers at the west end with gated bundles; a lane count below 8 only with a two-lane estimate
-     - ``make power POWER_STAGE=final``; a LANES = 6 trial placement gave 40.3%, so LANES stays 8
+     - ``make power POWER_STAGE=final``; a LANES = 6 trial placement gave 40.3%, so LANES stayed 8 until release 4.0 (R9-6: 38.2% on the routed 6-lane layout of run 44)
    * - DR-14
      - A reset of one side changes held crossing data
      - medium
@@ -130,7 +132,7 @@ The findings are listed in the following table.
      - Stage count of the broadcast unclear, latency margin unknown
      - low
      - Stage table fixed; empty queue bypassed
-     - Bench latency figure (20 cycles at 8 lanes)
+     - Bench latency figure (20 cycles at 8 lanes, 18 at 6)
    * - R2-1
      - Noise-floor re-initialization during traffic is undone by lanes already holding an old floor
      - high
@@ -149,7 +151,7 @@ The findings are listed in the following table.
    * - R3-1
      - In idle the always-running clock trunk reaches a dozen gates and 15 ungated registers in every lane across the lane band, and idle power is 15.2% of full load on the routed layout
      - high
-     - One lane gate at each lane's clock entry, enabled whenever a register of the lane can change, ahead of the lane's own gates; the trunk ends at the eight lane gates
+     - One lane gate at each lane's clock entry, enabled whenever a register of the lane can change, ahead of the lane's own gates; the trunk ends at the lane gates
      - Lane gate check in every bench run, seen failing once on a lane gate without the context loads (``make check-lane-gate-bad``); power workloads on the routed layout (``make power POWER_STAGE=final``)
    * - R3-2
      - The die that the integrator receives is 2,185.92 x 1,466.64 um, 1.490 times as wide as tall, where only the core is 1.5
@@ -215,7 +217,7 @@ The findings are listed in the following table.
      - Markers at cycles 0, 40 and 80: the pointer of a cut search is needed by the next snapshot 40 cycles later, and the first pass had no bound
      - low
      - Section 6.2 bounds the first pass at 6 x LANES + 3 cycles. A cut search runs on to the end of its first pass, and the next search and its snapshot begin in the cycle after, at cycle L = 6 x LANES + 4 of the new epoch at the latest. Interface row 25 keeps offers clear of the moved snapshot, and the model refuses a case that breaks it. The RTL is corrected by the ECO of release 1.1
-     - Bench ``cuts_selection`` (k = 40, 41 and 50, a full-length first pass cut at k = 40 whose next search begins at cycle 52, a waiting selection that starts as a cut pass, and markers in the cycles around the pass's last decision), ``cuts_traffic`` (k = 45) and, since release 1.2 makes interface row 25 modelled, ``offers_any`` (offers while the snapshot waits after cuts at k = 40, 41, 46, 66 and 92 and at 44 then 50)
+     - Bench ``cuts_selection`` (k = 40, 41 and 50, a full-length first pass cut at k = 40 whose next search begins at cycle 52, a waiting selection that starts as a cut pass, and markers in the cycles around the pass's last decision), ``cuts_traffic`` (k = 45) and, since release 1.2 makes interface row 25 modelled, ``offers_any`` (offers while the snapshot waits after cuts at k = 40, 41, 46, 66 and 92 and at 44 then 50), all at ``LANES`` = 8, where a cut first pass can end after cycle 40 of the new epoch (``make bench-lanes`` from release 4.0, R9-2)
    * - R5-11
      - ``smp_valid`` low for 15 cycles after the marker and a cut at cycle 35, the 20th group: k = 35 by section 3.3 and k = 20 by the note in section 6.6
      - low
@@ -245,7 +247,7 @@ The findings are listed in the following table.
      - Section 7 gave the latency as at most 26 cycles, while the chain gives 12 + LANES (20 at 8 lanes, 24 at 12)
      - low
      - Section 7 gives 12 + LANES and names 26 as the limit that it meets
-     - Verdict timing check of every bench run and ``FIGURE verdict_latency`` (20 at LANES = 8)
+     - Verdict timing check of every bench run and ``FIGURE verdict_latency`` (20 at LANES = 8, 18 at LANES = 6)
    * - R6-1
      - Between the release of a compute reset and the end of the initialization that follows, ``cand_ready`` was not decided: no rule set INIT_BUSY before the transfer after the reset
      - high
@@ -330,7 +332,7 @@ The findings are listed in the following table.
      - A marker exactly at cycle 40, or at the delayed start of a selection, was not covered by "between"
      - low
      - Specification 6.1.4 includes both ends
-     - Bench ``cuts_selection`` (second cuts at cycle 40 and at the delayed start)
+     - Bench ``cuts_selection`` (second cuts at cycle 40 and at the delayed start), at ``LANES`` = 8 (``make bench-lanes`` from release 4.0, R9-2)
    * - R6-18
      - How fast ``cand_ready`` and ``vrd_valid`` fall at the assertion of ``rst_n`` was not stated
      - low
@@ -455,9 +457,50 @@ The findings are listed in the following table.
      - At ``LANES`` = 9 or 10, verdicts in cycles 29 to 37 with activations in 29, 34 and 39 leave the third activation waiting at the snapshot, which then lacks it (the candidate is served an epoch late)
      - high
      - Above eight lanes the snapshot takes a waiting entry from a register of its own (section 18.1)
-     - The pool's search and random trials at ``LANES`` = 6 to 12 (5,000 each, none differing after the fix, 35 and 101 before it at 9 and 10); the bench builds ``LANES`` = 8 only, where the netlist is unchanged
+     - The pool's search and random trials at ``LANES`` = 6 to 12 (5,000 each, none differing after the fix, 35 and 101 before it at 9 and 10); the bench builds ``LANES`` = 6 from release 4.0 (8 before it) and ``make bench-lanes`` builds 8, and the fix leaves the netlist unchanged at both
    * - R8-10
      - Section 18.1 did not describe the queue, still named the summary register, and section 6.1.3 set the active bit at the end of t_a
      - low
      - Text corrected
      - Documents only
+   * - R9-1
+     - At six lanes ``flow/config.mk`` still set release 3.0's 8-lane outline, and ``make place check-floorplan`` failed with ``FAIL utilization: 46.14 % of 2824193 um2 (plan 52 %)``
+     - high
+     - The outline is derived again by ``make outline`` on the 6-lane netlist (core 1,939.20 x 1,292.76 um, spare grid 13 x 9 at 156.61 x 141.75 um) and set in ``flow/config.mk`` by commit ``dd9a89e``
+     - ``make check-floorplan`` in CI, 50 of 50 on the 6-lane placement
+   * - R9-2
+     - At six lanes the longest first pass makes 13 decisions (the first in s+3, the last in s+39). A cut at k = 40 starts the old search in cycle 0 of the new epoch, its last decision falls in cycle 39 and the new selection starts on time at 40, so L = 40. ``start_pending``, ``launch_cut``, ``u_pending_gate`` and the launch branch of ``cut_pass`` never act: a probe counted no delayed launch in the 12 bench runs at six lanes, against 8 delayed and 3 cut launches in ``cuts_selection`` at eight. ``cuts_selection``'s latest-start scenes test nothing, its k = 95 scene has no second pass, and R5-10, R6-17 and R8-9 no longer hold at six lanes
+     - medium
+     - The delayed start stays for 7 to 12 lanes. A bench build at ``LANES`` = 8, with its cases generated at eight lanes, plays the runs that hold ``cuts_selection``, ``cuts_traffic`` and ``offers_any``. Specification 6.2 gives L at six lanes and states that the logic is not exercised there
+     - ``make bench-lanes`` (runs ``two_lanes``, ``reinit`` and ``idle`` at ``LANES`` = 8), *open* until it has run
+   * - R9-3
+     - The model's ``--lanes`` defaults to 8, so ``model/generate.py two_lanes`` without it writes an 8-lane case and the bench fails with ``LANES of the case: register 0000 reads 53500601, expected 53500801``
+     - medium
+     - The model stays as it is. ``make ci-model`` and ``make cases`` pass the top level's ``LANES``, and the documents tell the reader to pass ``--lanes 6``
+     - ``make ci-model`` in CI; the bench's ID check at the start of every case
+   * - R9-4
+     - At six lanes ``ID`` reads 0x5350_0601, while integration section 16 said that it still reads 0x5350_0801 and specification sections 17 and 18 said that the register values are release 2.1's
+     - medium
+     - Documents give 0x5350_0601 for release 4.0 (specification 19, Interface 2.2, integration 17) and state the older values as those of their releases
+     - The bench's ID check at the start of every case
+   * - R9-5
+     - The gate table and the always-running group were given at eight lanes only (specification 9.4, integration section 9's 70 registers, R3-1, the testbench notes' eight lane gates)
+     - low
+     - Specification 9.4 gives both at six lanes, with the formulas of the counts that follow the lane count (67 registers and 28 gates in the always-running group)
+     - ``make gated-flops`` and the RTL's gate checks in every bench run
+   * - R9-6
+     - The power figures were release 3.0's, and the two-lane ratio at six lanes was only estimated (36.8% on the placed layout)
+     - low
+     - Measured on the routed 6-lane layout
+     - ``make power POWER_STAGE=final`` on run 44's layout: two lanes busy 38.2% of full load
+   * - R9-7
+     - Other figures were given at eight lanes: specification 1 default 8, 6.2 L = 52, section 7, DR-17 and R5-16 latency 20 (18 at six lanes), sections 12, 18 and 18.4 ``LANES`` stays 8, integration 16.2 chains of 1,293 flops (seven of 1,102 and one of 1,101) and spare grid 14 x 9 (13 x 9), the README's eight correlator lanes, the test case notes' 17 visits and k = 89, 90 and 91 (13 visits and k = 77, 78 and 79 at six lanes) with case lengths at eight lanes, and R8-9's bench at ``LANES`` = 8 only (now 6 only)
+     - low
+     - Documents corrected
+     - Documents only
+
+The reading of release 4.0 covered the RTL, the specification, the
+interface specification and the integration notes. It ran the 69
+cases that build at six lanes, 30 random cut and back-pressure runs of
+a case description of its own, and a probe on the selector that counts
+delayed and cut launches, and found nothing beyond R9-1 to R9-7.

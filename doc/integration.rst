@@ -94,26 +94,31 @@ Layout          No shape on TopMetal2.
 
 ``make handoff-compare`` compares the new abstract with that of the
 release handed over before, ``handoff/sprt_verifier.release.lef``
-(section 3.1 gives the two ways). That file holds release 2.1's
-abstract. It is a generated file, written by ``make handoff`` in a
-checkout of ``841bf10`` from a copy of run 37's final layout, with
-``HANDOFF_DEPENDS`` empty so that no stage of the layout ran again,
-and headed by ``make handoff-reference`` with the commit. Its outline, pins and obstructions equal release 1.2's, whose
-abstract it replaces, and only the antenna figures differ.
+(section 3.1 gives the two ways). From release 4.0 that file holds
+release 3.0's abstract. It is a generated file, written by ``make
+handoff`` in the clean checkout of ``f7663c4`` of run 41 from its final
+layout, and headed by ``make handoff-reference`` with the commit. Up to
+release 3.0 it held release 2.1's abstract, written in a checkout of
+``841bf10`` from a copy of run 37's final layout, with
+``HANDOFF_DEPENDS`` empty so that no stage of the layout ran again. Its
+outline, pins and obstructions equal release 1.2's, and only the
+antenna figures differ.
 
 3. Outline and pins
 ===================
 
-The block is a rectangle of 2091.84 x 1394.82 um (1.5 times as wide as
-tall, 2,917,740 um2) with its origin at the south-west corner, from
-release 3.0 on (releases 1.0 to 2.1: 2200.32 x 1466.64 um). It has
-270 signal pins and the two supply pins, and the edges below hold in
-orientation N. The signal pins are grouped by edge as the following
-table shows. The span runs from the first to the last pin centre of
-the release 3.0 layout, and the abstract gives every pin's shape.
+The block is a rectangle of 1972.80 x 1315.44 um (1.5 times as wide as
+tall, 2,595,100 um2) with its origin at the south-west corner, from
+release 4.0 on (release 3.0: 2091.84 x 1394.82 um, releases 1.0 to
+2.1: 2200.32 x 1466.64 um). It has 270 signal pins and the two supply
+pins, and the edges below hold in orientation N. The signal pins are
+grouped by edge as the following table shows. The span runs from the
+first to the last pin centre of the release 3.0 layout. Release 4.0
+keeps every pin's edge, layer and order and moves the pins with its
+edges (section 17), and the abstract gives every pin's shape.
 
 =====  ===================================================  =========  ===========================
-Edge   Ports                                                Layer      Pin centres (um)
+Edge   Ports                                                Layer      Release 3.0 centres (um)
 =====  ===================================================  =========  ===========================
 West   ``cand_valid``, ``cand_data``, ``cand_ready``        Metal3     y = 167.2 to 221.8
 West   ``smp_valid``, ``smp_epoch``, ``smp_data``           Metal3     y = 694.7 to 709.0
@@ -280,9 +285,10 @@ Port               Dir  Width  Use
 ``scan_out``       out  8      Chain outputs, bit n ends chain n
 =================  ===  =====  ====================================================
 
-The chains hold 1,494 or 1,495 flops each (seven of 1,495 and one of
-1,494 since release 1.1), so one load takes 1,495 shift cycles
-(59.8 us at 25 MHz). Both resets must be held high while
+In release 4.0 the chains hold seven of 1,102 flops and one of 1,101
+on the placed 6-lane layout, so one load takes 1,102 shift cycles
+(release 3.0: 1,293 flops a chain, releases 1.1 to 2.1: seven of 1,495
+and one of 1,494). Both resets must be held high while
 shifting, because the bypass lets them reach the flops directly. The
 SRAMs are not covered by scan. Their BIST inputs are tied off inside
 the block.
@@ -329,12 +335,14 @@ Two lanes busy         8.98            0.006        29.4%               11.89, 3
 Idle                   1.34            0.001        4.4%                4.10, 12.1%     2.40 mW, 15%
 =====================  ==============  ===========  ==================  ==============  ==============
 
-In idle the always-running clock (the trunk, the always-running
-registers' own tree, the first-level gates' clock pins and 70
-registers) takes 0.70 mW, the scheduler 0.19 mW and the statistics
-unit 0.01 mW. An idle lane takes 0.007 mW behind its lane gate. Of the
-11,959 flops, 11,889 (99.4%) are clocked through a clock gate (85% at
-least).
+In idle the always-running clock of release 2.0 (the trunk, the
+always-running registers' own tree, the first-level gates' clock pins
+and the group's 70 registers at eight lanes) took 0.70 mW, the
+scheduler 0.19 mW and the statistics unit 0.01 mW. An idle lane took
+0.007 mW behind its lane gate. Of the 11,959 flops, 11,889 (99.4%)
+were clocked through a clock gate (85% at least). At six lanes the
+always-running group holds 67 registers and 28 gates (Block
+Specification, section 9.4).
 
 The sign-off's own power check measured 31.17 mW in total on the
 ``workload`` run (mode ``func``, typical corner), of which 6.23 mW in
@@ -678,9 +686,10 @@ register values, and recovers area in the scheduler, the statistics
 unit and the lanes (specification, section 18): 47,402 cells after
 synthesis against 56,895. Its outline is derived again from the new
 netlist at 52%, so it is a derivative for the chip and not a drop-in
-for release 2.1. ``ID`` still reads 0x5350_0801, since the register
-values are release 2.1's, so software cannot tell release 3.0 from
-2.1.
+for release 2.1. Release 3.0's ``ID`` reads 0x5350_0801, as release
+2.1's does, since its register values are release 2.1's, so software
+cannot tell release 3.0 from 2.1. Release 4.0 reads 0x5350_0601
+(section 17).
 
 16.1 Outline and pins
 ---------------------
@@ -712,15 +721,67 @@ timing views and the ``_final`` constraints) and must place and route
 to the new footprint and pin positions. The constraints themselves are
 unchanged. The following also changed.
 
-* The scan chains keep their number, and each now holds 1,293 flops
-  (release 2.1: seven of 1,495 and one of 1,494), so test patterns must
-  be generated again from the new netlist.
-* The spare grid has 14 columns by 9 rows at a pitch of 153.72 um
-  (west to east) and 151.67 um (south to north), whose first point lies
-  at 46.72, 90.73 um; 105 clusters of the same 14 cells, 1,470 in all.
+* The scan chains keep their number, and in release 3.0 each holds
+  1,293 flops (release 2.1: seven of 1,495 and one of 1,494), so test
+  patterns must be generated again from the new netlist.
+* Release 3.0's spare grid has 14 columns by 9 rows at a pitch of
+  153.72 um (west to east) and 151.67 um (south to north), whose first
+  point lies at 46.72, 90.73 um; 105 clusters of the same 14 cells,
+  1,470 in all.
   ``handoff/spare_clusters.tsv`` lists them.
 * Each other-level revision tie drives a net of its own without a load
   (``revision_alt_B_output``), so that it appears in the netlist's
   connectivity.
 * The mean clock arrival of ``clk`` at the registers, as the sign-off
   gives it, is 2.68 ns at the slow corner (2.76 ns in release 2.1).
+
+
+17. Release 4.0
+===============
+
+Release 4.0 is release 3.0's RTL with six lanes in place of eight
+(specification, section 19). Each lane, the statistics unit, the
+scheduler, the register ring and the ports keep release 3.0's
+function, and the outline is derived again from the 6-lane netlist at
+52%. It is a derivative for the chip and not a drop-in for release
+3.0.
+
+17.1 Throughput and registers
+-----------------------------
+
+The block completes six candidate-epochs every 1,023 cycles instead of
+eight, so the acquisition side must offer candidates at that rate.
+``ID`` reads 0x5350_0601, since its bits 15 to 8 give the lane count
+(*Sequential Verifier: Interface*, section 2.2), and the revision stays
+0x01. The running-lane count of ``STATUS`` is at most 6, and with
+``vrd_ready`` high the first verdict of an epoch leaves at most 18
+cycles after the epoch's last group. The other register values and
+the words of the candidate and verdict links are release 3.0's.
+
+17.2 Outline and pins
+---------------------
+
+The die is 1,972.80 x 1,315.44 um (2,595,100 um2, 11.1% less than
+release 3.0's), with the core at the same offsets (section 3). Every
+signal pin keeps its name, direction, layer and edge, and the order
+along each edge, and the pins move with the new edges by the rules of
+section 3.1, now against release 3.0's abstract (section 2.3).
+
+17.3 What changes for the chip
+------------------------------
+
+The chip must take every view again (GDS, LEF, netlist, parasitics,
+timing views and the ``_final`` constraints) and must place and route
+to the new footprint and pin positions. The constraints themselves are
+unchanged. The following also changed.
+
+* The scan chains keep their number and hold seven of 1,102 flops and
+  one of 1,101, so test patterns must be generated again from the new
+  netlist.
+* The spare grid has 13 columns by 9 rows at a pitch of 156.61 um
+  (west to east) and 141.75 um (south to north), whose first point
+  lies at 46.72, 90.73 um. It holds 96 clusters of the same 14 cells,
+  1,344 in all.
+* The mean clock arrival of ``clk`` at the registers is 2.557 ns at the
+  slow corner in run 44 (2.683 ns in release 3.0's run 41). The chip's
+  clock tree must use the new timing views' figures.

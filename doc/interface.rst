@@ -43,6 +43,10 @@ South  ``scan_out``          out  8      ``clk``
 ``ring_in_*`` enter at the west end of the north edge and ``ring_out_*``
 leave at its east end.
 
+With its six lanes the block completes six candidate-epochs every 1,023
+cycles of ``clk``, one epoch of one candidate in each lane (Block
+Specification, section 1).
+
 2. Register ring
 ================
 
@@ -78,7 +82,7 @@ and a read returns a value of the window of row 21 in section 3.2.
 =======  ================  ====  ============  ==================================================================
 Address  Name              Type  Reset         Contents
 =======  ================  ====  ============  ==================================================================
-0x00     ``ID``            RO    0x5350LLRR    LL is ``LANES``, RR the revision (0x01; section 2.3)
+0x00     ``ID``            RO    0x53500601    [31:16] 0x5350, [15:8] ``LANES`` (6), [7:0] the revision (0x01; section 2.3)
 0x01     ``CONTROL``       RW    0x00000080    [0] HALT (no new selections), [7:4] SHIFT (values over 8 act as 8)
 0x02     ``COMMAND``       WO    reads 0       [0] RESTART the stream count, [1] NF_INIT
 0x03     ``GAINS``         RW    0x01200100    [15:0] K1, [31:16] K2 (unsigned)
@@ -87,7 +91,7 @@ Address  Name              Type  Reset         Contents
 0x06     ``DWELL``         RW    0x00000010    [15:0] maximum epoch count
 0x07     ``NF_START``      RW    0x00001000    Noise-floor start value
 0x08     ``NOISE_CODE``    RW    0x00000053    [3:0] G2 tap a, [7:4] G2 tap b (1 to 10; other values select stage 1)
-0x10     ``STATUS``        RO    0             [0] INIT_BUSY, [1] IDLE, [2] HALTED, [11:8] running lanes, [31:16] E
+0x10     ``STATUS``        RO    0             [0] INIT_BUSY, [1] IDLE, [2] HALTED, [11:8] running lanes (0 to 6), [31:16] E
 0x11     ``VOID_COUNT``    RO    0             Void results, saturating
 0x12     ``DROP_COUNT``    RO    0             Dropped groups, saturating
 0x13     ``ACTIVE_COUNT``  RO    0             [9:0] slots in use
@@ -230,7 +234,7 @@ Row  Condition                       Class       Outcome or obligation          
                                                  and the next selection otherwise (Block
                                                  Specification, section 6.1.4). Activation
                                                  follows the transfer by 1 to ``LANES`` + 1
-                                                 cycles (section 6.1.3).
+                                                 cycles (section 6.1.3), 1 to 7 at six lanes.
 2    Candidate offered near a slot   Modelled    The transfer takes the slot that the pool     As row 1. The slot taken sets the round-robin
      being freed                                 shows in its own cycle, which is the result   order of later selections, so the order is
                                                  of the two-step search of the Block           fixed exactly.
@@ -339,6 +343,10 @@ Row  Condition                       Class       Outcome or obligation          
      cycle 40 to cycle 40 + L                    first pass if that is later than its cycle    decisions.
                                                  40, and takes its snapshot then (section
                                                  6.1.4). A candidate joins it as row 1 gives.
+                                                 At six lanes L is 40, so the last decision
+                                                 falls in cycle 39 at the latest and the
+                                                 selection starts at its cycle 40 (Block
+                                                 Specification, section 6.2).
 26   Candidate offered while all     Modelled    ``cand_ready`` stays low and the offer is     As row 1. A valid and ready link needs no
      512 slots are in use                        held. After the first release, in cycle f,    spacing rule from the host.
                                                  it is taken in cycle f+4 into the slot shown

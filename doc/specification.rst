@@ -18,12 +18,13 @@ sequential test on the noncoherent power until the candidate is
 accepted, rejected or reaches the maximum dwell. It is a flat block on
 IHP SG13G2 with five SRAM macros, clocked at 137 MHz (7.30 ns).
 
-The block contains ``LANES`` correlator lanes (default 8, allowed 6 to
+The block contains ``LANES`` correlator lanes (default 6, allowed 6 to
 12). Each lane serves one candidate for one epoch. An epoch is 1,023
 sample groups of four complex samples, so the sample rate is 4.092 MHz
 and the C/A code advances about one chip per group. A full block
 completes ``LANES`` candidate-epochs every 1,023 cycles while groups
-arrive every cycle.
+arrive every cycle, six at the default. Section 12 gives the reason
+for the default.
 
 The units are listed in the following table, west to east.
 
@@ -546,7 +547,9 @@ The search reads the snapshot one slot after another and normally
 begins at cycle 40. It visits each active slot in three cycles, and
 its first pass visits at most 2 x ``LANES`` + 1 slots (the served ones
 it skips, those it takes and the wrap), so the first pass ends at most
-6 x ``LANES`` + 3 cycles after cycle 40.
+6 x ``LANES`` + 3 cycles after cycle 40. At six lanes the longest first
+pass makes 13 decisions, the first in cycle s+3 and the last in cycle
+s+39.
 
 When a marker cuts an epoch during the first pass of its search, the
 search runs on to the end of that pass without loading a lane, keeps
@@ -557,11 +560,21 @@ search and the snapshot register are busy until that pass ends, so
 its snapshot is taken and its search begins in the cycle after, at
 cycle ``L`` of the new epoch at the latest, where
 
-    L = 6 x LANES + 4 (52 at LANES = 8)
+    L = 6 x LANES + 4
 
 for a cut at cycle 40. If the new epoch is cut in turn before its own
 first pass has ended, the selection after it waits in the same way
 and can begin later than cycle ``L``.
+
+At six lanes L is 40. A cut at k = 40 starts the old search in cycle 0
+of the new epoch, its last decision falls in cycle 39, and the new
+selection starts at its own cycle 40, so a selection is never delayed
+by a cut first pass. The delayed start (``start_pending``,
+``launch_cut``, ``u_pending_gate`` and the launch branch of
+``cut_pass`` in the selector) is kept for 7 to 12 lanes and is not
+exercised at six lanes (review R9-2). The cases that reach it are
+played in a bench build at eight lanes, where L is 52
+(``make bench-lanes``).
 
 A service of epoch e+1 that was selected while the same candidate was
 served in epoch e is discarded if the service of epoch e ends the
@@ -710,7 +723,9 @@ Bits       Width  Field
 The verdict latency of an epoch is the number of cycles from t_c to the
 cycle in which the epoch's first verdict is on ``vrd_valid``. It is at
 most 12 + ``LANES`` cycles when ``vrd_ready`` is high, which meets the
-limit of 26 cycles at every allowed lane count.
+limit of 26 cycles at every allowed lane count. At six lanes it is 18
+cycles, which the bench measures (``FIGURE verdict_latency`` of
+``make bench``).
 
 8. Configuration and register ring
 ==================================
@@ -868,15 +883,15 @@ reset, and they stay in the always-running group.
 
 The gates of the clock network are listed in the following table,
 with the signals and registers that form each enable and the number
-of gates and registers that each clocks directly at ``LANES`` = 8.
+of gates and registers that each clocks directly at ``LANES`` = 6.
 
 =================  =====  ==================================================  ============================================
 Gate               Level  Enable                                              Sinks
 =================  =====  ==================================================  ============================================
-Lane gate (8)      1      ``ctx_load``, ``shadow_loaded``, ``lane_running``,  12 gates, 15 registers
+Lane gate (6)      1      ``ctx_load``, ``shadow_loaded``, ``lane_running``,  12 gates, 15 registers
                           ``lane_active``, marker or close on the sample
                           bus, ``chain_shift``, the eleven stage flags
-Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         51 gates, 116 registers
+Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         41 gates, 94 registers
                           (``marker_cycle`` = 40), ``svc_load``, ``state``
                           closing or processing, ``cut_pending``, the five
                           stage valid bits, ``prefetch_pending``, the three
@@ -884,7 +899,7 @@ Statistics gate    1      ``epoch_marker``, ``epoch_close``, transfer         51
                           ``next_release``, ``current_release``,
                           ``slot_release``, ``llr_request``, ``nf_request``,
                           ``void_increment``
-Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                58 gates, 87 registers
+Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                56 gates, 85 registers
                           ``marker_cycle`` = 40, ``start_pending``,
                           ``selecting``, ``loading``, the intake's
                           ``record_request`` and ``clear_request``,
@@ -897,7 +912,7 @@ Scheduler gate     1      ``epoch_marker``, ``epoch_started``,                58
                           bit still moving through ``llr_bank_delay`` or
                           ``record_bank_delay``, ``void_increment``,
                           ``group_dropped``
-Queue gate         1      ``write``, ``vrd_valid``                            7 entry gates and the output gate, 17
+Queue gate         1      ``write``, ``vrd_valid``                            5 entry gates and the output gate, 17
                                                                               registers
 SRAM gate (5)      1      Macro enable (``enable`` and not ``test_mode``),    The macro's ``A_CLK``, the capture gate,
                           ``read_pending``                                    ``read_pending``
@@ -909,14 +924,22 @@ selection start, so it also opens for one cycle when the block is
 halted or initializing. The queue gate needs no term for a taken
 verdict, because an entry is only held while ``vrd_valid`` is high.
 
-The always-running group is given in the following table. In all it
-holds 70 registers and 29 gates.
+The statistics gate clocks 11 + 5 x ``LANES`` gates and
+11 x ``LANES`` + clog2(``LANES``) + 25 registers, and the scheduler
+gate ``LANES`` + 50 gates. At eight lanes the statistics gate clocks 51
+gates and 116 registers, the scheduler gate 58 gates and 87 registers,
+and the queue gate 7 entry gates.
+
+The always-running group at ``LANES`` = 6 is given in the following
+table. In all it holds 67 registers and 28 gates (70 and 29 at eight
+lanes). The broadcast holds 3 x ceil(``LANES`` / 2) registers and one
+gate for each lane pair.
 
 ==========================================  =========  =====
 Part                                        Registers  Gates
 ==========================================  =========  =====
 Sample port                                 5          2
-Sample broadcast                            12         4
+Sample broadcast                            9          3
 Epoch timer                                 1          3
 Candidate link and intake buffer            5          1
 Ring crossings, compute side                43         19
@@ -1044,8 +1067,9 @@ of 162.0 um west to east and 160.5 um south to north, and 105 of its
 which gives the same size and count on its floorplan, with the first
 point at 47.20, 90.73 um and a pitch of 161.99 by 160.65 um.
 
-Each cluster holds the cells of the following table, 14 in all, with
-1,470 in the block (about 2% of its standard cells). The mix follows
+Each cluster holds the cells of the following table, 14 in all. The
+release 4.0 block holds 96 clusters, 1,344 cells, which ``make
+outline`` estimates at 2.92% of the placed cells. The mix follows
 the cells that the design uses most and those that the ECOs of
 releases 1.1 and 1.2 added: of the 492 logic cells of their cones,
 counted in release 1.2's ECO layout, 76 were inverters, 61 NAND2, 49
@@ -1092,9 +1116,59 @@ where the placer put the bit's tie, before legalization.
 12. Size and lane count
 =======================
 
+The lane count is set by one rule: it is the count nearest the
+requirements' size of about 32,000 standard cells, provided that its
+two-lane power meets 40% of full load. The requirements accept 6 to 12
+lanes with throughput in proportion. Release 4.0 builds the block with
+``LANES`` = 6, so it completes six candidate-epochs every 1,023 cycles.
+
+At the first synthesis the rule already gave six lanes, and ``LANES``
+stayed at 8 only because a trial placement at six lanes missed the
+two-lane ratio (the first synthesis below). Release 3.0 removed that
+reason. Its RTL synthesizes to 39,947 cells at six lanes against
+47,402 at eight, and a trial placement at six lanes gave 37.0%
+(section 18.4). Release 4.0 therefore sets ``LANES`` = 6 (section 19).
+
+The present count is that of the 6-lane netlist (``make synth`` at
+``LANES`` = 6, commit ``e177d39`` onward). The following table gives it
+by unit against the plan's estimates at six lanes, with the reason for
+each difference.
+
+=====================  ======  ======  ==============================================================
+Unit                   Plan    Cells   Reason
+=====================  ======  ======  ==============================================================
+Lanes (6)              15,000  17,952  Each lane (2,992 cells) holds the prompt and noise
+                                       accumulator pairs (24-bit words held in 17 bits), the carrier
+                                       and code NCOs, the Gold generator with the shadow registers
+                                       slewed for the next service, and the result chain, every
+                                       register a scan flop
+Statistics unit        6,500   9,417   Two epochs of per-lane registers with their Y values and
+                                       noise floors, the squarers of the power stage and the 16 x 32
+                                       multiplier in two registered halves
+Dwell scheduler        3,500   9,178   The 512 slots held three times in flops (allocated, active and
+                                       the selection snapshot), the free-slot and snapshot searches
+                                       and the loader's phase arithmetic
+Verdict queue          700     805     Five 64-bit entries and the output register, each behind a
+                                       gate of its own
+Register-ring slave    2,000   1,885   Below the plan
+Sample port            200     81      Below the plan
+Broadcast              400     66      One register for each of the three lane pairs
+SRAM wrappers          300     424     The read register beside each of the five macros, with its
+                                       clock and capture gates
+Top level and resets           139     The decoder of the noise taps shared by every lane, the reset
+                                       synchronizers and the ring clock mux
+Total                  28,600  39,947
+=====================  ======  ======  ==============================================================
+
+The plan's estimates add up to 28,600 cells at six lanes, below the
+requirements' 32,000, and the block has 39,947. The units that hold
+the most state are far over their estimates, while the ring slave,
+the sample port and the broadcast are below theirs.
+
 The first synthesis of the full RTL at ``LANES`` = 8 (slow corner,
-7.30 ns, before scan) gave the cell counts in the following table. The
-plan's estimates are given for comparison.
+7.30 ns, before scan) gave the cell counts in the following table. It
+is kept as the record of the first lane-count decision, with the
+plan's estimates at eight lanes for comparison.
 
 =====================  ========  ==========  ==================
 Unit                   Cells     Plan        Area (um2)
@@ -1111,17 +1185,11 @@ Top level and resets   244                   1,852
 Total                  56,806    33,500      1,397,337
 =====================  ========  ==========  ==================
 
-The scheduler holds the 512 slots three times in flops (allocated,
-active and the selection snapshot), and the statistics unit holds two
-epochs of per-lane registers with their Y and noise-floor values, so
-both are far over the plan. At 56,806 cells the block is over the
-requirements' 32,000 at every allowed lane count. ``LANES`` = 6 comes
-nearest (about 49,300 cells), but a lane count below 8 needs a two-lane
-power estimate that meets 40% of full load. A trial placement at
-``LANES`` = 6 gave 40.3% (placed layout, typical corner, no clock
-tree), so ``LANES`` stays at 8. At 8 lanes the placed estimate is 31.8%.
-Section 18.4 gives the counts and the estimate again after the area
-recovery of release 3.0.
+At 56,806 cells the block was over the requirements' 32,000 at every
+allowed lane count. ``LANES`` = 6 came nearest (about 49,300 cells),
+but the trial placement at six lanes gave 40.3% (placed layout,
+typical corner, no clock tree), against 31.8% at eight lanes measured
+the same way, so ``LANES`` stayed at 8 until release 4.0.
 
 12.1 Cells and area by kind
 ---------------------------
@@ -1221,7 +1289,7 @@ Flops take 52% of the lane's area, 53% of the statistics unit's and
 60% of the scheduler's, where 1,536 of the 2,637 flops are the slot
 bits (allocated, active and snapshot). In the lane and the statistics
 unit the adders come next (24% and 25%), then the multiplexers (14%
-each).
+each). Section 19.2 gives the kinds at six lanes.
 
 13. RTL freeze and outline
 ==========================
@@ -1283,39 +1351,45 @@ in cell count in placement (63,871 placed cells besides the spares
 from 56,895, 1.12). ``OUTLINE_CELLS`` sizes a provisional outline for a netlist of
 that many cells, with the cell area of this one scaled to it.
 
-The following table gives the derivation for the release 2.1 netlist
-and for the release 3.0 netlist (``make outline`` at commit
-``8d3f08e``).
+The following table gives the derivation for the release 2.1 netlist,
+for the release 3.0 netlist (``make outline`` at commit ``8d3f08e``)
+and for the 6-lane netlist of release 4.0 (``make outline``, whose
+settings commit ``dd9a89e`` applies).
 
-===========================================  ===================  ===================
-Quantity                                     Release 2.1          Release 3.0
-===========================================  ===================  ===================
-Cells after synthesis                        56,895               47,402
-Standard-cell area with scan flops (um2)     1,195,018            1,023,675
-Growth in placement                          4.6%                 4.6%
-Spare cells (um2)                            18,616 (114 x 14)    17,146 (105 x 14)
-Revision ties of the other level (um2)       58.1                 58.1
-Macro area (um2)                             377,549              377,549
-Core area at 52% (um2)                       3,165,793            2,818,304
-Core height (um)                             1,451.52 (384 rows)  1,372.14 (363 rows)
-Core width (um)                              2,177.28             2,058.24
-Core offset in the die, x and y (um)         16.80, 11.34         16.80, 11.34
-Die (um)                                     2,210.88 x 1,474.20  2,091.84 x 1,394.82
-Die area (um2)                               3,259,279            2,917,740
-Spare grid, columns by rows                  15 x 9               14 x 9
-Spare grid origin (um)                       46.72, 90.73         46.72, 90.73
-Spare grid pitch (um)                        151.24, 161.59       153.72, 151.67
-===========================================  ===================  ===================
+===========================================  ===================  ===================  ===================
+Quantity                                     Release 2.1          Release 3.0          Release 4.0
+===========================================  ===================  ===================  ===================
+Cells after synthesis                        56,895               47,402               39,947
+Standard-cell area with scan flops (um2)     1,195,018            1,023,675            868,357
+Growth in placement                          4.6%                 4.6%                 4.6%
+Spare cells (um2)                            18,616 (114 x 14)    17,146 (105 x 14)    15,676 (96 x 14)
+Revision ties of the other level (um2)       58.1                 58.1                 58.1
+Macro area (um2)                             377,549              377,549              377,549
+Core area at 52% (um2)                       3,165,793            2,818,304            2,503,049
+Core height (um)                             1,451.52 (384 rows)  1,372.14 (363 rows)  1,292.76 (342 rows)
+Core width (um)                              2,177.28             2,058.24             1,939.20
+Core offset in the die, x and y (um)         16.80, 11.34         16.80, 11.34         16.80, 11.34
+Die (um)                                     2,210.88 x 1,474.20  2,091.84 x 1,394.82  1,972.80 x 1,315.44
+Die area (um2)                               3,259,279            2,917,740            2,595,100
+Spare grid, columns by rows                  15 x 9               14 x 9               13 x 9
+Spare grid origin (um)                       46.72, 90.73         46.72, 90.73         46.72, 90.73
+Spare grid pitch (um)                        151.24, 161.59       153.72, 151.67       156.61, 141.75
+===========================================  ===================  ===================  ===================
 
 With its spares the release 2.1 netlist would need a die over the
-limit, so release 2.1 keeps the outline of the freeze. The release 3.0
-settings are in ``flow/config.mk``, and its die is 9.6% smaller than
-release 2.1's (3,227,077 um2). The macros, the grid and the pins follow
-the outline (*Sequential Verifier: Chip Integration Datasheet*,
-section 3.1), and the floorplan check holds the core to
-``FLOORPLAN_CORE_SIZE``. Before the release 3.0 RTL existed, a
-provisional outline for 46,000 cells was tried with the release 2.1
-netlist to prove the pins, grid and checks on a smaller die.
+limit, so release 2.1 keeps the outline of the freeze. Release 3.0's
+settings are those of commit ``f7663c4``, and its die is 9.6% smaller
+than release 2.1's (3,227,077 um2). The release 4.0 settings are in
+``flow/config.mk``, and its die is 11.1% below release 3.0's. On the
+6-lane netlist ``make outline`` settled in two passes, and it puts
+utilization after placement at 51.9% and the farthest standard-cell
+point 110.0 um from a cluster point (reach 130 um). The macros, the
+grid and the pins follow the outline (*Sequential Verifier: Chip
+Integration Datasheet*, section 3.1), and the floorplan check holds
+the core to ``FLOORPLAN_CORE_SIZE``. Before the release 3.0 RTL
+existed, a provisional outline for 46,000 cells was tried with the
+release 2.1 netlist to prove the pins, grid and checks on a smaller
+die.
 
 14. Release 1.1
 ===============
@@ -1409,10 +1483,10 @@ Release 2.1 keeps release 2.0's function, interface, register values,
 outline and pin positions, so that the chip can take it in place of
 release 2.0, and lays the base layers out again for three reasons.
 Release 2.0 has no spare cells, so any fix after tape-out would need
-every mask again. Its ``ID`` reads 0x5350_0801, as every release since
-1.0 does, so software cannot tell the releases apart. And 5,803 of its
-73,134 cells, 3,780 hold cells and 2,023 delay cells counted apart as
-in the release 2.0 sign-off record, buy hold time.
+every mask again. Its ``ID`` reads 0x5350_0801, as every release
+before it does, so software cannot tell the releases apart. And 5,803
+of its 73,134 cells, 3,780 hold cells and 2,023 delay cells counted
+apart as in the release 2.0 sign-off record, buy hold time.
 
 Section 11.1 gives the spare cells. The revision (Sequential
 Verifier: Interface, section 2.3) is built from one tie cell a bit,
@@ -1455,7 +1529,8 @@ every cycle, and recovers area in the dwell scheduler, the statistics
 unit and the lanes. The outline is then derived again from the
 recovered netlist by the rule of section 13, so release 3.0 is a
 derivative for the chip with a smaller outline and new pin positions,
-and its pins keep release 2.1's edges and order. ``LANES`` stays 8.
+and its pins keep release 2.1's edges and order. ``LANES`` stays 8 in
+release 3.0, and release 4.0 sets 6 (section 19).
 
 Release 2.1 has 56,895 cells after synthesis (section 12). The
 scheduler holds the 512 slots in three planes of flops, the
@@ -1642,7 +1717,8 @@ the cases, gave a two-lane power of 37.0% of full load (placed layout,
 typical corner, no clock tree; 28.1% at 8 lanes measured the same way).
 The 6-lane block would thus meet the two-lane ratio of 40% by this
 estimate, which section 12 found missed before the recovery, but
-``LANES`` stays 8 in release 3.0.
+``LANES`` stays 8 in release 3.0. Release 4.0 sets 6 on this RTL
+(section 19).
 
 The other targets of release 3.0 are given in the following table,
 with release 2.1's sign-off figures (run 37) and release 3.0's (run
@@ -1662,3 +1738,132 @@ Utilization after placement            52.6%           52%             51.9%
 Setup and hold stay non-negative in both modes at every corner, the
 ratios of section 16 and the gated-flop share of at least 85% still
 hold, and the die area stays within the specification's limit.
+
+19. Release 4.0
+===============
+
+Release 4.0 sets ``LANES`` = 6 on release 3.0's RTL, by the rule of
+section 12. Each lane, the statistics unit, the scheduler, the register
+ring and the ports keep release 3.0's function, and the rules of this
+specification hold as written at six lanes. The following change with
+the lane count:
+
+* the block completes six candidate-epochs every 1,023 cycles in place
+  of eight;
+* ``ID[15:8]`` holds ``LANES``, so ``ID`` reads 0x5350_0601 at revision
+  0x01, and the running-lane count of ``STATUS`` is at most 6;
+* the verdict latency is 18 cycles (section 7), and no selection is
+  delayed by a cut first pass (section 6.2);
+* the outline is derived again from the 6-lane netlist at 52% (section
+  13.1), with a die of 1,972.80 x 1,315.44 um;
+* the pins keep release 3.0's edges and order, and their positions
+  follow the new edges (``PIN_MODE`` follow, against release 3.0's
+  abstract written from run 41's layout);
+* the spare grid has 13 columns by 9 rows and holds 96 clusters;
+* the eight scan chains hold seven of 1,102 flops and one of 1,101.
+
+The constraints, the clocks, the floorplan rules of section 11 and the
+clock gating of section 9.4 are release 3.0's. Release 3.0 stays
+buildable from commit ``f7663c4``.
+
+The targets of release 4.0 are given in the following table, with
+release 3.0's sign-off figures (run 41) and release 4.0's figures so
+far. The cells come from ``make synth`` and the utilization from
+``make place``. The other release 4.0 figures come from run 44, with
+power from ``make power POWER_STAGE=final``, hold and delay cells
+counted as in section 17 from ``make hold-cells``, and the gated share
+from ``make gated-flops``.
+
+=====================================  ==============  ==============  ==============
+Quantity                               Release 3.0     Target          Release 4.0
+=====================================  ==============  ==============  ==============
+Cells after synthesis                  47,402          40,000          39,947
+Idle                                   1.293 mW        1.293 mW        1.148 mW
+Two lanes busy                         7.811 mW        7.811 mW        7.711 mW
+Full load                              26.826 mW       26.826 mW       20.197 mW
+Idle over full load                    4.8%            15%             5.7%
+Two lanes busy over full load          29.1%           40%             38.2%
+Hold cells and delay cells together    1,210           1,210           787
+Utilization after placement            51.9%           52%             51.9%
+Worst setup slack, both modes          +0.851 ns       Not negative    +0.732 ns
+Worst hold slack, both modes           +0.018 ns       Not negative    +0.032 ns
+Flops behind clock gates               98.3%           85%             98.2%
+=====================================  ==============  ==============  ==============
+
+Cells, power and hold and delay cells are upper limits, the gated share
+is a lower limit, and setup and hold are taken at every corner. The
+die area stays within the specification's limit. Run 44 ran the slack,
+electrical and clock checks of the sign-off and no other.
+
+19.1 Clock balance of the slot pool
+-----------------------------------
+
+The first 6-lane layout (run 43, ``signoff --only
+slack,electrical,clocks``) passed its three checks with setup at
++0.598 ns and hold at +0.032 ns, but it held 772 hold cells and 489
+delay cells, 1,261 together, over the target of 1,210. Of the hold
+cells, 478 served paths from the slot pool's active bits (16 gates of
+32 registers) to the selection snapshot (one gate of 512 registers),
+which copies them without logic. The snapshot's tree lay about 0.4 ns
+deeper at the slow corner, with its latest register at 3.092 ns
+against a common target of 2.696 ns, and the skew on these paths was
+-0.26 ns at the fast corner.
+
+The clock balance now lets the 16 active-bit gates follow the snapshot
+gate's latest arrival less 0.2 ns (``CTS_GATE_FOLLOW`` in
+``flow/config.mk``, commit ``9d9d17e``), so their subtrees are padded
+to 2.892 ns. Run 44 made the same check on the corrected layout and
+passed it. ``make hold-cells`` on run 44's layout finds no hold cell
+in the class of data paths between second-level registers of one
+first-level gate, which holds those paths (280 cells in release 3.0).
+The figures before and after the change are given in the following
+table.
+
+=====================================  ==============  ==============
+Quantity                               Run 43          Run 44
+=====================================  ==============  ==============
+Setup, func, slow                      +0.598 ns       +0.732 ns
+Hold, func, fast                       +0.032 ns       +0.032 ns
+Hold cells                             772             300
+Delay cells                            489             487
+Together                               1,261           787
+Hold cells, active bits to snapshot    478             0
+Idle                                   1.147 mW        1.148 mW
+Two lanes busy                         7.615 mW        7.711 mW
+Full load                              19.894 mW       20.197 mW
+=====================================  ==============  ==============
+
+Of run 44's delay cells, 171 are hold cells and 316 are in the clock
+tree (217 gate pads, 97 leaf pads and 2 on the always-running tree).
+The clock skew is 1.208 ns (release 3.0: 1.107 ns) and the mean clock
+arrival at the slow corner 2.557 ns (2.683 ns).
+
+19.2 Cells by kind
+------------------
+
+The cells of each kind at six lanes are given in the following table
+(``make unit-kinds`` at ``LANES`` = 6), with the block's column at
+eight lanes from section 18.4 beside them.
+
+=======================  ======  ==========  ==========  =========  ======  ======  =========
+Kind                     Lane    Lanes (6)   Statistics  Scheduler  Other   Block   Block (8)
+=======================  ======  ==========  ==========  =========  ======  ======  =========
+Flops                    501     3,006       1,672       2,250      1,887   8,815   10,344
+Enable and reset logic   137     822         210         371        95      1,498   1,915
+Multiplexers             641     3,846       2,137       2,437      604     9,024   11,057
+Adders and comparators   1,187   7,122       4,279       1,776      67      13,244  15,792
+Slot search              0       0           0           1,009      0       1,009   1,007
+Tables                   36      216         61          282        89      648     757
+Clock gates              15      90          50          72         64      276     322
+Control and other logic  282     1,692       530         694        225     3,141   3,461
+Buffers and inverters    193     1,158       478         287        364     2,287   2,742
+SRAM macros              0       0           0           0          5       5       5
+Total                    2,992   17,952      9,417       9,178      3,400   39,947  47,402
+=======================  ======  ==========  ==========  =========  ======  ======  =========
+
+A lane is release 3.0's within a few cells (2,992 against 2,990), and
+most of the fall comes from the two lanes removed. The statistics unit
+and the scheduler shrink with the per-lane registers that they hold
+(1,672 and 2,250 flops against 2,008 and 2,294), and the scheduler's
+slot bits and search stay as they are. The block's cell area is
+1,117,768 um2, of which the macros take 377,549 um2.

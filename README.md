@@ -8,7 +8,7 @@
 `sprt_verifier` is the weak-satellite verifier of a high-sensitivity GNSS
 receiver chip. Acquisition hands it candidate peaks (PRN, code phase,
 carrier Doppler). The block replays the snapshot sample stream against
-each candidate, one 1 ms epoch at a time, in eight correlator lanes, and
+each candidate, one 1 ms epoch at a time, in six correlator lanes, and
 a shared statistics unit runs a Wald sequential test on the noncoherent
 power until the candidate is accepted, rejected or reaches its maximum
 dwell. It is a flat block on IHP SG13G2 with five SRAM macros, clocked
@@ -225,7 +225,7 @@ of `1c7b7b4` with an empty HOME, alone on the machine, and 996 s on
 | `make handoff`, `make handoff-compare` | The integrator's views in `build/handoff/`, and their abstract against release 2.1's: pins by name, direction, layer, edge and order, with every move listed |
 | `make eco ECO_PATCHES=... ECO_ENDPOINTS=...` | The ECO stage: a patched copy, its synthesis and the cones of the named registers copied into the routed database, to GDS |
 | `make eco-metal-gds signoff-run-eco-metal ECO_METAL_CHANGES=... ECO_METAL_REVISION=...` | The metal-only ECO: a change list of connections on spare and revision cells applied to the routed layout, the touched nets routed again, to GDS, and its sign-off against the RTL with the new revision; `make eco-metal-bad` runs the bad change lists |
-| `python3 model/generate.py` | Rebuilds every test case from its description |
+| `python3 model/generate.py --lanes 6` | Rebuilds every test case from its description |
 
 The project needs the sign-off command `signoff`, the synthesis,
 router, simulator and equivalence tools listed with their versions in
