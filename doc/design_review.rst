@@ -472,7 +472,7 @@ The findings are listed in the following table.
      - At six lanes the longest first pass makes 13 decisions (the first in s+3, the last in s+39). A cut at k = 40 starts the old search in cycle 0 of the new epoch, its last decision falls in cycle 39 and the new selection starts on time at 40, so L = 40. ``start_pending``, ``launch_cut``, ``u_pending_gate`` and the launch branch of ``cut_pass`` never act: a probe counted no delayed launch in the 12 bench runs at six lanes, against 8 delayed and 3 cut launches in ``cuts_selection`` at eight. ``cuts_selection``'s latest-start scenes test nothing, its k = 95 scene has no second pass, and R5-10, R6-17 and R8-9 no longer hold at six lanes
      - medium
      - The delayed start stays for 7 to 12 lanes. A bench build at ``LANES`` = 8, with its cases generated at eight lanes, plays the runs that hold ``cuts_selection``, ``cuts_traffic`` and ``offers_any``. Specification 6.2 gives L at six lanes and states that the logic is not exercised there
-     - ``make bench-lanes`` (runs ``two_lanes``, ``reinit`` and ``idle`` at ``LANES`` = 8), *open* until it has run
+     - ``make bench-lanes`` in CI: the runs ``idle``, ``two_lanes``, ``epochs`` and ``reinit`` at ``LANES`` = 8 with their cases built at eight lanes, 4 of 4 passed at commit ``0626f8f``
    * - R9-3
      - The model's ``--lanes`` defaults to 8, so ``model/generate.py two_lanes`` without it writes an 8-lane case and the bench fails with ``LANES of the case: register 0000 reads 53500601, expected 53500801``
      - medium
