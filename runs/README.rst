@@ -66,6 +66,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 40   Slack, equiv     0.000     0.000     +0.851    +0.018    2         0      1,140,035     53.7   ``release_3_0.rst``
 41   Sign-off         0.000     0.000     +0.851    +0.018    2         0      1,140,035     53.7   ``release_3_0.rst``
 42   Release          0.000     0.000     +0.851    +0.018    -         0      1,140,035     53.7   ``excerpts/signoff_release_3_0.txt``
+43   Slack, power     0.000     0.000     +0.598    +0.032    2         0      961,815       53.4   ``release_4_0.rst``
+44   Slack, power     0.000     0.000     +0.732    +0.032    1         0      967,732       53.7   ``release_4_0.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -110,6 +112,14 @@ which the sign-off's netlist reader had refused, and was checked with
 ``signoff run --only equiv,slack``. Run 41 is ``make signoff`` from a
 clean checkout of ``f7663c4``, whose layout equals run 40's byte for
 byte, and run 42 is ``signoff run --release`` on it.
+
+Runs 43 and 44 are release 4.0, release 3.0's RTL at ``LANES`` = 6 on
+an outline derived again from its netlist (``release_4_0.rst``). Run 43
+is the first layout from synthesis and run 44 rebuilds it from the
+clock tree on, with the active-bit groups of the slot pool padded to
+follow the snapshot's clock; both were checked with ``signoff run
+--only slack,electrical,clocks``, the power check and the count of
+hold cells, and run 44 with the project's checks.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -241,6 +251,8 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 37   1.307       8.679       29.832      4.4         29.1
 39   1.293       7.811       26.826      4.8         29.1
 41   1.293       7.811       26.826      4.8         29.1
+43   1.147       7.615       19.894      5.8         38.3
+44   1.148       7.711       20.197      5.7         38.2
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
