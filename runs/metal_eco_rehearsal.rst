@@ -3,9 +3,9 @@
 .. Rehearsals of a metal-only revision change
 .. ------------------------------------------------------------------
 
-=================================================
-Metal-only ECO Rehearsals on Releases 2.1 and 3.0
-=================================================
+=======================================================
+Metal-only ECO Rehearsals on Releases 2.1, 3.0 and 4.0
+=======================================================
 
 1. The change
 =============
@@ -14,7 +14,7 @@ The rehearsal sets the block's revision from 0x01 to 0x02 on a copy of
 run 37's routed database, with the change list
 ``eco/revision_0x02.txt`` as it stood at commit ``63b1073``. It is a
 record of the stage, not a release. Sections 1 to 3 give release 2.1's
-rehearsal, and section 4 release 3.0's.
+rehearsal, section 4 release 3.0's and section 5 release 4.0's.
 
 - Bit 0 goes from 1 to 0: its load, ``u_ring._1038_/B1``, moves from
   its tiehi to ``revision_alt_0``, the tielo beside it.
@@ -164,3 +164,55 @@ revision is 0x02 and passed 7 of 7 items; 100 of 32,306 compare points
 (the multiplier's halves) rest on 20,000 random cycles rather than a
 proof, as on the release. The bench was not run on the copy, since the
 locked bench reads ``ID[7:0]`` as 0x01.
+
+5. Release 4.0
+==============
+
+The rehearsal was made again on a copy of release 4.0's routed
+database (run 44's layout) with the change list of commit ``6ce0331``.
+Bit 0's load, ``u_ring._1073_/B1``, moves to ``revision_alt_0``, and
+bit 1's load, ``u_ring._1093_/B2`` at (1044.96, 892.08) um, to
+``spare_c06_r06_inv0``, the spare inverter nearest to it (112.6 um,
+measured as x plus y; 121.1 um for the cluster's other inverter and
+140.3 um for ``spare_c07_r06_inv1``). The stage and the sign-off were
+run as in section 1, in a tree of commit ``6ce0331`` with the layout
+files of run 44 copied outside it.
+
+::
+
+    eco_metal:    0 s  start: 139702 cells, 49787 nets
+    eco_metal:    0 s  5 changes on 4 pins and 5 nets
+    eco_metal:    0 s  5 nets to reroute: revision_0x02_net_1 revision_alt_0_output spare_c06_r06_lo0 u_ring._0357_ u_ring._0377_
+    eco_metal:    2 s  detailed route done
+    eco_metal:    2 s  antennas: 0 violations, as at the start (0)
+    eco_metal:    3 s  cells: 139702 compared, every master, place and orientation as at the start
+
+The layers changed against the start are given in the following table.
+
+==========  ==============  ============
+Layer       Shapes removed  Shapes added
+==========  ==============  ============
+Metal1      4               5
+Via1        4               5
+Metal2      10              21
+Via2        4               12
+Metal3      2               12
+Via3        0               2
+Metal4      0               1
+==========  ==============  ============
+
+Metal5, Via4, TopVia1 and TopMetal1 are unchanged. ``signoff run
+signoff/sprt_verifier_metal.toml --only
+frozen,routing,antenna,drc,lvs,equiv`` (42 minutes with the
+stage, DRC taking 41 beside the other checks) passed all six: frozen 8 of 8 with
+``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 5, routing 6 of 6 (0 router
+violations, 0 opens and shorts), antenna, DRC 3 of 3 (862 rules, 0
+violations), LVS 12 of 12 (139,702 instances, 50,843 nets and 272
+ports) and the equivalence with the netlist of the RTL copy at 0x02 6
+of 6 (8,820 registers' next states, 115 outputs, 1,154 macro inputs).
+The spare check with the expected revision at 0x02 passed 621 of 621
+items on the rehearsed layout: it reads 0x02 and lists
+``spare_c06_r06_inv0`` as the one used spare, driven from bit 1's
+tielo. The bench was not run on the copy, since the locked bench
+reads ``ID[7:0]`` as 0x01.
