@@ -766,6 +766,20 @@ release 3.0's), with the core at the same offsets (section 3). Every
 signal pin keeps its name, direction, layer and edge, and the order
 along each edge, and the pins move with the new edges by the rules of
 section 3.1, now against release 3.0's abstract (section 2.3).
+``make handoff-compare`` on run 44's layout passed 7 of 7 and moved the
+pins as the following table gives, positions along the edge in um.
+
+=====  ====  ===================  ===================  =========================
+Edge   Pins  Release 3.0          Release 4.0          Moves
+=====  ====  ===================  ===================  =========================
+West   84    167.16 to 708.96     165.06 to 669.48     84, by -39.48 to -2.10
+East   66    797.16 to 851.76     757.26 to 811.86     66, by -39.90
+South  22    941.28 to 1,338.24   941.28 to 1,219.20   16, by up to -119.04
+North  98    70.56 to 2,021.28    70.56 to 1,902.24    49, by up to -119.04
+=====  ====  ===================  ===================  =========================
+
+Every move of every pin is listed by the comparison in
+``build/handoff-release/moved_pins.tsv``.
 
 17.3 What changes for the chip
 ------------------------------
