@@ -492,7 +492,7 @@ The findings are listed in the following table.
      - The power figures were release 3.0's, and the two-lane ratio at six lanes was only estimated (36.8% on the placed layout)
      - low
      - Measured on the routed 6-lane layout
-     - ``make power POWER_STAGE=final`` on run 44's layout: two lanes busy 38.2% of full load
+     - ``make power POWER_STAGE=final`` on run 44's layout and the power check of run 45 (``make signoff``): two lanes busy 38.2% of full load, 7.711 mW
    * - R9-7
      - Other figures were given at eight lanes: specification 1 default 8, 6.2 L = 52, section 7, DR-17 and R5-16 latency 20 (18 at six lanes), sections 12, 18 and 18.4 ``LANES`` stays 8, integration 16.2 chains of 1,293 flops (seven of 1,102 and one of 1,101) and spare grid 14 x 9 (13 x 9), the README's eight correlator lanes, the test case notes' 17 visits and k = 89, 90 and 91 (13 visits and k = 77, 78 and 79 at six lanes) with case lengths at eight lanes, and R8-9's bench at ``LANES`` = 8 only (now 6 only)
      - low

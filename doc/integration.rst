@@ -766,7 +766,7 @@ release 3.0's), with the core at the same offsets (section 3). Every
 signal pin keeps its name, direction, layer and edge, and the order
 along each edge, and the pins move with the new edges by the rules of
 section 3.1, now against release 3.0's abstract (section 2.3).
-``make handoff-compare`` on run 44's layout passed 7 of 7 and moved the
+``make handoff-compare`` in run 45 passed 7 of 7 and moved the
 pins as the following table gives, positions along the edge in um.
 
 =====  ====  ===================  ===================  =========================
@@ -797,5 +797,5 @@ unchanged. The following also changed.
   lies at 46.72, 90.73 um. It holds 96 clusters of the same 14 cells,
   1,344 in all.
 * The mean clock arrival of ``clk`` at the registers is 2.557 ns at the
-  slow corner in run 44 (2.683 ns in release 3.0's run 41). The chip's
+  slow corner in run 45 (2.683 ns in release 3.0's run 41). The chip's
   clock tree must use the new timing views' figures.

@@ -1767,12 +1767,13 @@ clock gating of section 9.4 are release 3.0's. Release 3.0 stays
 buildable from commit ``f7663c4``.
 
 The targets of release 4.0 are given in the following table, with
-release 3.0's sign-off figures (run 41) and release 4.0's figures so
-far. The cells come from ``make synth`` and the utilization from
-``make place``. The other release 4.0 figures come from run 44, with
-power from ``make power POWER_STAGE=final``, hold and delay cells
-counted as in section 17 from ``make hold-cells``, and the gated share
-from ``make gated-flops``.
+release 3.0's sign-off figures (run 41) and release 4.0's (run 45,
+``make signoff`` from a clean checkout, whose layout is byte for byte
+run 44's). The cells come from ``make synth`` and the utilization from
+``make place``. Power comes from the project's power check in run 45,
+hold and delay cells are counted as in section 17 by ``make
+hold-cells`` on run 44's layout, and the gated share comes from ``make
+gated-flops`` in run 45.
 
 =====================================  ==============  ==============  ==============
 Quantity                               Release 3.0     Target          Release 4.0
@@ -1792,8 +1793,9 @@ Flops behind clock gates               98.3%           85%             98.2%
 
 Cells, power and hold and delay cells are upper limits, the gated share
 is a lower limit, and setup and hold are taken at every corner. The
-die area stays within the specification's limit. Run 44 ran the slack,
-electrical and clock checks of the sign-off and no other.
+die area stays within the specification's limit (2,595,100 um2 against
+3,230,000). Run 45 gave SIGNOFF OPEN with the mutant check open on its
+row in ``tb/pending`` and every other check passed.
 
 19.1 Clock balance of the slot pool
 -----------------------------------

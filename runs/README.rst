@@ -68,6 +68,8 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 42   Release          0.000     0.000     +0.851    +0.018    -         0      1,140,035     53.7   ``excerpts/signoff_release_3_0.txt``
 43   Slack, power     0.000     0.000     +0.598    +0.032    2         0      961,815       53.4   ``release_4_0.rst``
 44   Slack, power     0.000     0.000     +0.732    +0.032    1         0      967,732       53.7   ``release_4_0.rst``
+45   Sign-off         0.000     0.000     +0.732    +0.032    1         0      967,732       53.7   ``release_4_0.rst``
+46   Release          0.000     0.000     +0.732    +0.032    -         0      967,732       53.7   ``excerpts/signoff_release_4_0.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -119,7 +121,9 @@ is the first layout from synthesis and run 44 rebuilds it from the
 clock tree on, with the active-bit groups of the slot pool padded to
 follow the snapshot's clock; both were checked with ``signoff run
 --only slack,electrical,clocks``, the power check and the count of
-hold cells, and run 44 with the project's checks.
+hold cells, and run 44 with the project's checks. Run 45 is ``make
+signoff`` from a clean checkout of ``876318c``, whose layout equals run
+44's byte for byte, and run 46 is ``signoff run --release`` on it.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -253,6 +257,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 41   1.293       7.811       26.826      4.8         29.1
 43   1.147       7.615       19.894      5.8         38.3
 44   1.148       7.711       20.197      5.7         38.2
+45   1.148       7.711       20.197      5.7         38.2
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two

@@ -214,5 +214,9 @@ of 6 (8,820 registers' next states, 115 outputs, 1,154 macro inputs).
 The spare check with the expected revision at 0x02 passed 621 of 621
 items on the rehearsed layout: it reads 0x02 and lists
 ``spare_c06_r06_inv0`` as the one used spare, driven from bit 1's
-tielo. The bench was not run on the copy, since the locked bench
-reads ``ID[7:0]`` as 0x01.
+tielo. A separate ``signoff run signoff/sprt_verifier_metal.toml
+--only rtl`` (8 minutes) compared the rehearsed netlist with the RTL
+copy whose revision is 0x02 and passed 7 of 7 items; 100 of 27,719
+compare points (the multiplier's halves) rest on 20,000 random cycles
+rather than a proof, as on the release. The bench was not run on the
+copy, since the locked bench reads ``ID[7:0]`` as 0x01.

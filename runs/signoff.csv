@@ -1,19 +1,19 @@
 name,figure,value
 sprt_verifier,bench_lane_epoch_cycles,1023
-sprt_verifier,bench_verdict_latency,20
-sprt_verifier,cell_area_um2,1.14003e+06
-sprt_verifier,core_area_um2,2.82419e+06
-sprt_verifier,die_area_um2,2.91774e+06
-sprt_verifier,excepted_endpoints,20744
+sprt_verifier,bench_verdict_latency,18
+sprt_verifier,cell_area_um2,967732
+sprt_verifier,core_area_um2,2.50692e+06
+sprt_verifier,die_area_um2,2.5951e+06
+sprt_verifier,excepted_endpoints,17694
 sprt_verifier,exceptions,15
-sprt_verifier,hold_slack_ns,0.018202
+sprt_verifier,hold_slack_ns,0.032105
 sprt_verifier,max_delays_ns,97.3
 sprt_verifier,period_ns,7.3
-sprt_verifier,power_mw,27.4125
-sprt_verifier,setup_slack_ns,0.850757
-sprt_verifier,synth_cells,47397
-sprt_verifier,timed_endpoints,72883
-sprt_verifier,wire_length_um,3.48036e+06
+sprt_verifier,power_mw,19.0895
+sprt_verifier,setup_slack_ns,0.732229
+sprt_verifier,synth_cells,39942
+sprt_verifier,timed_endpoints,62063
+sprt_verifier,wire_length_um,2.97911e+06
 sprt_verifier-eco,bench_lane_epoch_cycles,1023
 sprt_verifier-eco,bench_verdict_latency,20
 sprt_verifier-eco,cell_area_um2,1.35653e+06
