@@ -102,6 +102,15 @@ synthesis counted 39,942 cells, five fewer than the project's report.
 The final netlist's ``rtl`` check leaves 100 of 27,719 compare points,
 the multiplier's halves, on 20,000 random cycles.
 
+Run 46 is ``signoff run --release`` on run 45's layout in the same
+checkout (``excerpts/signoff_release_4_0.txt``, 14 minutes): **SIGNOFF
+FAIL** on the mutant check alone, since a release allows no open item;
+29 checks passed, the record check against run 45's figures among them
+(17 of 17). Its mutant check gave run 45's result again (25 of 30, with
+22 and 28 proved equivalent). It left out the kit's extra DRC rules,
+which it does not run above 10,000 cells (they passed in run 45), and
+did not check density. Release 4.0 is therefore not signed off.
+
 2. Cells and area
 =================
 
@@ -240,23 +249,24 @@ Idle is 5.7% and two lanes 38.2% of full load (release 3.0: 4.8% and
 nine points, and it is 1.8 points inside 40%. A lane takes 2.25 mW
 busy, and the rest of the block takes 3.2
 mW with two lanes busy and 6.7 mW at full load. By clock level, in mW,
-the figures are given in the following table.
+the figures of both releases are given in the following table.
 
-=====  ==========  ======  =======  =========  =======
-Level  Kind        Cells   Idle     Two lanes  Full
-=====  ==========  ======  =======  =========  =======
-0      Buffers     27      0.314    0.314      0.314
-0      Pads        7       0.031    0.031      0.031
-0      Gates       42      0.068    0.083      0.110
-0      Registers   67      0.133    0.133      0.133
-1      Buffers     447     0.059    0.319      0.710
-1      Pads        228     0.052    0.243      0.559
-1      Gates       180     0.004    0.102      0.290
-1      Registers   1,576   0.238    0.642      1.054
-2      Buffers     1,453   0.006    0.734      2.188
-2      Pads        440     0.001    0.214      0.610
-2      Registers   7,172   0.016    2.833      8.456
-=====  ==========  ======  =======  =========  =======
+=====  ==========  ======  ======  ======  ======  ======  ======  ======  ======
+Level  Kind        Cells           Idle            Two             Full
+                   3.0     4.0     3.0     4.0     3.0     4.0     3.0     4.0
+=====  ==========  ======  ======  ======  ======  ======  ======  ======  ======
+0      Buffers     48      27      0.414   0.314   0.414   0.314   0.414   0.314
+0      Pads        10      7       0.040   0.031   0.040   0.031   0.040   0.031
+0      Gates       45      42      0.074   0.068   0.091   0.083   0.130   0.110
+0      Registers   70      67      0.142   0.133   0.142   0.133   0.142   0.133
+1      Buffers     475     447     0.060   0.059   0.268   0.319   0.947   0.710
+1      Pads        294     228     0.057   0.052   0.246   0.243   0.850   0.559
+1      Gates       218     180     0.006   0.004   0.104   0.102   0.387   0.290
+1      Registers   1,650   1,576   0.242   0.238   0.698   0.642   1.306   1.054
+2      Buffers     1,724   1,453   0.010   0.006   0.741   0.734   2.962   2.188
+2      Pads        502     440     0.001   0.001   0.211   0.214   0.806   0.610
+2      Registers   8,624   7,172   0.024   0.016   2.827   2.833   11.274  8.456
+=====  ==========  ======  ======  ======  ======  ======  ======  ======  ======
 
 Idle fell by 0.145 mW, most of it in the level-0 trunk (27 buffers
 against 48), which spans the smaller die.
@@ -304,7 +314,10 @@ by cycle 40 (review R9-2), so the selector's waiting and cut-pass
 launches act only at seven lanes or more. ``make bench-lanes`` builds
 the cases of the runs ``idle``, ``two_lanes``, ``epochs`` and
 ``reinit`` at eight lanes and plays them on a copy of the RTL at
-``LANES`` = 8; it passed 4 of 4 and runs in CI.
+``LANES`` = 8; it passed 4 of 4 and runs in CI. Given the 6-lane case
+folders in place of its own (``BENCH_LANES_CASES=tests/cases``), it
+failed all four runs on the bench's first check (``LANES of the case:
+register 0000 reads 53500801, expected 53500601``).
 
 7. Not done
 ===========
