@@ -28,7 +28,11 @@ proved two (28 and 22, the scheduler gate's enable stuck at 1). So the
 smaller design lets some of the check's proofs end, where on release
 3.0's RTL none did. Each proof runs under a CPU limit of 20 s, and the
 one of survivor 22 ended in run 45 and not in the first run. The
-survivors of the two runs are the same but for 22.
+survivors of the two runs are the same but for 22, and run 46 (the
+release sign-off) gave run 45's result again. A run of the check alone
+with ``patience`` raised from 3 to 10, in a scratch copy of the
+configuration, gave 24 of 30 with one proved equivalent: the proofs'
+CPU limit stays at 20 s whatever the patience.
 
 .. code-block:: text
 
