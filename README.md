@@ -174,9 +174,10 @@ The bench has 12 runs over 77 case folders built for six lanes, and
 `make bench-lanes` plays four of them at eight lanes on a copy of the
 RTL, since a selection delayed by a cut first pass can occur only
 above six lanes (review R9-2). Four case descriptions were rewritten
-to build at both lane counts with every check kept. CI took 18.7
-minutes (1,121 s, 5 steps passed) in a fresh clone of `876318c` with
-an empty HOME, beside run 45.
+to build at both lane counts with every check kept. CI took 14.7
+minutes (879 s, 5 steps passed) in a fresh clone of `4ebca76` with an
+empty HOME, alone on the machine, and 1,121 s in a fresh clone of
+`876318c` beside run 45.
 
 ## Open items and known limits
 
