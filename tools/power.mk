@@ -5,8 +5,8 @@
 
 POWER_TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# $(call simulate_activity,FILE_LIST,CASE,FIRST_CYCLE,LAST_CYCLE,ACTIVITY)
-simulate_activity = sh $(POWER_TOOLS_DIR)/power_activity.sh $(1) $(2) $(3) $(4) $(5)
+# $(call simulate_activity,FILE_LIST,CASE,FIRST_CYCLE,LAST_CYCLE,ACTIVITY,PERIOD_NS)
+simulate_activity = sh $(POWER_TOOLS_DIR)/power_activity.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 POWER_SIM_FILES = $(POWER_TOOLS_DIR)/power_activity.sh $(POWER_TOOLS_DIR)/power.mk
 

@@ -8,8 +8,8 @@ set -u
 
 # Arguments
 
-if [ $# -ne 5 ]; then
-  echo "power_activity: expected FILE_LIST WORKLOAD FIRST_CYCLE LAST_CYCLE ACTIVITY, got $*"
+if [ $# -ne 6 ]; then
+  echo "power_activity: expected FILE_LIST WORKLOAD FIRST_CYCLE LAST_CYCLE ACTIVITY PERIOD_NS, got $*"
   exit 1
 fi
 
@@ -18,8 +18,13 @@ workload=$2
 first_cycle=$3
 last_cycle=$4
 activity=$5
+period_ns=$6
 log_stem=${activity%.saif}
 
+# The compute clock runs at the grade's period.
+case "$period_ns" in
+  ''|*[!0-9.]*|*.*.*) echo "power_activity: $workload: period '$period_ns' is not a number of ns"; exit 1 ;;
+esac
 case "$first_cycle$last_cycle" in
   ''|*[!0-9]*) echo "power_activity: $workload: window cycles '$first_cycle' '$last_cycle' are not numbers"; exit 1 ;;
 esac
@@ -38,7 +43,7 @@ done
 simulate() {
   timeout 1200 poppy sim -f "$file_list" +define+FUNCTIONAL -nospecify --top power_window --seed 1 \
     --threads 2 --build-threads 2 \
-    +test="$workload" "$@"
+    +test="$workload" +period_ns="$period_ns" "$@"
 }
 
 # Window start

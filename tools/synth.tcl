@@ -86,6 +86,21 @@ close $handle
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# A constraint line that synthesis cannot run is only a warning here, so
+# the compute clock is checked against the grade's period: without it
+# the netlist would be synthesized unconstrained or at another grade.
+set clocks [get_clocks -quiet clk]
+if {[llength $clocks] != 1} {
+  puts "synth: the constraints define no clock clk (GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : {unset}}])"
+  exit 1
+}
+set period [get_property [lindex $clocks 0] period]
+if {abs($period - $::env(SYNTH_PERIOD)) > 0.001} {
+  puts "synth: clk has a period of $period ns, the grade's is $::env(SYNTH_PERIOD) ns"
+  exit 1
+}
+puts "synth: clk at $period ns (GRADE $::env(GRADE))"
+
 # ==================================================================
 # Synthesis
 # ==================================================================

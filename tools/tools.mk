@@ -20,6 +20,7 @@ define synthesize
 	SYNTH_FILE_LIST=$(abspath $(RTL_FILE_LIST)) \
 	SYNTH_OUTPUT_DIR=$(abspath $(1)) \
 	SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SYNTH_PERIOD=$(GRADE_PERIOD) \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	SYNTH_LEF="$(SYNTH_LEF)" \
