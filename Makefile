@@ -10,6 +10,28 @@ SHIFT_SDC     := constraints/shift.sdc
 FLOW_BUILD    ?= build/flow
 THREADS       ?= 8
 
+# The speed grade in MHz, 160 or 137 (specification, section 20), is set
+# here alone. The constraints read it from the environment; the flow,
+# the bench, the power check and the sign-off configuration follow it.
+# The tree builds the 160 MHz layout, and the same layout is signed off
+# at both grades.
+GRADE         ?= 160
+export GRADE
+GRADES        := 160 137
+grade_period   = $(shell sed -n 's/^ *$(1) *{\([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+GRADE_PERIOD  := $(call grade_period,$(GRADE))
+ifeq ($(GRADE_PERIOD),)
+$(error GRADE $(GRADE) is not a grade of $(FUNC_SDC))
+endif
+
+# The sign-off configuration and design description of each grade: the
+# block's own at 137 MHz, and at the other grades copies of the
+# description with the grade's period (make grade-designs).
+grade_signoff = signoff/$(DESIGN)$(if $(filter 137,$(1)),,_$(1)).toml
+grade_design  = $(if $(filter 137,$(1)),design.json,designs/$(DESIGN)_$(1).json)
+GRADE_SIGNOFF := $(call grade_signoff,$(GRADE))
+GRADE_DESIGNS := $(foreach grade,$(filter-out 137,$(GRADES)),$(call grade_design,$(grade)))
+
 # The lane count is the top level's parameter, and the cases are built for it.
 LANES         := $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\)$$/\1/p' rtl/$(DESIGN).sv)
 
@@ -62,7 +84,7 @@ SYNTH_LEF      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 synth: $(STAMPS)/synth.done
 
 $(STAMPS)/synth.inputs: FORCE
-	$(call input_stamp,synth,$(RTL_FILE_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILES),$(SYNTH_LIBERTY) $(SYNTH_KEEP_MODULES) $(THREADS))
+	$(call input_stamp,synth,$(RTL_FILE_LIST) $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT_FILES),$(SYNTH_LIBERTY) $(SYNTH_KEEP_MODULES) $(THREADS) $(GRADE))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
@@ -91,6 +113,15 @@ unit-kinds-bad: $(STAMPS)/synth.done
 	@echo "unit-kinds-bad: the unknown cell type was refused"
 
 # ==================================================================
+# Design descriptions of the grades
+# ==================================================================
+
+.PHONY: grade-designs
+grade-designs:
+	@$(foreach grade,$(filter-out 137,$(GRADES)),mkdir -p $(dir $(call grade_design,$(grade))) && \
+	  python3 scripts/grade_design.py --period $(call grade_period,$(grade)) --output $(call grade_design,$(grade)) &&) true
+
+# ==================================================================
 # Floorplan and placement
 # ==================================================================
 
@@ -109,7 +140,7 @@ PLACE_HOOKS     = $(addprefix flow/,scan_stitch.tcl spares.tcl pins.tcl place_re
 floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
-	$(call input_stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_HOOKS))
+	$(call input_stamp,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/synchronizers.txt $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_HOOKS),$(GRADE))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(ORFS) do-yosys do-1_synth do-floorplan

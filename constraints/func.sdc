@@ -4,10 +4,38 @@
 # ------------------------------------------------------------------
 
 # ==================================================================
+# Speed grade
+# ==================================================================
+
+# One layout serves two speed grades (specification, section 20). GRADE
+# names the grade in MHz, 160 or 137: a Tcl variable where the reader
+# sets one (the sign-off configurations do), else the environment's (the
+# Makefile exports it). The compute period and the port budgets come
+# from the grade. The budgets keep the block's shares of the period:
+# 39.7% for samples, 45.2% for candidates and 50% for verdicts, rounded
+# up. The crossings and the reset are bounded to one compute period.
+if {[info exists GRADE]} {
+  set grade $GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  error "func.sdc: GRADE is not set: 160 or 137"
+}
+
+#                period  samples  candidates  verdicts
+set grades {
+  160           {6.25    2.483    2.826       3.125}
+  137           {7.30    2.90     3.30        3.65}
+}
+if {![dict exists $grades $grade]} {
+  error "func.sdc: unknown grade $grade: 160 or 137"
+}
+lassign [dict get $grades $grade] clk_period sample_budget candidate_budget verdict_budget
+
+# ==================================================================
 # Clocks
 # ==================================================================
 
-set clk_period  7.30
 set ring_period 50.0
 
 create_clock -name clk      -period $clk_period  [get_ports clk]
@@ -55,17 +83,17 @@ set sample_inputs    [get_ports {smp_valid smp_epoch smp_data[*]}]
 set candidate_inputs [get_ports {cand_valid cand_data[*]}]
 set verdict_outputs  [get_ports {vrd_valid vrd_data[*]}]
 
-set_input_delay  {*}$outside -max 2.90 $sample_inputs
+set_input_delay  {*}$outside -max $sample_budget $sample_inputs
 set_input_delay  {*}$outside -min 0.00 $sample_inputs
 
-set_input_delay  {*}$outside -max 3.30 $candidate_inputs
+set_input_delay  {*}$outside -max $candidate_budget $candidate_inputs
 set_input_delay  {*}$outside -min 0.00 $candidate_inputs
-set_output_delay {*}$outside -max 3.30 [get_ports cand_ready]
+set_output_delay {*}$outside -max $candidate_budget [get_ports cand_ready]
 set_output_delay {*}$outside -min 0.00 [get_ports cand_ready]
 
-set_output_delay {*}$outside -max 3.65 $verdict_outputs
+set_output_delay {*}$outside -max $verdict_budget $verdict_outputs
 set_output_delay {*}$outside -min 0.00 $verdict_outputs
-set_input_delay  {*}$outside -max 3.65 [get_ports vrd_ready]
+set_input_delay  {*}$outside -max $verdict_budget [get_ports vrd_ready]
 set_input_delay  {*}$outside -min 0.00 [get_ports vrd_ready]
 
 # ==================================================================

@@ -17,6 +17,11 @@ BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(T
 # tb/gate_windows.sv, which the sign-off's bench does not take.
 GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:|gate window:
 
+# The compute clock runs at the period of BENCH_GRADE, the flow's grade
+# unless given.
+BENCH_GRADE  ?= $(GRADE)
+BENCH_PERIOD  = $(call grade_period,$(BENCH_GRADE))
+
 .PHONY: bench
 bench:
 	@mkdir -p $(BENCH_DIR)
@@ -24,12 +29,14 @@ bench:
 	  { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 	@python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_DIR)/runs.txt
 	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: design.json lists no run"; exit 1; }
+	@test -n "$(BENCH_PERIOD)" || { echo "bench: grade $(BENCH_GRADE) has no period"; exit 1; }
 	@failed=0; while read -r plusargs; do \
 	  run=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
-	  $(BENCH_DIR)/obj/Vsprt_verifier_tb $$plusargs > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/obj/Vsprt_verifier_tb $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
-	     ! grep -q -E "$(GATE_CHECK_MESSAGES)" $(BENCH_DIR)/$$run.log; \
-	  then echo "PASS $$run"; else echo "FAIL $$run"; failed=1; fi; \
+	     ! grep -q -E "$(GATE_CHECK_MESSAGES)" $(BENCH_DIR)/$$run.log && \
+	     grep -q "^clk period $(BENCH_PERIOD)0* ns" $(BENCH_DIR)/$$run.log; \
+	  then echo "PASS $$run at $(BENCH_PERIOD) ns"; else echo "FAIL $$run"; failed=1; fi; \
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
 # ==================================================================
@@ -91,7 +98,7 @@ bench-lanes:
 	  -f tb/kit_models.f > $(BENCH_LANES_DIR)/build.log 2>&1 || { tail -20 $(BENCH_LANES_DIR)/build.log; exit 1; }
 	@failed=0; while read -r plusargs; do \
 	  run=$$(echo $$plusargs | sed 's/^+test=//; s/ .*//'); \
-	  $(BENCH_LANES_DIR)/obj/Vsprt_verifier_tb $$plusargs +cases=$(BENCH_LANES_CASES) > $(BENCH_LANES_DIR)/$$run.log 2>&1; \
+	  $(BENCH_LANES_DIR)/obj/Vsprt_verifier_tb $$plusargs +cases=$(BENCH_LANES_CASES) +period_ns=$(BENCH_PERIOD) > $(BENCH_LANES_DIR)/$$run.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_LANES_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
 	     grep -q "LANES $(BENCH_LANES)$$" $(BENCH_LANES_DIR)/$$run.log && \
 	     ! grep -q -E "$(GATE_CHECK_MESSAGES)" $(BENCH_LANES_DIR)/$$run.log; \

@@ -5,7 +5,7 @@
 
 CI_FLOW_BUILD = build/ci/flow
 CI_THREADS    = 4
-CI_SIGNOFF    = signoff/$(DESIGN).toml
+CI_SIGNOFF    = $(GRADE_SIGNOFF)
 CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
 CI_STEPS      = ci-model ci-function ci-flow ci-equivalence ci-early
 CI_TOOLS     += signoff openroad yosys verilator git patch python3
@@ -44,6 +44,8 @@ ci-model:
 	  python3 model/generate.py --lanes $(LANES) --jobs $$(( $(CI_FUNCTION_THREADS) - $(CI_LANES_JOBS) )); status=$$?; \
 	  wait $$lanes || { tail -20 build/ci/cases_lanes.log; exit 1; }; cat build/ci/cases_lanes.log; exit $$status
 	git diff --exit-code --stat -- tests/cases
+	$(MAKE) --no-print-directory grade-designs
+	git diff --exit-code -- $(GRADE_DESIGNS)
 	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
 	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
 

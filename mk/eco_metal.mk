@@ -11,7 +11,7 @@ ECO_METAL_DIR           = build/eco_metal
 ECO_METAL_CHANGES      ?= eco/revision_0x02.txt
 ECO_METAL_REVISION     ?= 0x02
 ECO_METAL_NAMES        ?= $(basename $(notdir $(ECO_METAL_CHANGES)))
-ECO_METAL_SIGNOFF      ?= signoff/$(DESIGN)_metal.toml
+ECO_METAL_SIGNOFF      ?= $(basename $(GRADE_SIGNOFF))_metal.toml
 ECO_METAL_THREADS      ?= $(FLOW_THREADS)
 ECO_METAL_FROM_RESULTS ?= $(FLOW_RESULTS)
 $(eval $(call eco_paths,ECO_METAL,$(ECO_METAL_DIR)))
@@ -22,7 +22,8 @@ ECO_METAL_FROM_FINISHED ?= $(if $(filter $(FLOW_RESULTS),$(ECO_METAL_FROM_RESULT
 ECO_METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
                  WORK_HOME=$(ECO_METAL_WORK) NUM_CORES=$(ECO_METAL_THREADS)
 
-ECO_METAL_RTL_FILES = $(sort $(shell find rtl -type f)) design.json
+ECO_METAL_DESIGNS   = design.json $(GRADE_DESIGNS)
+ECO_METAL_RTL_FILES = $(sort $(shell find rtl -type f)) $(ECO_METAL_DESIGNS)
 ECO_METAL_LOG       = $(ECO_METAL_LOGS)/eco_metal.log
 
 # ==================================================================
@@ -45,9 +46,12 @@ $(ECO_METAL_STAMPS)/source.done: $(ECO_METAL_STAMPS)/source.inputs
 	  test "$$(grep -c -E "^\s*localparam logic \[7:0\]\s+REVISION\s+=\s+8'h$$value;" $(ECO_METAL_SOURCE)/rtl/ring_registers.sv)" = 1 || \
 	    { echo "eco-metal: REVISION is not set in $(ECO_METAL_SOURCE)/rtl/ring_registers.sv"; exit 1; }; \
 	  echo "eco-metal: REVISION = 8'h$$value in $(ECO_METAL_SOURCE)/rtl"
-	python3 -c 'import json, sys; copy = sys.argv[1]; design = json.load(open("design.json")); \
-	  design["files"] = [f"{copy}/{path}" if path.startswith("rtl/") else path for path in design["files"]]; \
-	  open(f"{copy}/design.json", "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_METAL_SOURCE)
+	python3 -c 'import json, os, sys; copy = sys.argv[1]; \
+	  [(design := json.load(open(name)), \
+	    design.update(files=[f"{copy}/{path}" if path.startswith("rtl/") else path for path in design["files"]]), \
+	    os.makedirs(os.path.dirname(f"{copy}/{name}") or copy, exist_ok=True), \
+	    open(f"{copy}/{name}", "w").write(json.dumps(design, indent=2) + "\n")) for name in sys.argv[2:]]' \
+	  $(ECO_METAL_SOURCE) $(ECO_METAL_DESIGNS)
 	@touch $@
 
 .PHONY: eco-metal-synth
@@ -104,6 +108,16 @@ $(ECO_METAL_STAMPS)/gds.done: $(ECO_METAL_STAMPS)/layout.done
 signoff-run-eco-metal: $(ECO_METAL_STAMPS)/gds.done eco-metal-synth
 	signoff run $(ECO_METAL_SIGNOFF) -j $(THREADS) --out build/signoff/eco-metal \
 	  -D start=$(ECO_METAL_FROM_RESULTS) $(SIGNOFF_FLAGS)
+
+# The rehearsal in make signoff: the stage on the flow's layout, which
+# it reads and leaves as it is, and the checks that a metal-only change
+# bears on, with the configuration of the flow's grade.
+ECO_METAL_REHEARSAL_CHECKS = frozen,routing,antenna,drc,lvs,equiv
+
+.PHONY: signoff-rehearsal
+signoff-rehearsal: $(ECO_METAL_STAMPS)/gds.done eco-metal-synth
+	signoff run $(ECO_METAL_SIGNOFF) -j $(THREADS) --only $(ECO_METAL_REHEARSAL_CHECKS) \
+	  --out build/signoff/rehearsal -D start=$(ECO_METAL_FROM_RESULTS)
 
 # ==================================================================
 # Bad change lists

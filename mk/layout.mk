@@ -159,13 +159,40 @@ image: $(LAYOUT_FINISHED)
 # Whole sign-off
 # ==================================================================
 
+# The layout is signed off at each grade with that grade's configuration,
+# into a folder of its own (build/signoff/full_160, full_137).
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT   ?= build/signoff/full
-SIGNOFF_FLAGS ?=
+SIGNOFF_OUT    ?= build/signoff/full
+SIGNOFF_FLAGS  ?=
+SIGNOFF_GRADES ?= $(GRADES)
 
-.PHONY: signoff-run
-signoff-run: $(LAYOUT_GDS)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+.PHONY: signoff-run $(addprefix signoff-run-,$(GRADES))
+signoff-run: $(addprefix signoff-run-,$(SIGNOFF_GRADES))
+
+$(addprefix signoff-run-,$(GRADES)): signoff-run-%: $(LAYOUT_GDS)
+	signoff run $(call grade_signoff,$*) -j $(THREADS) --out $(SIGNOFF_OUT)_$* $(SIGNOFF_FLAGS)
+
+# ==================================================================
+# Setup by path class
+# ==================================================================
+
+# The worst setup path of each path class of the specification's risks,
+# at the slow corner in the functional mode of the flow's grade, from
+# a stage's database (PATH_CLASSES_STAGE: place, cts, grt or final).
+PATH_CLASSES_STAGE ?= final
+PATH_CLASSES_ODB    = $(FLOW_RESULTS)/$(word 2,$(subst :, ,$(filter $(PATH_CLASSES_STAGE):%,place:3_place cts:4_cts grt:5_1_grt final:6_final))).odb
+PATH_CLASSES_SPEF   = $(if $(filter final,$(PATH_CLASSES_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+PATH_CLASSES_OUT    = $(FLOW_REPORTS)/path_classes_$(PATH_CLASSES_STAGE)_$(GRADE).rpt
+
+.PHONY: path-classes
+path-classes:
+	@test -f $(PATH_CLASSES_ODB) || { echo "path-classes: no database $(PATH_CLASSES_ODB)"; exit 1; }
+	PATH_CLASSES_CORNER=slow PATH_CLASSES_LIBERTY="$(SLOW_LIB_FILES)" PATH_CLASSES_DESIGN=$(PATH_CLASSES_ODB) \
+	  PATH_CLASSES_SDC=$(FUNC_SDC) PATH_CLASSES_SPEF=$(PATH_CLASSES_SPEF) PATH_CLASSES_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  PATH_CLASSES_OUT=$(PATH_CLASSES_OUT) \
+	  $(call run_layout_script,-threads $(FLOW_THREADS) scripts/path_classes.tcl) > $(PATH_CLASSES_OUT:.rpt=.log) 2>&1 || \
+	  { tail -5 $(PATH_CLASSES_OUT:.rpt=.log); exit 1; }
+	@cat $(PATH_CLASSES_OUT)
 
 # ==================================================================
 # Hold cells by path class

@@ -22,19 +22,31 @@ POWER_SPEF   ?=
 endif
 
 # Each layout gets its own folder, so that activity is never taken from
-# the netlist of another layout.
-POWER_WORK      = $(POWER_DIR)/$(POWER_STAGE)
-POWER_NETLIST   = $(POWER_WORK)/netlist.v
-POWER_FILE_LIST = $(POWER_WORK)/gate.f
-POWER_LIBERTY   = $(LIB_FILES)
+# the netlist of another layout, and each grade a folder inside it, since
+# the workloads run at the grade's clock. POWER_GRADE sets the clock of
+# the workloads and the constraints; the layout stays the flow's.
+POWER_GRADE     ?= $(GRADE)
+POWER_PERIOD     = $(call grade_period,$(POWER_GRADE))
+POWER_LAYOUT_DIR = $(POWER_DIR)/$(POWER_STAGE)
+POWER_WORK       = $(POWER_LAYOUT_DIR)/grade_$(POWER_GRADE)
+POWER_NETLIST    = $(POWER_LAYOUT_DIR)/netlist.v
+POWER_FILE_LIST  = $(POWER_LAYOUT_DIR)/gate.f
+POWER_LIBERTY    = $(LIB_FILES)
 
-# Power targets of release 4.0 in mW, cells and SRAMs together
-# (specification, section 12): release 3.0's sign-off figures.
-POWER_TARGETS = idle 1.293 two_lanes 7.811 full 26.826
+# Power targets of release 4.1 in mW, cells and SRAMs together
+# (specification, section 20.3): at 160 MHz release 4.0's energy per
+# cycle, its sign-off figures (run 45) times 160/137. At 137 MHz the
+# workloads are held to their shares of full load alone.
+POWER_TARGETS_160 = idle 1.341 two_lanes 9.006 full 23.588
+POWER_TARGETS_137 =
+POWER_TARGETS     = $(POWER_TARGETS_$(POWER_GRADE))
 
-POWER_LAYOUT_ENV = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
+POWER_LAYOUT_ENV = GRADE=$(POWER_GRADE) POWER_LIBERTY="$(POWER_LIBERTY)" POWER_SDC=$(abspath $(FUNC_SDC)) \
                    POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_SPEF=$(POWER_SPEF) \
                    POWER_TARGETS="$(POWER_TARGETS)"
+
+# A grade without a period stops every power target.
+POWER_GRADE_CHECK = @test -n "$(POWER_PERIOD)" || { echo "power: grade $(POWER_GRADE) has no period"; exit 1; }
 
 # ==================================================================
 # Gate-level netlist
@@ -47,10 +59,10 @@ POWER_SRAM_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v 
 POWER_BENCH       = $(shell grep -v -E '^\s*(#|//|\+|-|$$)' tb/files.f) scripts/power_window.sv
 
 $(POWER_NETLIST): $(POWER_LAYOUT) scripts/power_netlist.tcl
-	@mkdir -p $(POWER_WORK)
+	@mkdir -p $(POWER_LAYOUT_DIR)
 	@test -f $(POWER_LAYOUT) || { echo "power: missing layout $(POWER_LAYOUT)"; exit 1; }
 	POWER_LAYOUT=$(POWER_LAYOUT) POWER_NETLIST=$@ $(call run_layout_script,scripts/power_netlist.tcl) \
-	  > $(POWER_WORK)/netlist.log 2>&1 || { tail -5 $(POWER_WORK)/netlist.log; exit 1; }
+	  > $(POWER_LAYOUT_DIR)/netlist.log 2>&1 || { tail -5 $(POWER_LAYOUT_DIR)/netlist.log; exit 1; }
 
 $(POWER_FILE_LIST): $(POWER_NETLIST) tb/files.f mk/power.mk
 	@for file in $(POWER_CELL_MODELS) $(POWER_SRAM_MODELS) $(POWER_BENCH); do \
@@ -75,7 +87,8 @@ POWER_FULL_EPOCHS      = $(shell awk '/^throughput window:/ { print $$4 + 1, $$6
 epoch_marker = $(shell awk '$$1 == "$(2)" && $$2 ~ /^[0-9]+$$/ { print $$2; exit }' tests/cases/$(1)/figures.txt)
 
 # $(call workload_activity,CASE,FIRST_EPOCH LAST_EPOCH)
-workload_activity = $(call simulate_activity,$(POWER_FILE_LIST),$(1),$(call epoch_marker,$(1),$(word 1,$(2))),$(call epoch_marker,$(1),$(word 2,$(2))),$@)
+workload_activity = $(POWER_GRADE_CHECK); mkdir -p $(POWER_WORK); \
+  $(call simulate_activity,$(POWER_FILE_LIST),$(1),$(call epoch_marker,$(1),$(word 1,$(2))),$(call epoch_marker,$(1),$(word 2,$(2))),$@,$(POWER_PERIOD))
 
 POWER_ACTIVITY_INPUTS = $(POWER_FILE_LIST) $(POWER_BENCH) $(POWER_SIM_FILES)
 
@@ -96,6 +109,7 @@ POWER_ACTIVITY = $(addprefix $(POWER_WORK)/,idle.saif two_lanes.saif full.saif)
 
 .PHONY: power
 power: $(POWER_ACTIVITY)
+	$(POWER_GRADE_CHECK)
 	POWER_LAYOUT=$(POWER_LAYOUT) $(POWER_LAYOUT_ENV) POWER_REPORT=$(POWER_WORK)/power.rpt \
 	  POWER_IDLE=$(POWER_WORK)/idle.saif POWER_TWO_LANES=$(POWER_WORK)/two_lanes.saif \
 	  POWER_FULL=$(POWER_WORK)/full.saif \
@@ -108,6 +122,7 @@ power: $(POWER_ACTIVITY)
 # breakdown.txt.
 .PHONY: power-breakdown
 power-breakdown: $(POWER_ACTIVITY)
+	$(POWER_GRADE_CHECK)
 	POWER_LAYOUT=$(POWER_LAYOUT) $(POWER_LAYOUT_ENV) POWER_REPORT=$(POWER_WORK)/power.rpt \
 	  POWER_IDLE=$(POWER_WORK)/idle.saif POWER_TWO_LANES=$(POWER_WORK)/two_lanes.saif \
 	  POWER_FULL=$(POWER_WORK)/full.saif POWER_BREAKDOWN=$(POWER_WORK)/breakdown.txt \
@@ -144,24 +159,24 @@ power-bad: $(POWER_ACTIVITY)
 
 .PHONY: gated-flops
 gated-flops:
-	@mkdir -p $(POWER_WORK)
+	@mkdir -p $(POWER_LAYOUT_DIR)
 	GATED_FLOPS_LAYOUT=$(POWER_LAYOUT) POWER_LIBERTY="$(POWER_LIBERTY)" \
-	  $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_WORK)/gated_flops.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|gated_flops:)' $(POWER_WORK)/gated_flops.log; exit $$status
+	  $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_LAYOUT_DIR)/gated_flops.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|gated_flops:)' $(POWER_LAYOUT_DIR)/gated_flops.log; exit $$status
 
 # The check must fail on a layout whose flops are not behind clock gates.
 # The bad layout connects every gated clock net to the gate's own clock.
-$(POWER_WORK)/bypassed.odb: $(POWER_LAYOUT) scripts/bypass_clock_gates.tcl
-	@mkdir -p $(POWER_WORK)
+$(POWER_LAYOUT_DIR)/bypassed.odb: $(POWER_LAYOUT) scripts/bypass_clock_gates.tcl
+	@mkdir -p $(POWER_LAYOUT_DIR)
 	BYPASS_LAYOUT=$(POWER_LAYOUT) BYPASS_OUTPUT=$@ POWER_LIBERTY="$(POWER_LIBERTY)" \
 	  $(call run_layout_script,scripts/bypass_clock_gates.tcl) \
-	  > $(POWER_WORK)/bypass.log 2>&1 || { tail -5 $(POWER_WORK)/bypass.log; exit 1; }
+	  > $(POWER_LAYOUT_DIR)/bypass.log 2>&1 || { tail -5 $(POWER_LAYOUT_DIR)/bypass.log; exit 1; }
 
 .PHONY: gated-flops-bad
-gated-flops-bad: $(POWER_WORK)/bypassed.odb
+gated-flops-bad: $(POWER_LAYOUT_DIR)/bypassed.odb
 	@if GATED_FLOPS_LAYOUT=$< POWER_LIBERTY="$(POWER_LIBERTY)" \
-	     $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_WORK)/gated_flops_bad.log 2>&1; \
+	     $(call run_layout_script,scripts/gated_flops.tcl) > $(POWER_LAYOUT_DIR)/gated_flops_bad.log 2>&1; \
 	  then echo "gated-flops-bad: the check passed a layout without clock gates"; exit 1; fi
-	@grep -q "^FAIL gated flop share" $(POWER_WORK)/gated_flops_bad.log || \
-	  { echo "gated-flops-bad: not found: gated flop share"; tail -5 $(POWER_WORK)/gated_flops_bad.log; exit 1; }
+	@grep -q "^FAIL gated flop share" $(POWER_LAYOUT_DIR)/gated_flops_bad.log || \
+	  { echo "gated-flops-bad: not found: gated flop share"; tail -5 $(POWER_LAYOUT_DIR)/gated_flops_bad.log; exit 1; }
 	@echo "gated-flops-bad: the planted fault was found"

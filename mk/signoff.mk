@@ -8,10 +8,12 @@
 # runs even when an earlier one fails, so that one call gives the
 # whole list of misses.
 
-SIGNOFF_RUNS   = signoff-run
+# The layout is signed off at both grades, and the metal-only ECO is
+# rehearsed on a copy of it; the power check runs at each grade's clock.
+SIGNOFF_RUNS   = $(addprefix signoff-run-,$(GRADES)) signoff-rehearsal
 SIGNOFF_CHECKS = check-floorplan check-scan check-x check-tm2 check-spares check-spares-bad clock-report \
                  gated-flops handoff handoff-compare
-SIGNOFF_POWER  = power-breakdown
+SIGNOFF_POWER  = $(addprefix power-breakdown-,$(GRADES))
 SIGNOFF_VARS   = POWER_STAGE=final
 
 .PHONY: signoff signoff-checks
@@ -34,3 +36,8 @@ signoff-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: every check passed"
+
+# The power check at one grade's clock, on the layout of the flow's grade
+.PHONY: $(addprefix power-breakdown-,$(GRADES))
+$(addprefix power-breakdown-,$(GRADES)): power-breakdown-%:
+	@$(MAKE) --no-print-directory power-breakdown POWER_GRADE=$*

@@ -1,19 +1,7 @@
 # ------------------------------------------------------------------
 # sprt_verifier.common.toml
-# Modes, macros, scan and crossings of both layouts
+# Macros, scan and crossings of every configuration
 # ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
 # Macros

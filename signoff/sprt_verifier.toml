@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
 # sprt_verifier.toml
-# Sign-off configuration of the sequential verifier
+# Sign-off configuration of the sequential verifier at 137 MHz
 # ------------------------------------------------------------------
 
-include  = ["signoff/sprt_verifier.limits.toml", "signoff/sprt_verifier.common.toml"]
+include  = ["signoff/sprt_verifier.limits.toml", "signoff/sprt_verifier.common.toml", "signoff/sprt_verifier.grade_137.toml"]
 design   = "design.json"
 patience = 3
 

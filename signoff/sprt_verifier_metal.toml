@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
 # sprt_verifier_metal.toml
-# Sign-off configuration of the metal-only ECO
+# Sign-off configuration of the metal-only ECO at 137 MHz
 # ------------------------------------------------------------------
 
-include  = ["signoff/sprt_verifier.limits.toml", "signoff/sprt_verifier.common.toml"]
+include  = ["signoff/sprt_verifier.limits.toml", "signoff/sprt_verifier.common.toml", "signoff/sprt_verifier.grade_137.toml"]
 name     = "sprt_verifier-metal"
 design   = "build/eco_metal/src/design.json"
 patience = 3
