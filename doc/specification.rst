@@ -1869,3 +1869,162 @@ and the scheduler shrink with the per-lane registers that they hold
 (1,672 and 2,250 flops against 2,008 and 2,294), and the scheduler's
 slot bits and search stay as they are. The block's cell area is
 1,117,768 um2, of which the macros take 377,549 um2.
+
+20. Release 4.1: the 160 MHz grade
+==================================
+
+Release 4.1 is the block's faster speed grade. It is one layout of
+release 4.0's function, closed at 160 MHz (6.25 ns) at the slow corner
+with 5% OCV and the uncertainties of section 9.1, on release 4.0's
+outline with every pin in release 4.0's position. The same layout is
+signed off at both grades, so that the chip can take either grade in
+one footprint. ``LANES`` = 6, the model, the five SRAMs, every port and
+register and the single-cycle NCO and accumulator loops are release
+4.0's, and the testbench and its cases are those of release 4.0.
+Release 4.0 stays buildable from commit ``876318c``.
+
+20.1 Period and budgets
+-----------------------
+
+The grade sets the compute period, and every compute-clock budget
+follows it. The port budgets keep the block's shares of the period
+(39.7% for samples, 45.2% for candidates and 50% for verdicts, rounded
+up). The crossings between the compute and ring clocks and the
+compute reset are bounded to one compute period, because the
+four-phase handshakes hold their data for at least two synchronizer
+stages of the receiving clock, and the reset synchronizer takes one.
+The ring clock, the ring ports and scan shift do not change. The
+values of both grades are given in the following table.
+
+=====================================  ==============  ==============
+Quantity                               137 MHz         160 MHz
+=====================================  ==============  ==============
+Compute period                         7.30 ns         6.25 ns
+Setup and hold uncertainty             0.22, 0.05 ns   0.22, 0.05 ns
+Sample input delay (39.7%)             2.90 ns         2.483 ns
+Candidate input and output (45.2%)     3.30 ns         2.826 ns
+Verdict output and input (50%)         3.65 ns         3.125 ns
+Scan ports in the functional mode      40%, 50%        40%, 50%
+Crossings, compute reset bound         7.30 ns         6.25 ns
+Ring clock, ring ports                 50, 20 ns       50, 20 ns
+Scan shift                             40 ns           40 ns
+Throughput, candidate-epochs per s     803,519         938,416
+Verdict latency, 18 cycles             131.4 ns        112.5 ns
+=====================================  ==============  ==============
+
+The grade is chosen by ``GRADE`` in the Makefile, which is 160 unless
+given. ``constraints/func.sdc`` holds both grades' figures and reads
+``GRADE`` from the reader's Tcl variable or from the environment, and
+it stops on a missing or unknown grade. The flow, the testbench runs,
+the power check and the sign-off configuration follow ``GRADE``. The
+flow builds the 160 MHz layout, and sign-off judges it with
+``signoff/sprt_verifier_160.toml`` at 160 MHz and with
+``signoff/sprt_verifier.toml``, the block's own limits, at 137 MHz.
+
+20.2 Stage budgets by path class
+--------------------------------
+
+Release 4.0's routed layout (run 44, equal to run 45's) was timed at
+6.25 ns by ``make path-classes`` at the slow corner, with the flow's
+extracted parasitics. The script sorts every path end of the
+functional mode into the classes of the requirements' risks and gives
+the worst path of each. At 7.30 ns the same script gives +0.725 ns for
+the carrier NCO, against +0.732 ns at sign-off (run 45). A path meets
+6.25 ns when its data path is at most the period less the setup
+uncertainty and the library setup time, plus the capture clock's lead
+over the launch clock and the reconvergence credit. The figures for
+each class are given in the following table (ns).
+
+======================  =====  =====  ======  ======  =======  =======
+Class                   Ends   Data   Skew    Budget  Slack    Slack
+                                                      7.30     6.25
+======================  =====  =====  ======  ======  =======  =======
+Sample broadcast        508    4.436  -0.302  5.421   +2.035   +0.985
+Carrier NCO loop        481    5.862  -0.312  5.537   +0.725   -0.325
+Code NCO loop           1,085  4.898  -0.194  5.646   +1.799   +0.749
+Accumulator loops       558    5.811  -0.214  5.652   +0.891   -0.159
+Other lane paths        6,386  5.762  -0.284  5.548   +0.836   -0.214
+Clock gate enables      222    3.774  -1.797  4.025   +1.131   +0.251
+Statistics multiplies   1,096  5.838  -0.273  5.572   +0.784   -0.266
+Noise floor update      672    5.085  -0.224  5.466   +1.431   +0.381
+Other statistics        3,244  5.510  -0.243  5.531   +1.071   +0.021
+SRAM clock-to-output    256    6.097  +1.240  6.883   +1.836   +0.786
+SRAM setup              311    4.031  -1.576  4.617   +1.636   +0.586
+Scheduler               6,677  5.510  -0.374  5.489   +1.029   -0.021
+Crossings               432    1.717  --      5.926   +5.259   +4.209
+======================  =====  =====  ======  ======  =======  =======
+
+The skew is the capture clock's arrival less the launch clock's at the
+worst path. The carrier NCO loop (38 cells from the step register to
+bit 30 of the phase) is the longest path. Its 32-bit add was
+synthesized at 7.30 ns as a chain of AOI cells, and its step register
+lies behind the context gate, whose subtree is padded 0.31 ns later
+than the phase register's. The accumulator loops, the table lookup
+from the carrier phase into the mixer and the LLR multiply have the
+same form. The broadcast crosses the outline from the west edge in a
+registered tree and keeps +0.985 ns. The SRAMs' clock-to-output at the
+slow corner is 5.13 to 5.43 ns (Liberty, 256x32 to 256x48), and their
+clock pins see the clock 1.24 ns ahead of the registers (section 9.4).
+This gives the read paths +0.786 ns and costs the address and enable
+paths, which keep +0.586 ns.
+
+The change that each class needs is given in the following table.
+
+======================  ===================================================
+Class                   Change to meet 6.25 ns
+======================  ===================================================
+Carrier NCO loop        Sizing: synthesis at 6.25 ns gives the add a
+                        faster form; the skew of the gate pads is left
+Accumulator loops       Sizing, as for the carrier NCO
+Other lane paths        Sizing, as for the carrier NCO
+Statistics multiplies   Sizing of the two multiplies and their adders
+Other statistics        Sizing
+Scheduler               Sizing
+Clock gate enables      None; repair keeps them
+Broadcast, code NCO     None
+SRAM paths, crossings   None; the SRAM clock leaves stay as they are
+======================  ===================================================
+
+No class needs an RTL change. The largest miss is 0.325 ns on a path
+of 38 cells whose add can be rebuilt, and no class is bound by a
+register-to-register path that sizing cannot shorten.
+
+20.3 Floorplan, clock tree and power
+------------------------------------
+
+The floorplan, the macro places, the power grid, the spare grid and
+the revision cells are release 4.0's. The pins take release 4.0's
+positions from its abstract (``handoff/sprt_verifier.release.lef``,
+written from run 45's layout), with ``PIN_MODE`` exact, and ``make
+handoff-compare`` holds the layout's abstract to it in name,
+direction, layer, edge, order, position and outline. The clock tree is
+built as in release 4.0 (section 19.1).
+
+The power targets keep release 4.0's energy per cycle. At 160 MHz each
+workload may take at most release 4.0's sign-off figure (run 45) times
+160/137: 1.341 mW in idle, 9.006 mW with two lanes busy and 23.588 mW
+at full load. At each clock, idle must stay within 15% and two lanes
+busy within 40% of full load. The power check runs the workloads at
+each grade's clock on the routed layout.
+
+The 160 MHz netlist is synthesized for the shorter period, which gives
+its adds and multiplies faster and larger forms, and repair sizes and
+buffers more, so the energy per cycle rises with the grade unless the
+slack that a path does not need is given back. Repair therefore spends
+spare setup slack on area and power, and the layout's constraints keep
+scan enable out of functional setup repair, since sign-off holds it by
+case analysis there and times it in shift at 40 ns.
+
+20.4 Testbench at 6.25 ns
+-------------------------
+
+The testbench and its cases are release 4.0's. The testbench takes the
+compute period from ``+period_ns``, and the ring clock stays at 50 ns.
+The windows in which a ring write takes effect are counted in ``clk``
+cycles for ``clk`` at 7.3 ns (interface specification, section 3.1,
+W1 to W3), and the cases were generated with those windows. At 6.25
+ns a ring cycle spans 8 ``clk`` cycles instead of 6.85, so every
+window moves later and widens, W1 to about 25 to 35 cycles. A case
+whose outcome hangs on the cycle in which such a write lands can
+therefore fail at 6.25 ns while the design keeps the rule of the
+interface specification, which is stated in clock edges.
