@@ -32,7 +32,13 @@ the scheduler's one-write active bits, added after that reading, with
 an exhaustive search of verdict and activation timings and random
 trials of the slot pool at ``LANES`` = 6 to 12, added R8-9 and R8-10. A
 reading of release 4.0, which sets ``LANES`` = 6 on the release 3.0
-RTL, added R9-1 to R9-7. The last column names
+RTL, added R9-1 to R9-7. A reading of the plan of the 160 MHz grade
+(specification, section 20) against the requirements, the
+specification, the interface specification and the integration notes,
+before any RTL or flow change, added R10-1 to R10-10. It ran every
+testbench run at 6.25 ns, recomputed the stage budgets from the path
+reports, and timed release 4.0's layout and a first trial layout at
+6.25 ns. The last column names
 the testbench run, model check or flow run that covers the finding. A
 row marked *open* has no such run yet, and a part marked *not covered*
 is reached by no case.
@@ -497,6 +503,56 @@ The findings are listed in the following table.
      - Other figures were given at eight lanes: specification 1 default 8, 6.2 L = 52, section 7, DR-17 and R5-16 latency 20 (18 at six lanes), sections 12, 18 and 18.4 ``LANES`` stays 8, integration 16.2 chains of 1,293 flops (seven of 1,102 and one of 1,101) and spare grid 14 x 9 (13 x 9), the README's eight correlator lanes, the test case notes' 17 visits and k = 89, 90 and 91 (13 visits and k = 77, 78 and 79 at six lanes) with case lengths at eight lanes, and R8-9's bench at ``LANES`` = 8 only (now 6 only)
      - low
      - Documents corrected
+     - Documents only
+   * - R10-1
+     - At 6.25 ns the testbench's ``ring`` run fails on ``idle_commands``: every one of its nine variants is dropped and the candidate is still waiting in cycle 11096. The variants cover the take in cycles 11088 to 11096, one for each cycle of W1 at 7.3 ns (22 to 30), while the rule in clock edges gives W1 = 26 to 35 cycles at 6.25 ns. The 160 MHz sign-off therefore fails its bench check
+     - high
+     - None within the release, whose cases and model are held fixed. The miss is listed in ``tb/pending`` for the 160 MHz configuration, and specification 20.5 gives the windows at 6.25 ns
+     - The bench check of the 160 MHz sign-off (fails on this run alone, listed); the same run passes in the 137 MHz sign-off of the same layout
+   * - R10-2
+     - 50 ns is exactly 8 periods of 6.25 ns, so at 160 MHz the ring clock keeps one phase against ``clk`` through every run, and the races of interface section 3.2 are reached at one phase only (at 7.30 ns the phase moves 6.2 ns a ring cycle)
+     - medium
+     - ``make bench BENCH_PERIOD=6.24`` plays every run with the phase moving 0.08 ns a ring cycle (specification 20.5). The locked testbench takes the ring period from each case, so the sign-off's own runs keep the one phase
+     - ``make bench BENCH_PERIOD=6.24`` on release 4.0's RTL and testbench, which release 4.1 keeps: 11 of 12 runs pass, and ``ring`` fails on ``idle_commands`` as at 6.25 ns (R10-1)
+   * - R10-3
+     - The plan's one power measure, repair giving spare slack back, was not in the flow, and it reaches data-path cells only. The trial was 0.491 mW over at full load and 0.108 mW over with two lanes, of which 0.195 and 0.044 mW were in the clock network, so full load would stay 0.183 mW over with the logic at release 4.0's energy per cycle
+     - high
+     - Four measures (specification 20.4): synthesis at high effort, timed placement and setup repair that give spare slack back to area and power, scan enable kept out of functional setup repair, and shift pads on the ring clock mux built from delay cells
+     - The power check at 160 MHz on the routed layout: see the release 4.1 record
+   * - R10-4
+     - ``mk/power.mk`` held the 137 MHz workloads to release 4.0's own figures, which the plan did not state and the trial missed (idle 1.152 against 1.148 mW), and the check printed its targets to 10 uW
+     - medium
+     - The release's targets hold the energy per cycle at 160 MHz and the shares of full load at both clocks (specification 20.4). At 137 MHz the check holds the shares, and the figures are reported against release 4.0's. Targets are printed to 1 uW
+     - The power check at both clocks in ``make signoff``
+   * - R10-5
+     - The plan kept scan enable out of functional setup repair, but ``flow/layout_constraints.tcl`` freed it with 40% of 6.25 ns of input delay, and repair grew its tree to 2,885 cells and 27,403 um2 (release 4.0: 2,043 and 18,583 um2), half of the trial's growth in cell area
+     - medium
+     - The layout's functional constraints give scan enable no setup budget (input delay 0 ns); hold repair keeps it, and shift times it at 40 ns
+     - The scan-enable tree of the release 4.1 layout, counted from the port: see the release 4.1 record; the shift-mode checks of both sign-offs
+   * - R10-6
+     - The plan gave no size budget. The trial's netlist held 41,050 cells against release 4.0's target of 40,000, and its placed utilization was 52.20%, which the floorplan check (51% to 53%) does not catch
+     - medium
+     - Specification 20.4 states both targets. Synthesis at high effort gives 39,922 cells at 6.25 ns
+     - ``make synth`` and ``make place`` figures in the release 4.1 record
+   * - R10-7
+     - The plan placed the pins with ``PIN_MODE`` exact, but ``flow/config.mk`` still set follow, in which ``make handoff-compare`` checks edge and order and lets a pin move along its edge
+     - medium
+     - ``PIN_MODE`` exact against release 4.0's abstract (from run 45's layout), so that the pins are placed from the abstract and compared in position and outline
+     - ``make handoff-compare`` and ``make handoff-compare-bad`` (one pin moved by a site) in ``make signoff``
+   * - R10-8
+     - The enable budgets of section 9.4 were not restated at 6.25 ns, and they assumed 0.18 ns of latch setup where Liberty gives 0.283 ns at the trunk's slew. The worst enable from a gated register has 3.659 ns after its clock to output, 0.23 ns less than the table's rule, and the plan's row took its 7.30 ns slack from another path
+     - medium
+     - Specification 20.3 gives the budgets at both periods with the measured setup and arrivals, and 20.2 states that the 7.30 ns column is each class's worst path
+     - ``make path-classes`` on the release 4.1 layout (clock gate enables and input ports)
+   * - R10-9
+     - The stage table left out the input and output ports, the verdict queue, the ring and other registers (4,748 ends), among them the trial's second-tightest class, ``vrd_ready`` at +0.189 ns, and called the reset bound one compute period, where its input delay leaves about 0.97 ns inside the block
+     - medium
+     - Every class is in the table of specification 20.2, and 20.1 gives the reset's bound inside the block
+     - ``make path-classes`` with every class, on release 4.0's layout and the release 4.1 layout
+   * - R10-10
+     - Figures in section 20 were wrong: the SRAM clock-to-output range left out the 256x64's 5.50 ns, the SRAM clock leads the address and enable registers by 1.58 ns and not 1.24 ns, the NCO's 0.31 ns was derated skew and not padding, and W1 at 6.25 ns is 26 to 35 cycles
+     - low
+     - Text corrected
      - Documents only
 
 The reading of release 4.0 covered the RTL, the specification, the

@@ -1888,13 +1888,13 @@ Release 4.0 stays buildable from commit ``876318c``.
 
 The grade sets the compute period, and every compute-clock budget
 follows it. The port budgets keep the block's shares of the period
-(39.7% for samples, 45.2% for candidates and 50% for verdicts, rounded
-up). The crossings between the compute and ring clocks and the
-compute reset are bounded to one compute period, because the
+(39.7% for samples, 45.2% for candidates and 50% for verdicts), rounded
+up to the picosecond. The crossings between the
+compute and ring clocks are bounded to one compute period, because the
 four-phase handshakes hold their data for at least two synchronizer
-stages of the receiving clock, and the reset synchronizer takes one.
-The ring clock, the ring ports and scan shift do not change. The
-values of both grades are given in the following table.
+stages of the receiving clock. The ring clock, the ring ports and scan
+shift do not change. The values of both grades are given in the
+following table.
 
 =====================================  ==============  ==============
 Quantity                               137 MHz         160 MHz
@@ -1905,12 +1905,19 @@ Sample input delay (39.7%)             2.90 ns         2.483 ns
 Candidate input and output (45.2%)     3.30 ns         2.826 ns
 Verdict output and input (50%)         3.65 ns         3.125 ns
 Scan ports in the functional mode      40%, 50%        40%, 50%
-Crossings, compute reset bound         7.30 ns         6.25 ns
+Crossing bound                         7.30 ns         6.25 ns
+Compute reset bound, inside the block  about 1.8 ns    about 1.0 ns
 Ring clock, ring ports                 50, 20 ns       50, 20 ns
 Scan shift                             40 ns           40 ns
 Throughput, candidate-epochs per s     803,519         938,416
 Verdict latency, 18 cycles             131.4 ns        112.5 ns
 =====================================  ==============  ==============
+
+The compute reset is bounded to one compute period from the clock
+edge, and its input delay (40% of the period) counts from the mean
+clock arrival of the registers (2.56 ns in release 4.0), so the path
+from ``rst_n`` to the reset synchronizer keeps the rest of the period
+less the recovery time.
 
 The grade is chosen by ``GRADE`` in the Makefile, which is 160 unless
 given. ``constraints/func.sdc`` holds both grades' figures and reads
@@ -1927,13 +1934,16 @@ flow builds the 160 MHz layout, and sign-off judges it with
 Release 4.0's routed layout (run 44, equal to run 45's) was timed at
 6.25 ns by ``make path-classes`` at the slow corner, with the flow's
 extracted parasitics. The script sorts every path end of the
-functional mode into the classes of the requirements' risks and gives
-the worst path of each. At 7.30 ns the same script gives +0.725 ns for
-the carrier NCO, against +0.732 ns at sign-off (run 45). A path meets
-6.25 ns when its data path is at most the period less the setup
-uncertainty and the library setup time, plus the capture clock's lead
-over the launch clock and the reconvergence credit. The figures for
-each class are given in the following table (ns).
+functional mode into the classes of the requirements' risks, and the
+rest by unit, and gives the worst path of each. At 7.30 ns the same
+script gives +0.725 ns for the carrier NCO, against +0.732 ns at
+sign-off (run 45). A path meets 6.25 ns when its data path is at most
+the period less the setup uncertainty and the library setup time, plus
+the capture clock's lead over the launch clock and the reconvergence
+credit. The figures for each class are given in the following table
+(ns). Data, skew and budget belong to the worst path at 6.25 ns, and
+the slack at 7.30 ns is the class's worst there, which can be another
+path.
 
 ======================  =====  =====  ======  ======  =======  =======
 Class                   Ends   Data   Skew    Budget  Slack    Slack
@@ -1951,22 +1961,30 @@ Other statistics        3,244  5.510  -0.243  5.531   +1.071   +0.021
 SRAM clock-to-output    256    6.097  +1.240  6.883   +1.836   +0.786
 SRAM setup              311    4.031  -1.576  4.617   +1.636   +0.586
 Scheduler               6,677  5.510  -0.374  5.489   +1.029   -0.021
+Verdict queue           1,174  4.414  -0.206  5.566   +2.201   +1.151
+Register ring           2,268  4.190  -0.136  5.412   +2.272   +1.222
+Other registers         765    4.288  -0.229  5.576   +2.338   +1.288
+Input ports             418    --     --      --      +1.214   +0.646
+Output ports            123    --     --      --      +1.739   +1.214
 Crossings               432    1.717  --      5.926   +5.259   +4.209
 ======================  =====  =====  ======  ======  =======  =======
 
 The skew is the capture clock's arrival less the launch clock's at the
-worst path. The carrier NCO loop (38 cells from the step register to
-bit 30 of the phase) is the longest path. Its 32-bit add was
-synthesized at 7.30 ns as a chain of AOI cells, and its step register
-lies behind the context gate, whose subtree is padded 0.31 ns later
-than the phase register's. The accumulator loops, the table lookup
-from the carrier phase into the mixer and the LLR multiply have the
-same form. The broadcast crosses the outline from the west edge in a
-registered tree and keeps +0.985 ns. The SRAMs' clock-to-output at the
-slow corner is 5.13 to 5.43 ns (Liberty, 256x32 to 256x48), and their
-clock pins see the clock 1.24 ns ahead of the registers (section 9.4).
-This gives the read paths +0.786 ns and costs the address and enable
-paths, which keep +0.586 ns.
+worst path, with derate. The carrier NCO loop (38 cells from the step
+register to bit 30 of the phase) is the longest path. Its 32-bit add
+was synthesized at 7.30 ns as a chain of AOI cells, and the step
+register's clock arrives 0.31 ns after the phase register's, 0.16 ns
+after the reconvergence credit. The accumulator loops, the table
+lookup from the carrier phase into the mixer and the LLR multiply have
+the same form. The broadcast crosses the outline from the west edge in
+a registered tree and keeps +0.985 ns. The SRAMs' clock-to-output at
+the slow corner spans 5.02 to 5.57 ns over the Liberty tables, and the
+worst read path takes 5.50 ns with derate on ``rec_bank0``. Their clock
+pins see the clock 1.24 ns ahead of the read-data registers and 1.58
+ns ahead of the registers that launch the address and enables (section
+9.4), which gives the read paths +0.786 ns and leaves the address and
+enable paths +0.586 ns. The input ports' worst path at 6.25 ns is the
+compute reset's, and at 7.30 ns ``vrd_ready``.
 
 The change that each class needs is given in the following table.
 
@@ -1974,48 +1992,93 @@ The change that each class needs is given in the following table.
 Class                   Change to meet 6.25 ns
 ======================  ===================================================
 Carrier NCO loop        Sizing: synthesis at 6.25 ns gives the add a
-                        faster form; the skew of the gate pads is left
+                        faster form
 Accumulator loops       Sizing, as for the carrier NCO
 Other lane paths        Sizing, as for the carrier NCO
 Statistics multiplies   Sizing of the two multiplies and their adders
 Other statistics        Sizing
 Scheduler               Sizing
-Clock gate enables      None; repair keeps them
-Broadcast, code NCO     None
-SRAM paths, crossings   None; the SRAM clock leaves stay as they are
+Clock gate enables      Sizing, within the budget of section 20.3
+Input ports             Sizing of the ``vrd_ready`` paths, section 20.3
+Other classes           None
 ======================  ===================================================
 
 No class needs an RTL change. The largest miss is 0.325 ns on a path
 of 38 cells whose add can be rebuilt, and no class is bound by a
 register-to-register path that sizing cannot shorten.
 
-20.3 Floorplan, clock tree and power
-------------------------------------
+20.3 Clock gate enables
+-----------------------
+
+The enable budgets of section 9.4 are restated at 6.25 ns in the
+following table, with the latch setup of the gate at the trunk's slew
+and the arrivals of release 4.0's layout at the slow corner.
+
+=========================================  ========  ========  ========================================
+Quantity                                   7.30 ns   6.25 ns   Rule
+=========================================  ========  ========  ========================================
+Gate clock arrival                         0.730     0.730     Trunk to the statistics gate
+Latch setup                                0.283     0.283     Liberty, at the trunk's slew
+First-level enable, required               7.603     6.553     Period + arrival - 0.22 - setup + CRPR
+Launching register clock                   2.527     2.527     Behind three leaf pads
+Clock to output                            0.367     0.367     Slowest flop of the path
+Enable path from a gated register          4.709     3.659     Required - register clock - clock to Q
+``vrd_ready`` to the output gate           1.39      0.87      Required - 50% - 2.56 mean arrival
+=========================================  ========  ========  ========================================
+
+An enable that is formed from a gated register's output has 3.659 ns
+at 6.25 ns, 1.05 ns less than at 7.30 ns. The worst such path of
+release 4.0 needs 3.774 ns, and synthesis and repair at 6.25 ns must
+shorten it. ``vrd_ready`` enters with half the period taken outside
+and drives the verdict queue's output gate, so it keeps about 0.87 ns
+inside the block.
+
+20.4 Size, floorplan, clock tree and power
+------------------------------------------
 
 The floorplan, the macro places, the power grid, the spare grid and
 the revision cells are release 4.0's. The pins take release 4.0's
 positions from its abstract (``handoff/sprt_verifier.release.lef``,
 written from run 45's layout), with ``PIN_MODE`` exact, and ``make
 handoff-compare`` holds the layout's abstract to it in name,
-direction, layer, edge, order, position and outline. The clock tree is
-built as in release 4.0 (section 19.1).
+direction, layer, edge, order, position and outline. The netlist must
+stay within release 4.0's cell target of 40,000 cells after synthesis,
+and the placed utilization within the 52% of the outline (51% to 53%,
+``make check-floorplan``). The clock tree is built as in release 4.0
+(section 19.1).
 
 The power targets keep release 4.0's energy per cycle. At 160 MHz each
 workload may take at most release 4.0's sign-off figure (run 45) times
 160/137: 1.341 mW in idle, 9.006 mW with two lanes busy and 23.588 mW
 at full load. At each clock, idle must stay within 15% and two lanes
-busy within 40% of full load. The power check runs the workloads at
-each grade's clock on the routed layout.
+busy within 40% of full load. At 137 MHz the workloads are held to
+these shares, and their figures are reported against release 4.0's.
+The power check runs the workloads at each grade's clock on the
+routed layout.
 
 The 160 MHz netlist is synthesized for the shorter period, which gives
 its adds and multiplies faster and larger forms, and repair sizes and
 buffers more, so the energy per cycle rises with the grade unless the
-slack that a path does not need is given back. Repair therefore spends
-spare setup slack on area and power, and the layout's constraints keep
-scan enable out of functional setup repair, since sign-off holds it by
-case analysis there and times it in shift at 40 ns.
+slack that a path does not need is given back. The first trial (run
+47, synthesis at 6.25 ns and release 4.0's flow) took 24.079 mW at full
+load and 9.114 mW with two lanes busy, 0.491 and 0.108 mW over the
+targets, and 1.332 mW in idle. Against release 4.0's figures times
+160/137, its logic took 0.308 mW more at full load and its clock
+network 0.195 mW more. The layout therefore takes four measures:
 
-20.4 Testbench at 6.25 ns
+* synthesis runs at high effort, which gives the faster netlist in
+  39,922 cells;
+* timed placement and setup repair give the slack beyond the repair
+  margin back to area and power;
+* the layout's constraints keep scan enable out of functional setup
+  repair, since sign-off holds it by case analysis there and times it
+  in shift at 40 ns (the trial's scan-enable tree held 2,885 cells
+  against release 4.0's 2,043);
+* the shift pads on the ring clock mux's ``clk`` input, which switch in
+  every functional cycle, are built from the longest delay cells that
+  fit (six buffers took 0.024 mW in the trial's idle).
+
+20.5 Testbench at 6.25 ns
 -------------------------
 
 The testbench and its cases are release 4.0's. The testbench takes the
@@ -2024,7 +2087,24 @@ The windows in which a ring write takes effect are counted in ``clk``
 cycles for ``clk`` at 7.3 ns (interface specification, section 3.1,
 W1 to W3), and the cases were generated with those windows. At 6.25
 ns a ring cycle spans 8 ``clk`` cycles instead of 6.85, so every
-window moves later and widens, W1 to about 25 to 35 cycles. A case
-whose outcome hangs on the cycle in which such a write lands can
-therefore fail at 6.25 ns while the design keeps the rule of the
-interface specification, which is stated in clock edges.
+window moves later and widens. By the rule in clock edges W1 spans 26
+to 35 cycles and W2 18 to 27. A case whose outcome hangs on the cycle
+in which such a write lands can therefore fail at 6.25 ns while the
+design keeps the rule of the interface specification.
+
+The case ``idle_commands`` does so. Its noise-floor initialization is
+written over the ring in cycle 10807, and its nine variants take the
+candidate in cycles 11088 to 11096, one for each cycle of W1 at 7.3 ns.
+At 6.25 ns the initialization ends later and the candidate is still
+waiting in cycle 11096, so the ``ring`` run fails there. The same run
+passes at 7.30 ns. The cases and the model are held fixed in this
+release, so the miss is listed in ``tb/pending`` for the 160 MHz
+configuration.
+
+Because 50 ns is exactly 8 periods of 6.25 ns, the ring clock also
+keeps one phase against ``clk`` through a run at 6.25 ns, where at
+7.30 ns it moves by 6.2 ns a ring cycle. The races between the clocks
+are therefore reached at one phase at 160 MHz. ``make bench
+BENCH_PERIOD=6.24`` plays every run at 6.24 ns, where the phase moves
+by 0.08 ns a ring cycle and passes through a whole ``clk`` period in 78
+ring cycles, with the same ring windows as at 6.25 ns.
