@@ -105,7 +105,8 @@ puts "synth: clk at $period ns (GRADE $::env(GRADE))"
 # Synthesis
 # ==================================================================
 
-synthesize -effort medium -stages $output_dir/stages
+# At 6.25 ns the high effort gave 39,922 cells where medium gave 41,050.
+synthesize -effort high -stages $output_dir/stages
 report_results > $output_dir/synth_results.txt
 report_checks -path_count 4 > $output_dir/synth_paths.txt
 report_cell_usage > $output_dir/synth_cells.txt

@@ -46,6 +46,10 @@ export SYNTH_NETLIST_FILES = $(abspath $(FLOW_BUILD))/synth/$(DESIGN).v
 # routing 112 ends, the worst 0.047 ns short, took 835 hold cells.
 export HOLD_REPAIR_ARGS = -hold_missed_only
 
+# Optimization settings of the router's own, kept in the database from
+# the floorplan on
+export LAYOUT_OPTIONS_TCL = $(TOOLS_DIR)/layout_options.tcl
+
 # A short script in the router, run as $(call run_layout_script,SCRIPT)
 run_layout_script = $(OPENROAD_EXE) -exit -no_splash $(1)
 
