@@ -133,7 +133,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 
 FLOORPLAN_HOOKS = $(addprefix flow/,layout_constraints.tcl floorplan.tcl tracks.tcl fastroute.tcl \
-                    scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+                    scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl) $(LAYOUT_OPTIONS_TCL)
 PLACE_HOOKS     = $(addprefix flow/,scan_stitch.tcl spares.tcl pins.tcl place_report.tcl layout_image.tcl)
 
 .PHONY: floorplan

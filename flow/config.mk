@@ -107,9 +107,10 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 # where the abstract has it. With follow, for a new outline, every pin
 # keeps its edge, layer and order and moves with the macros and the
 # edge (flow/pins.tcl). An empty PIN_ABSTRACT lets the pin placer
-# choose within the edge regions of pins.tcl.
+# choose within the edge regions of pins.tcl. Release 4.1 keeps every
+# pin of release 4.0's abstract, on its outline.
 export PIN_ABSTRACT                  = $(abspath $(FLOW_DIR)/../handoff/sprt_verifier.release.lef)
-export PIN_MODE                     ?= follow
+export PIN_MODE                     ?= exact
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2
 

@@ -678,8 +678,10 @@ set_propagated_clock [all_clocks]
 
 # The ring registers take clk from the root through the mux, ahead of
 # every gate, and reached them 1.5 ns before the mean arrival of clk in
-# shift. Buffers on the mux's clk input, which only shift uses, bring
-# them to within CTS_SHIFT_SKEW (ns) of the mean.
+# shift. Pads on the mux's clk input, which only shift uses, bring them
+# to within CTS_SHIFT_SKEW (ns) of the mean. The pads still switch in
+# every functional cycle, so the longest delay cells that fit come
+# first: six buffers of 0.1 ns took 0.024 mW in idle at 160 MHz.
 lassign [lindex $::test_clock_mux_pins 0] mux_name mux_pin_name
 set mux_pin [::sta_pin [[$block findInst $mux_name] findITerm $mux_pin_name]]
 set ring_pins [::registers_below [[::inst_output [$block findInst $mux_name]] getNet] $register_pins]
@@ -710,7 +712,11 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
   if {$earliest >= $mean - $::env(CTS_SHIFT_SKEW)} {
     break
   }
-  set pad [insert_buffer -buffer_cell $pad_cell -load_pins $mux_pin \
+  set cell [::delay_cell [expr {$mean - $::env(CTS_SHIFT_SKEW) - $earliest}]]
+  if {$cell eq ""} {
+    set cell $pad_cell
+  }
+  set pad [insert_buffer -buffer_cell $cell -load_pins $mux_pin \
     -buffer_name test_clock_pad -net_name test_clock_padded]
   set_dont_touch $pad
   incr shift_pads

@@ -87,3 +87,11 @@ if {[llength $revision_ties] != 8} {
   error "floorplan: [llength $revision_ties] revision tie cells, not 8"
 }
 set_dont_touch $revision_ties
+
+# ==================================================================
+# Optimization settings
+# ==================================================================
+
+# The router's settings for timed placement and repair stay in the
+# database for every later stage.
+source $::env(LAYOUT_OPTIONS_TCL)

@@ -22,3 +22,9 @@ if {[info exists ::env(PORT_HOLD_MARGIN)]} {
   set_input_delay  {*}$ring_outside -min -$port_margin [get_ports {ring_in_valid ring_in_data[*]}]
   set_output_delay {*}$ring_outside -min -$port_margin [get_ports {ring_out_valid ring_out_data[*]}]
 }
+
+# Scan enable is static in the functional mode, where sign-off holds it
+# by case analysis, and shift times it at 40 ns. Its functional setup
+# budget is left out of the layout: at 6.25 ns it made the scan-enable
+# tree the worst path of setup repair, which grew it to 2,885 cells.
+set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]

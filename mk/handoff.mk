@@ -21,6 +21,10 @@ HANDOFF_FOLDERS = gds lef lib verilog spef sdc work check
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   = func shift
 
+# The functional constraints are written for each grade, and the timing
+# views with the flow's grade, whose period they do not hold.
+HANDOFF_CONSTRAINTS = $(addprefix func:,$(GRADES)) shift:$(GRADE)
+
 HANDOFF_LIBERTY_slow_1p08V_125C = $(SLOW_LIB_FILES)
 HANDOFF_LIBERTY_typ_1p20V_25C   = $(LIB_FILES)
 HANDOFF_LIBERTY_fast_1p32V_m40C = $(FAST_LIB_FILES)
@@ -52,12 +56,15 @@ handoff_timing_model = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(
   $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_timing_model.tcl) \
   > $(HANDOFF_DIR)/work/timing_model_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/timing_model_$(1).log; exit 1; }
 
-# $(call handoff_constraints,MODE), read at the typical corner
-handoff_constraints = HANDOFF_LIBERTY="$(LIB_FILES)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
+# $(call handoff_constraints,MODE,GRADE,OUTPUT), read at the typical corner
+handoff_constraints = GRADE=$(2) HANDOFF_LIBERTY="$(LIB_FILES)" HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) \
   HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(DESIGN)_typ_1p20V_25C.spef \
-  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_$(1))) HANDOFF_OUTPUT=$(HANDOFF_DIR)/sdc/$(1)_final.sdc \
+  HANDOFF_SDC=$(abspath $(HANDOFF_SDC_$(1))) HANDOFF_OUTPUT=$(HANDOFF_DIR)/sdc/$(3).sdc \
   $(call run_layout_script,-threads $(HANDOFF_THREADS) scripts/handoff_constraints.tcl) \
-  > $(HANDOFF_DIR)/work/constraints_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/constraints_$(1).log; exit 1; }
+  > $(HANDOFF_DIR)/work/constraints_$(3).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/constraints_$(3).log; exit 1; }
+
+# $(call handoff_constraints_of,MODE:GRADE): the functional mode's file names its grade
+handoff_constraints_of = $(call handoff_constraints,$(word 1,$(subst :, ,$(1))),$(word 2,$(subst :, ,$(1))),$(word 1,$(subst :, ,$(1)))$(if $(filter func:%,$(1)),_$(word 2,$(subst :, ,$(1))))_final)
 
 handoff-views: $(HANDOFF_DEPENDS)
 	@for file in $(HANDOFF_LAYOUT) $(HANDOFF_DEF) $(HANDOFF_GDS); do \
@@ -72,7 +79,7 @@ handoff-views: $(HANDOFF_DEPENDS)
 	  > $(HANDOFF_DIR)/work/views.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/views.log; exit 1; }
 	@grep "^handoff_views:" $(HANDOFF_DIR)/work/views.log
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "handoff: timing view $(corner)"; $(call handoff_timing_model,$(corner));)
-	@$(foreach mode,$(HANDOFF_MODES),echo "handoff: constraints $(mode)"; $(call handoff_constraints,$(mode));)
+	@$(foreach set,$(HANDOFF_CONSTRAINTS),echo "handoff: constraints $(set)"; $(call handoff_constraints_of,$(set));)
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/sdc/
 	@cd $(HANDOFF_DIR) && ls -l gds lef lib verilog spef sdc
 

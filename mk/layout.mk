@@ -7,7 +7,8 @@
 # only when the content of its inputs changes, as the earlier stages do.
 
 CTS_HOOKS    = $(addprefix flow/,cts.tcl cts_repair.tcl stage_summary.tcl layout_constraints.tcl) $(FUNC_SDC) $(SHIFT_SDC) tools/clock.mk
-GRT_HOOKS    = $(addprefix flow/,global_route.tcl sram_antenna.tcl global_route_report.tcl fastroute.tcl stage_summary.tcl)
+GRT_HOOKS    = $(addprefix flow/,global_route.tcl sram_antenna.tcl global_route_report.tcl fastroute.tcl stage_summary.tcl \
+                layout_constraints.tcl) $(FUNC_SDC) $(SHIFT_SDC)
 FINISH_HOOKS = $(addprefix flow/,final_report.tcl stage_summary.tcl)
 
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def

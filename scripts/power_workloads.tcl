@@ -492,7 +492,7 @@ foreach {workload target} $power_targets {
     continue
   }
   set total [lindex [dict get $figures $workload] 0]
-  check "$workload target" [expr {$total <= $target}] [format "%.3f mW, target %.2f mW" $total $target]
+  check "$workload target" [expr {$total <= $target}] [format "%.3f mW, target %.3f mW" $total $target]
 }
 
 finish
