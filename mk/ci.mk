@@ -57,9 +57,13 @@ ci-model:
 CI_FUNCTION_THREADS = 12
 CI_BENCH_JOBS       = 5
 
+# The cases hold the ring windows of clk at 7.3 ns (specification,
+# section 20.5), so the local runs, with their gate window checks, play
+# at 137 MHz. The sign-off's bench plays the flow's grade, where the
+# ring run's miss is listed in tb/pending.
 ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 \
+	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
 	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
 
 ci-flow:
