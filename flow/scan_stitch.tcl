@@ -34,7 +34,19 @@ proc ::scan_can_end_chain {inst synchronizers} {
     }
   }
   set net [[$inst findITerm Q] getNet]
-  return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Clock of a flop, traced through buffers and clock gates: "gated" behind
@@ -190,7 +202,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $length
 
   # The last flop drives scan_out directly, so it must not be a
-  # synchronizer or a flop that drives a port. Both chain ends are gated
+  # synchronizer, a flop that drives a port, or a flop without a reset,
+  # which would leave scan_out unknown after reset in the functional
+  # mode (chain 5 once ended on a held data flop of the memory access
+  # crossing). Both chain ends are gated
   # compute-clock flops: a ring-domain flop behind the test clock mux sits
   # far from the mean clock arrival, so it breaks hold from scan_in and
   # the skew limit of port registers, and its data would cross to scan_out.
