@@ -799,3 +799,62 @@ unchanged. The following also changed.
 * The mean clock arrival of ``clk`` at the registers is 2.557 ns at the
   slow corner in run 45 (2.683 ns in release 3.0's run 41). The chip's
   clock tree must use the new timing views' figures.
+
+18. Release 4.1
+===============
+
+Release 4.1 is the block's 160 MHz speed grade (specification, section
+20). It is one layout of release 4.0's function on release 4.0's
+footprint, signed off at 160 MHz and at 137 MHz, so that the chip can
+take either grade in the same place. The function, the register values
+(``ID`` 0x5350_0601, revision 0x01) and the words of the candidate and
+verdict links are release 4.0's.
+
+18.1 Clocks, constraints and throughput
+---------------------------------------
+
+The chip chooses the grade by the period of ``clk``. Each grade has
+its own functional constraints, and the scan shift constraints are
+common. The files are given in the following table.
+
+=========  ============  ===================================  ===================================
+Grade      ``clk``       Constraints as committed             Constraints on the final layout
+=========  ============  ===================================  ===================================
+160 MHz    6.25 ns       ``func.sdc`` with ``GRADE`` 160      ``sdc/func_160_final.sdc``
+137 MHz    7.30 ns       ``func.sdc`` with ``GRADE`` 137      ``sdc/func_137_final.sdc``
+Both       40 ns shift   ``shift.sdc``                        ``sdc/shift_final.sdc``
+=========  ============  ===================================  ===================================
+
+``func.sdc`` reads ``GRADE`` from a Tcl variable of that name, or else
+from the environment, and stops without one. The port budgets keep
+their shares of the period, so at 160 MHz samples have 2.483 ns,
+candidates 2.826 ns and verdicts 3.125 ns outside the block, counted
+from the mean clock arrival as in section 5. The ring clock stays at
+50 ns with 20 ns ring port budgets, and the crossings are bounded to
+one compute period. The block completes six candidate-epochs every
+1,023 cycles at either grade: 938,416 candidate-epochs per second at
+160 MHz and 803,519 at 137 MHz. The first verdict of an epoch leaves
+at most 18 cycles after its last group, 112.5 ns at 160 MHz and 131.4
+ns at 137 MHz.
+
+18.2 What changes for the chip
+------------------------------
+
+The die, every pin position and the outline are release 4.0's, and
+``make handoff-compare`` holds the new abstract to release 4.0's in
+name, direction, layer, edge, order, position and outline. The chip
+does not move the block or its pins, but must take every other view
+again: GDS, LEF, netlist, parasitics, timing views and the ``_final``
+constraints, since the cells, the clock tree and the scan chains
+differ. The following also changed.
+
+* The timing views were written with the 160 MHz constraints. Their
+  arcs hold at either period; the chip times the block at its own
+  ``clk`` period.
+* The scan chains keep their number and length (seven of 1,102 flops
+  and one of 1,101), and every chain ends on a flop with a reset, so
+  that each ``scan_out`` is known after reset. Test patterns must be
+  generated again from the new netlist.
+* The spare grid and its clusters keep release 4.0's places and names.
+  The metal change list for revision 0x02 now takes bit 1 through the
+  spare inverter ``spare_c07_r07_inv0``.
