@@ -153,16 +153,20 @@ export SKIP_REPORT_METRICS   = 1
 # Clock tree and routing
 # ==================================================================
 
-# Hold after routing came out up to 0.1 ns below the estimate after the
-# tree at the ports, so port paths keep PORT_HOLD_MARGIN more than
-# register paths (flow/layout_constraints.tcl). At 0.15 ns on every path
-# release 2.0's register paths kept 0.14 to 0.29 ns of hold slack at
-# sign-off behind 3,780 hold cells. Setup at sign-off, with the slow
-# corner's larger wire values, came out up to 0.27 ns below the flow's
-# own figure on paths that carry hold delay.
+# Port paths keep PORT_HOLD_MARGIN more hold slack than register paths
+# (flow/layout_constraints.tcl). Before hold was repaired again on the
+# global routes, hold at the ports came out up to 0.1 ns below the
+# estimate after the tree, and the margin was 0.10 ns. At 160 MHz that
+# margin put a 0.25 ns delay cell on each of 80 candidate and sample
+# inputs, which kept +0.23 ns at sign-off and switched with the port
+# activity in idle (0.14 mW of 1.38). At 0.15 ns on every path release
+# 2.0's register paths kept 0.14 to 0.29 ns of hold slack at sign-off
+# behind 3,780 hold cells. Setup at sign-off, with the slow corner's
+# larger wire values, came out up to 0.27 ns below the flow's own
+# figure on paths that carry hold delay.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN  = 0.05
-export PORT_HOLD_MARGIN   = 0.10
+export PORT_HOLD_MARGIN   = 0.02
 
 # ==================================================================
 # Clock tree

@@ -152,6 +152,93 @@ foreach clock [all_clocks] {
 set main_clock_name [get_name $main_clock]
 set main_port [$block findBTerm [get_full_name [lindex [get_property $main_clock sources] 0]]]
 
+# ==================================================================
+# Trunk levels
+# ==================================================================
+
+# The tree builder splits the trunk into branch levels where the
+# placement spreads its leaf drivers, and every level switches in each
+# cycle: at 160 MHz three such inverters took 0.037 mW in idle. The leaf
+# drivers (the cells that drive the first-level gates and the
+# always-running root) hang on the root directly, and the root's cell
+# keeps the polarity of the levels that it replaces. The gate pads below
+# then even out the arrivals.
+set roots {}
+foreach load [::net_loads [$main_port getNet]] {
+  if {[::clock_cell_kind [[$load getInst] getMaster]] eq "buffer"} {
+    lappend roots [$load getInst]
+  }
+}
+if {[llength $roots] != 1} {
+  error "cts_repair: [llength $roots] trunk roots on [$main_port getName]"
+}
+set root [lindex $roots 0]
+
+proc ::is_inverter {inst} {
+  get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_inverter
+}
+
+set leaf_drivers [dict create]
+set between {}
+set pending [list [list [[::inst_output $root] getNet] 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net parity
+  set pending [lrange $pending 1 end]
+  foreach load [::net_loads $net] {
+    set inst [$load getInst]
+    if {[::clock_cell_kind [$inst getMaster]] ne "buffer" || [$inst getName] eq $::always_running_root} {
+      continue
+    }
+    set output [[::inst_output $inst] getNet]
+    set drives_buffers 0
+    foreach next [::net_loads $output] {
+      set next_inst [$next getInst]
+      if {[::clock_cell_kind [$next_inst getMaster]] eq "buffer" && [$next_inst getName] ne $::always_running_root} {
+        set drives_buffers 1
+      }
+    }
+    if {$drives_buffers} {
+      lappend between $inst
+      lappend pending [list $output [expr {($parity + [::is_inverter $inst]) % 2}]]
+    } else {
+      dict set leaf_drivers $inst $parity
+    }
+  }
+}
+
+set parities [lsort -unique [dict values $leaf_drivers]]
+if {![llength $between]} {
+  puts "Clock trunk: root [$root getName] drives [dict size $leaf_drivers] leaf drivers, no level between"
+} elseif {[llength $parities] != 1 || [dict size $leaf_drivers] > $fanout_limit} {
+  puts "Clock trunk: [llength $between] cells between the root and [dict size $leaf_drivers] leaf drivers kept"
+} else {
+  set inverting [expr {([::is_inverter $root] + [lindex $parities 0]) % 2}]
+  set root_cell [expr {$inverting ? "sg13g2_inv_4" : "sg13g2_buf_4"}]
+  if {[[$root getMaster] getName] ne $root_cell} {
+    $root swapMaster [[ord::get_db] findMaster $root_cell]
+  }
+  set root_net [[::inst_output $root] getNet]
+  dict for {driver parity} $leaf_drivers {
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $root_net
+  }
+  set touched {}
+  foreach inst $between {
+    lappend touched [[$inst findITerm A] getNet] [[::inst_output $inst] getNet]
+  }
+  foreach inst $between {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lsort -unique $touched] {
+    if {$net ne $root_net && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  detailed_placement
+  puts "Clock trunk: [llength $between] cells between the root and [dict size $leaf_drivers] leaf drivers removed, root $root_cell"
+}
+
 set trunk_gates {}
 set ungated_pins {}
 set pending [list [$main_port getNet]]
