@@ -58,11 +58,16 @@ CI_FUNCTION_THREADS = 12
 CI_BENCH_JOBS       = 5
 
 # The cases hold the ring windows of clk at 7.3 ns (specification,
-# section 20.5), so the local runs, with their gate window checks, play
-# at 137 MHz. The sign-off's bench plays the flow's grade, where the
-# ring run's miss is listed in tb/pending.
+# section 20.5). At 6.25 ns the ring run fails on one case, and coverage
+# and mutants cannot run behind it, so these checks and the local runs
+# with their gate window checks play at 137 MHz, and the bench alone at
+# the flow's grade, where the ring run's miss is listed in tb/pending.
+CI_FUNCTION_SIGNOFF = $(call grade_signoff,137)
+
 ci-function:
-	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(CI_FUNCTION_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function
+	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE)
 	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
 	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
 
