@@ -189,6 +189,7 @@ PATH_CLASSES_OUT    = $(FLOW_REPORTS)/path_classes_$(PATH_CLASSES_STAGE)_$(GRADE
 path-classes:
 	@test -f $(PATH_CLASSES_ODB) || { echo "path-classes: no database $(PATH_CLASSES_ODB)"; exit 1; }
 	PATH_CLASSES_CORNER=slow PATH_CLASSES_LIBERTY="$(SLOW_LIB_FILES)" PATH_CLASSES_DESIGN=$(PATH_CLASSES_ODB) \
+	  PATH_CLASSES_IDEAL=$(if $(filter place,$(PATH_CLASSES_STAGE)),1,0) \
 	  PATH_CLASSES_SDC=$(FUNC_SDC) PATH_CLASSES_SPEF=$(PATH_CLASSES_SPEF) PATH_CLASSES_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  PATH_CLASSES_OUT=$(PATH_CLASSES_OUT) \
 	  $(call run_layout_script,-threads $(FLOW_THREADS) scripts/path_classes.tcl) > $(PATH_CLASSES_OUT:.rpt=.log) 2>&1 || \

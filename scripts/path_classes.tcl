@@ -23,10 +23,15 @@ foreach library $::env(PATH_CLASSES_LIBERTY) {
 }
 read_db $design
 
-set ::clock_tree_built 1
+# Before the tree the clocks are ideal, and the port budgets count from
+# the clock's edge.
+set ideal [expr {[info exists ::env(PATH_CLASSES_IDEAL)] && $::env(PATH_CLASSES_IDEAL)}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(PATH_CLASSES_SDC)
 source $::env(PATH_CLASSES_RC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 
 if {$::env(PATH_CLASSES_SPEF) ne ""} {
   read_spef $::env(PATH_CLASSES_SPEF)
