@@ -518,7 +518,7 @@ The findings are listed in the following table.
      - The plan's one power measure, repair giving spare slack back, was not in the flow, and it reaches data-path cells only. The trial was 0.491 mW over at full load and 0.108 mW over with two lanes, of which 0.195 and 0.044 mW were in the clock network, so full load would stay 0.183 mW over with the logic at release 4.0's energy per cycle
      - high
      - Four measures (specification 20.4): synthesis at high effort, timed placement and setup repair that give spare slack back to area and power, scan enable kept out of functional setup repair, and shift pads on the ring clock mux built from delay cells
-     - The power check at 160 MHz on the routed layout: see the release 4.1 record
+     - The power check of run 62 (``make signoff``) at 160 MHz: idle 1.300, two lanes 8.796 and full load 23.108 mW against 1.341, 9.006 and 23.588 (release 4.1 record, sections 1 and 6)
    * - R10-4
      - ``mk/power.mk`` held the 137 MHz workloads to release 4.0's own figures, which the plan did not state and the trial missed (idle 1.152 against 1.148 mW), and the check printed its targets to 10 uW
      - medium
@@ -528,27 +528,27 @@ The findings are listed in the following table.
      - The plan kept scan enable out of functional setup repair, but ``flow/layout_constraints.tcl`` freed it with 40% of 6.25 ns of input delay, and repair grew its tree to 2,885 cells and 27,403 um2 (release 4.0: 2,043 and 18,583 um2), half of the trial's growth in cell area
      - medium
      - The layout's functional constraints give scan enable no setup budget (input delay 0 ns); hold repair keeps it, and shift times it at 40 ns
-     - The scan-enable tree of the release 4.1 layout, counted from the port: see the release 4.1 record; the shift-mode checks of both sign-offs
+     - The scan-enable tree of run 62's layout, counted from the port: 1,687 cells and 12,097 um2; setup and hold in shift pass in both sign-offs of run 62
    * - R10-6
      - The plan gave no size budget. The trial's netlist held 41,050 cells against release 4.0's target of 40,000, and its placed utilization was 52.20%, which the floorplan check (51% to 53%) does not catch
      - medium
      - Specification 20.4 states both targets. Synthesis at high effort gives 39,922 cells at 6.25 ns
-     - ``make synth`` and ``make place`` figures in the release 4.1 record
+     - ``make synth`` (39,922 cells) and ``make place`` (51.77%) of run 62, release 4.1 record section 4
    * - R10-7
      - The plan placed the pins with ``PIN_MODE`` exact, but ``flow/config.mk`` still set follow, in which ``make handoff-compare`` checks edge and order and lets a pin move along its edge
      - medium
      - ``PIN_MODE`` exact against release 4.0's abstract (from run 45's layout), so that the pins are placed from the abstract and compared in position and outline
-     - ``make handoff-compare`` and ``make handoff-compare-bad`` (one pin moved by a site) in ``make signoff``
+     - ``make handoff-compare`` in run 62 (5 of 5 in exact mode: names, directions, layers, shapes, positions and outline equal) and ``make handoff-compare-bad`` (``smp_valid`` moved by a site, found)
    * - R10-8
      - The enable budgets of section 9.4 were not restated at 6.25 ns, and they assumed 0.18 ns of latch setup where Liberty gives 0.283 ns at the trunk's slew. The worst enable from a gated register has 3.659 ns after its clock to output, 0.23 ns less than the table's rule, and the plan's row took its 7.30 ns slack from another path
      - medium
      - Specification 20.3 gives the budgets at both periods with the measured setup and arrivals, and 20.2 states that the 7.30 ns column is each class's worst path
-     - ``make path-classes`` on the release 4.1 layout (clock gate enables and input ports)
+     - ``make path-classes`` on run 62's layout at 6.25 ns: clock gate enables +0.452 ns, input ports +0.535 ns (release 4.1 record, section 3)
    * - R10-9
      - The stage table left out the input and output ports, the verdict queue, the ring and other registers (4,748 ends), among them the trial's second-tightest class, ``vrd_ready`` at +0.189 ns, and called the reset bound one compute period, where its input delay leaves about 0.97 ns inside the block
      - medium
      - Every class is in the table of specification 20.2, and 20.1 gives the reset's bound inside the block
-     - ``make path-classes`` with every class, on release 4.0's layout and the release 4.1 layout
+     - ``make path-classes`` with every class on release 4.0's layout and on run 62's (release 4.1 record, section 3)
    * - R10-10
      - Figures in section 20 were wrong: the SRAM clock-to-output range left out the 256x64's 5.50 ns, the SRAM clock leads the address and enable registers by 1.58 ns and not 1.24 ns, the NCO's 0.31 ns was derated skew and not padding, and W1 at 6.25 ns is 26 to 35 cycles
      - low

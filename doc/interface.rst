@@ -181,6 +181,11 @@ W3    ``MEM_STATUS.BUSY`` clears              7 to 10 ring cycles after the edge
                                               for its port                                   wait
 ====  ======================================  =============================================  ===========
 
+The testbench column holds for ``clk`` at 7.3 ns. At 6.25 ns (the 160
+MHz grade) a ring cycle spans 8 ``clk`` cycles, and by the same rules
+W1 spans 26 to 35 cycles and W2 18 to 27 (Block Specification,
+section 20.5).
+
 A write takes effect in cycle k when cycle k is the first whose logic
 sees the new value. An epoch takes the configuration in force in the
 cycle after its marker, and a restart acts at a marker when it has

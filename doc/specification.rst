@@ -2045,7 +2045,8 @@ direction, layer, edge, order, position and outline. The netlist must
 stay within release 4.0's cell target of 40,000 cells after synthesis,
 and the placed utilization within the 52% of the outline (51% to 53%,
 ``make check-floorplan``). The clock tree is built as in release 4.0
-(section 19.1).
+(section 19.1), with the trunk's branch levels removed after the tree
+(section 20.6).
 
 The power targets keep release 4.0's energy per cycle. At 160 MHz each
 workload may take at most release 4.0's sign-off figure (run 45) times
@@ -2108,3 +2109,53 @@ are therefore reached at one phase at 160 MHz. ``make bench
 BENCH_PERIOD=6.24`` plays every run at 6.24 ns, where the phase moves
 by 0.08 ns a ring cycle and passes through a whole ``clk`` period in 78
 ring cycles, with the same ring windows as at 6.25 ns.
+
+20.6 Closure
+------------
+
+The 160 MHz layout was reached in fifteen runs, which the runs record
+of release 4.1 gives. Synthesis at 6.25 ns closes every path class
+with no RTL change, and the changes to the flow serve the energy per
+cycle, hold in shift and the scan chains' ends:
+
+* synthesis at high effort, which gives 39,922 cells at 6.25 ns;
+* spare setup slack given back to area and power in timed placement
+  and repair;
+* scan enable out of the layout's functional setup repair;
+* shift pads on the ring clock mux built from delay cells;
+* hold in shift repaired again on the global routes;
+* scan chains that end and start only on flops with a reset, so that
+  every ``scan_out`` is known after reset;
+* the trunk's leaf drivers hung on its root after the tree, in place
+  of the branch levels that the tree builder adds where the placement
+  spreads them;
+* a port hold margin of 0.02 ns in place of 0.10 ns, which put a 0.25
+  ns delay cell on every candidate and sample input.
+
+The targets of release 4.1 are given in the following table, with
+release 4.0's sign-off figures (run 45) and release 4.1's at both
+grades (run 62, ``make signoff`` from a clean checkout). Cells come
+from ``make synth`` and the utilization from ``make place``; hold and
+delay cells are counted as in section 19 by ``make hold-cells``.
+
+=====================================  ============  ============  ============  ============
+Quantity                               Release 4.0   Target        4.1, 160 MHz  4.1, 137 MHz
+=====================================  ============  ============  ============  ============
+Cells after synthesis                  39,947        40,000        39,922        39,922
+Utilization after placement            51.9%         52%           51.8%         51.8%
+Worst setup slack, both modes          +0.732 ns     Not negative  +0.193 ns     +0.782 ns
+Worst hold slack, both modes           +0.032 ns     Not negative  +0.038 ns     +0.038 ns
+Idle                                   1.148 mW      1.341 mW      1.300 mW      1.126 mW
+Two lanes busy                         7.711 mW      9.006 mW      8.796 mW      7.543 mW
+Full load                              20.197 mW     23.588 mW     23.108 mW     19.797 mW
+Idle over full load                    5.7%          15%           5.6%          5.7%
+Two lanes busy over full load          38.2%         40%           38.1%         38.1%
+Hold cells and delay cells together    787           1,210         812           812
+Flops behind clock gates               98.2%         85%           98.2%         98.2%
+Die area                               2,595,100     2,595,200     2,595,100     2,595,100
+=====================================  ============  ============  ============  ============
+
+The power targets apply at 160 MHz, where they hold release 4.0's
+energy per cycle. At 137 MHz each workload of the 160 MHz layout takes
+less than release 4.0's own layout, idle by 0.022 mW and full load by
+0.400 mW. The die area is in um2.

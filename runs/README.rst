@@ -70,6 +70,21 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 44   Slack, power     0.000     0.000     +0.732    +0.032    1         0      967,732       53.7   ``release_4_0.rst``
 45   Sign-off         0.000     0.000     +0.732    +0.032    1         0      967,732       53.7   ``release_4_0.rst``
 46   Release          0.000     0.000     +0.732    +0.032    -         0      967,732       53.7   ``excerpts/signoff_release_4_0.txt``
+47   Slack, power     0.000     0.000     +0.150    +0.016    6         0      984,626       54.3   ``release_4_1.rst``
+48   GDS, power       0.000     0.000     +0.225    -0.007    8         0      976,047       54.0   ``release_4_1.rst``
+49   GDS, power       -0.017    --        -0.017    0.000     8         0      976,278       54.0   ``release_4_1.rst``
+50   GDS, power       0.000     0.000     +0.267    -0.009    21        0      958,491       53.3   ``release_4_1.rst``
+51   Slack, power     0.000     0.000     +0.207    -0.016    12        0      953,885       53.1   ``release_4_1.rst``
+52   GDS              -0.078    --        -0.078    -0.022    16        0      965,379       53.6   ``release_4_1.rst``
+53   Slack, power     0.000     0.000     +0.329    -0.008    10        0      955,423       53.2   ``release_4_1.rst``
+54   Slack, power     0.000     0.000     +0.184    +0.024    10        0      955,735       53.2   ``release_4_1.rst``
+55   Slack, power     0.000     0.000     +0.094    +0.032    7         0      955,445       53.2   ``release_4_1.rst``
+56   GDS, power       0.000     0.000     +0.106    -0.008    13        0      959,428       53.3   ``release_4_1.rst``
+57   GDS, power       0.000     0.000     +0.214    +0.005    6         0      954,200       53.1   ``release_4_1.rst``
+58   GDS, power       0.000     0.000     +0.279    +0.016    13        0      953,322       53.1   ``release_4_1.rst``
+59   Stopped          0.000     0.000     +0.094    +0.032    7         0      955,445       53.2   ``release_4_1.rst``
+60   Slack, power     0.000     0.000     +0.164    +0.034    15        0      956,082       53.2   ``release_4_1.rst``
+61   Slack, power     0.000     0.000     +0.193    +0.038    6         0      954,447       53.1   ``release_4_1.rst``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -124,6 +139,20 @@ follow the snapshot's clock; both were checked with ``signoff run
 hold cells, and run 44 with the project's checks. Run 45 is ``make
 signoff`` from a clean checkout of ``876318c``, whose layout equals run
 44's byte for byte, and run 46 is ``signoff run --release`` on it.
+
+Runs 47 to 64 are release 4.1, release 4.0's function closed at 160
+MHz on its footprint (``release_4_1.rst``). Runs 47 to 52 and 56 to 58,
+60 and 61 were built from synthesis in copies of the tree, each with
+one change, and runs 53 to 55 in the development tree. Runs with a
+``Slack`` stage had ``signoff run --only slack,electrical,clocks`` at
+160 MHz; the others give the flow's final report, whose hold includes
+the port hold margin. Every run had the power check at 160 MHz but run
+52. Run 59 was ``make signoff`` from a clean checkout of run 55's
+inputs, stopped during its 160 MHz sign-off. Run 62 is ``make signoff``
+from a clean checkout of ``a6da4ec``, whose layout equals run 61's in
+every cell and wire, with both grades' sign-offs, the rehearsal and the
+project's checks, and runs 63 and 64 are ``signoff run --release`` on
+it at 160 and 137 MHz.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -258,9 +287,24 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 43   1.147       7.615       19.894      5.8         38.3
 44   1.148       7.711       20.197      5.7         38.2
 45   1.148       7.711       20.197      5.7         38.2
+47   1.332       9.114       24.079      5.5         37.9
+48   1.360       8.944       23.742      5.7         37.7
+49   1.424       9.119       23.886      6.0         38.2
+50   1.340       8.763       23.191      5.8         37.8
+51   1.344       8.859       23.196      5.8         38.2
+53   1.336       8.873       23.273      5.7         38.1
+54   1.337       8.876       23.275      5.7         38.1
+55   1.377       8.895       23.377      5.9         38.1
+56   1.410       8.968       23.503      6.0         38.2
+57   1.367       8.855       23.298      5.9         38.0
+58   1.363       8.758       23.299      5.9         37.6
+60   1.370       8.911       23.442      5.8         38.0
+61   1.300       8.796       23.108      5.6         38.1
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
-decimals. From run 22 on the powers are cells and SRAMs together, as
+decimals. From run 47 on the figures are taken at 160 MHz, where the
+targets are release 4.0's energy per cycle (1.341, 9.006 and 23.588
+mW); release 4.1's figures at 137 MHz are in ``release_4_1.rst``. From run 22 on the powers are cells and SRAMs together, as
 the targets of release 2.0 are; the SRAMs take 0.02 mW at most. Run 10 was measured again on its routed layout for the
 breakdown by unit in ``lane_clock_gate.rst``.

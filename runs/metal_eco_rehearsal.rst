@@ -220,3 +220,58 @@ copy whose revision is 0x02 and passed 7 of 7 items; 100 of 27,719
 compare points (the multiplier's halves) rest on 20,000 random cycles
 rather than a proof, as on the release. The bench was not run on the
 copy, since the locked bench reads ``ID[7:0]`` as 0x01.
+
+6. Release 4.1
+==============
+
+The rehearsal of release 4.1 is part of ``make signoff``
+(``signoff-rehearsal``), so run 62 made it from a clean checkout of
+``a6da4ec`` on that run's own routed layout, which the stage reads and
+leaves as it is. The change list sends bit 0's load,
+``u_ring._1170_/B1``, to ``revision_alt_0``, and bit 1's load,
+``u_ring._1182_/B1`` at (1118.88, 1024.38) um, through
+``spare_c07_r07_inv0``, the spare inverter nearest to it (65.9 um,
+measured as x plus y; 76.3 um for the cluster's other inverter and
+94.2 um for ``spare_c07_r06_inv1``). The RTL copy at revision 0x02 was
+synthesized at 6.25 ns (40,028 cells), and the checks ran with the
+160 MHz configuration ``signoff/sprt_verifier_160_metal.toml``.
+
+::
+
+    eco_metal:    1 s  start: 139644 cells, 48766 nets
+    eco_metal:    1 s  5 changes on 4 pins and 5 nets
+    eco_metal:    1 s  5 nets to reroute: revision_0x02_net_1 revision_alt_0_output spare_c07_r07_lo0 u_ring._0451_ u_ring._0464_
+    eco_metal:    3 s  detailed route done
+    eco_metal:    3 s  antennas: 0 violations, as at the start (0)
+    eco_metal:    3 s  cells: 139644 compared, every master, place and orientation as at the start
+
+The layers changed against the start are given in the following table.
+
+==========  ==============  ============
+Layer       Shapes removed  Shapes added
+==========  ==============  ============
+Metal1      4               5
+Via1        4               5
+Metal2      21              43
+Via2        8               18
+Metal3      7               24
+Via3        0               2
+Metal4      0               3
+==========  ==============  ============
+
+Metal5, Via4, TopVia1 and TopMetal1 are unchanged, and 8 nets have
+changed wiring. ``signoff run signoff/sprt_verifier_160_metal.toml --only
+frozen,routing,antenna,drc,lvs,equiv`` passed all six (SIGNOFF PARTIAL,
+6 passed, about 37 minutes with DRC the longest): frozen 8 of 8 with
+``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 8 (the five of the change and
+three neighbours that the router moved), routing 6 of 6 (0 violations,
+0 opens and shorts over 48,765 signal nets), antenna, DRC 3 of 3 (862
+rules, 0 violations), LVS 12 of 12 and the equivalence with the
+netlist of the RTL copy at 0x02 6 of 6 (8,820 registers' next states,
+115 outputs, 1,154 macro inputs). The spare check with the expected revision at 0x02
+(``make check-spares`` on the rehearsed layout with
+``REVISION_EXPECTED=0x02``) passed 621 of 621 items: it reads 0x02 and
+lists ``spare_c07_r07_inv0`` as the one used spare, driven from bit
+1's tielo. The bench was not run on
+the copy, since the locked bench reads ``ID[7:0]`` as 0x01.
