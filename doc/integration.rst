@@ -842,7 +842,9 @@ ns at 137 MHz.
 
 The die, every pin position and the outline are release 4.0's, and
 ``make handoff-compare`` holds the new abstract to release 4.0's in
-name, direction, layer, edge, order, position and outline. The chip
+the outline, the pin names and every pin's direction, use, layer and
+shapes, and the obstructions (5 of 5 in run 62). The pins' antenna
+figures differ, since the nets behind them are new. The chip
 does not move the block or its pins, but must take every other view
 again: GDS, LEF, netlist, parasitics, timing views and the ``_final``
 constraints, since the cells, the clock tree and the scan chains

@@ -85,6 +85,9 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 59   Stopped          0.000     0.000     +0.094    +0.032    7         0      955,445       53.2   ``release_4_1.rst``
 60   Slack, power     0.000     0.000     +0.164    +0.034    15        0      956,082       53.2   ``release_4_1.rst``
 61   Slack, power     0.000     0.000     +0.193    +0.038    6         0      954,447       53.1   ``release_4_1.rst``
+62   Sign-off         0.000     0.000     +0.193    +0.038    6         0      954,447       53.1   ``release_4_1.rst``
+63   Release          0.000     0.000     +0.193    +0.038    -         0      954,447       53.1   ``excerpts/signoff_release_4_1.txt``
+64   Release, 137     0.000     0.000     +0.782    +0.038    -         0      954,447       53.1   ``excerpts/signoff_release_4_1.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -300,6 +303,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 58   1.363       8.758       23.299      5.9         37.6
 60   1.370       8.911       23.442      5.8         38.0
 61   1.300       8.796       23.108      5.6         38.1
+62   1.300       8.796       23.108      5.6         38.1
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two

@@ -326,3 +326,64 @@ trunk and the switching hold cells (section 1); with the trunk's
 levels removed and the smaller port margin, idle keeps 0.041 mW to its
 target. At 137 MHz level 0 takes 0.033 mW more than release 4.0's, since
 the trunk and the always-running tree are larger, and the logic less.
+
+7. Sign-off
+===========
+
+Run 62 is ``make signoff SIGNOFF_FLAGS=--record THREADS=12`` from a
+clean checkout of ``a6da4ec`` (120 minutes). It built run 61's layout
+again, in every cell and wire, signed it off with both grades'
+configurations, rehearsed the metal-only ECO on it and ran the
+project's checks (``excerpts/signoff_run62.txt``).
+
+* 160 MHz: SIGNOFF FAIL, 25 checks passed, the kit's extra DRC rules
+  among them (DRC 37 minutes). The bench run ``ring`` and its two
+  gate-level runs fail on ``idle_commands`` and are open on their rows.
+  Coverage and mutants ended in an error, since both need every clean
+  run to pass; ``tb/pending`` at ``a6da4ec`` did not list them yet. With
+  the rows of commit ``0932f61`` both are open (CI of ``720fd5a``).
+* 137 MHz: SIGNOFF OPEN, 28 checks passed, and the mutant check is open
+  on its row: 24 of 30 under a bar of 26, control 16 of 20. The
+  survivors (9, 15, 22, 23, 25 and 30, and control 90, 95, 100 and 105)
+  are those that the release 4.0 mutant record traced on the same RTL.
+  Coverage is 99.9% of lines and 98.9% of branches.
+* Rehearsal: all six checks passed (``metal_eco_rehearsal.rst``,
+  section 6).
+* Project checks: every one passed (floorplan 50 of 50, scan shift 8
+  of 8, four-state 11 of 11, no TopMetal2, spares 620 of 620 and every
+  planted fault found, clock report, gated flops 98.2%, hand-off views
+  21 and 3, the abstract against release 4.0's 5 of 5, power 12 of 12
+  at 160 MHz and 9 of 9 at 137 MHz).
+
+Run 63 is ``signoff run --release`` with the 160 MHz configuration on
+run 62's layout, in the same checkout with the rows of ``tb/pending``
+of commit ``ac52ae9`` (whose three ring rows still gave W1 at 6.25 ns
+as about 25 to 35 cycles, since corrected to 26 to 35; 15 minutes):
+SIGNOFF FAIL, 26 checks passed with the record check against run 62
+(17 of 17), and bench, gate-level runs, coverage and mutants failed,
+since a release allows no open item. It left out the kit's extra DRC
+rules, which a release of over 10,000 cells does not run, and did not
+check density.
+
+Run 64 is ``signoff run --release`` with the 137 MHz configuration in
+the same checkout (15 minutes): SIGNOFF FAIL on the mutant check alone,
+29 checks passed with the record check against run 62 (17 of 17). Its
+draw caught 25 of 30, with 28 and 22 proved equivalent, where run 62's
+caught 24 with 28 alone proved; each proof runs under a CPU limit of
+20 s (``excerpts/signoff_release_4_1.txt``).
+
+8. Not run and open
+===================
+
+* At 160 MHz the ``ring`` run, its gate-level runs, coverage and
+  mutants stay open on their rows in ``tb/pending`` (review R10-1).
+  Every run passes at 137 MHz on the same RTL and netlists. ``make
+  bench BENCH_PERIOD=6.24`` passed 11 of 12 runs with the ring phase
+  moving (review R10-2) and failed ``ring`` on the same case.
+* The mutant check at 137 MHz is open (24 and 25 of 30 in runs 62 and
+  64), with the survivors of release 4.0.
+* The bench was not run on the rehearsal's copy at revision 0x02, and
+  the rehearsal's ``rtl`` check was not run; its ``equiv`` check proved
+  the netlist equal.
+* No layout was built at 137 MHz from this tree; the 137 MHz grade is
+  the 160 MHz layout signed off at 7.30 ns.
