@@ -38,7 +38,9 @@ Timing views           ``lib/sprt_verifier_CORNER.lib``                  Functio
 Netlist                ``verilog/sprt_verifier.v``                       Final netlist without fill cells
 Parasitics             ``spef/sprt_verifier_CORNER.spef``                Extracted wiring, one file per corner
 Constraints            ``sdc/func.sdc``, ``sdc/shift.sdc``               The block's constraints by mode, as committed
-Constraints on layout  ``sdc/func_final.sdc``, ``sdc/shift_final.sdc``   The same, as read on the final layout
+Constraints on layout  ``sdc/func_160_final.sdc``,                       The same, as read on the final layout, the
+                       ``sdc/func_137_final.sdc``,                       functional ones for each grade (section 18)
+                       ``sdc/shift_final.sdc``
 =====================  ================================================  ==============================================
 
 ``func.sdc`` and ``shift.sdc`` take their port reference from the SDC
@@ -230,12 +232,14 @@ Clock port      Mode          Period            Note
 
 Every port budget is a delay outside the block, counted from the
 clock's mean arrival at the block's registers, which is the reference
-register named in ``func_final.sdc``. An input must be stable at its
-pin no later than its budget after that edge. An output leaves its
-budget of the period to the chip's path from the pin to its register.
-Every minimum delay is 0, so chip data must not change before the
-edge. The budgets are given by interface in the following table, and
-per port in the Interface, section 1.
+register named in ``func_160_final.sdc`` and ``func_137_final.sdc``.
+An input must be stable at its pin no later than its budget after that
+edge. An output leaves its budget of the period to the chip's path
+from the pin to its register. Every minimum delay is 0, so chip data
+must not change before the edge. The budgets are given by interface in
+the following table, and per port in the Interface, section 1. The
+periods and budgets of this section are the 137 MHz grade's, and
+section 18.1 gives the 160 MHz grade's.
 
 =============================  ============  ===========  ===========
 Interface                      Clock         Input (ns)   Output (ns)

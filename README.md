@@ -177,9 +177,10 @@ reasons of release 4.0 (specification, section 12), and flops stay at
 8,815.
 
 The equivalence of the final netlist with the RTL (the `rtl` check of
-both sign-offs, with `scan_en` at 0) is not a full proof: some compare
-points, the registers of the statistics unit's multiplier halves, rest
-on 20,000 random cycles, as in release 4.0. The synthesized netlist's
+both sign-offs, with `scan_en` at 0) is not a full proof: 100 of 27,719
+compare points, the registers of the statistics unit's multiplier
+halves, rest on 20,000 random cycles (64 runs, no difference), as in
+release 4.0. The synthesized netlist's
 check (`equiv`) and the equivalence of the placed netlist in CI are
 proofs.
 
