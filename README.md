@@ -184,7 +184,10 @@ release 4.0. The synthesized netlist's
 check (`equiv`) and the equivalence of the placed netlist in CI are
 proofs.
 
-CI took 16.6 minutes (998 s, 5 steps passed) in a fresh clone of `720fd5a` with an empty HOME, beside run 62.
+CI took 16.8 minutes (1,005 s, 5 steps passed) in a fresh clone of
+`4a87b78` with an empty HOME, alone on the machine, and 16.6 minutes
+(998 s) in a fresh clone of `720fd5a` beside run 62; later commits
+change documents only.
 
 ## Open items and known limits
 
