@@ -13,9 +13,11 @@ BENCH_BUILD  = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(T
 
 # Every run of the testbench that design.json lists, with its chained
 # cases, built as tb/README.rst gives it. The RTL's own checks of its
-# clock gates run with it, and so does the window check of
-# tb/gate_windows.sv, which the sign-off's bench does not take.
-GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:|gate window:
+# clock gates run with it, and so do the window check of
+# tb/gate_windows.sv and the hold check of the crossings' data
+# registers in tb/crossing_holds.sv, which the sign-off's bench does
+# not take.
+GATE_CHECK_MESSAGES = (lane|statistics|scheduler|queue|SRAM) gate:|gate window:|crossing hold:
 
 # The compute clock runs at the period of BENCH_GRADE, the flow's grade
 # unless given.
@@ -218,3 +220,38 @@ check-gate-windows-bad:
 	    { tail -5 $$log; echo "check-gate-windows-bad: did not fire: $$gate gate"; exit 1; }; \
 	done
 	@echo "check-gate-windows-bad: every planted fault was found"
+
+# ==================================================================
+# Crossing holds
+# ==================================================================
+
+# tb/crossing_holds.sv reports a data register of a crossing that
+# changes while the other side can take it. In a copy of the RTL the
+# compute side starts the status snapshot and takes memory accesses
+# at once after a compute reset, without its settle time, and the
+# resets run, whose compute resets meet both crossings at many phases
+# of the ring clock, must then report both crossings.
+CROSSING_BAD_DIR       = $(BENCH_DIR)/crossing_holds_bad
+CROSSING_BAD_RUN       = resets
+CROSSING_BAD_CROSSINGS = status snapshot:memory answer
+
+.PHONY: check-crossing-holds-bad
+check-crossing-holds-bad:
+	@rm -rf $(CROSSING_BAD_DIR) && mkdir -p $(CROSSING_BAD_DIR)/rtl
+	@cp rtl/*.sv $(CROSSING_BAD_DIR)/rtl/
+	@sed -i 's/^\( *assign compute_settled = \).*;$$/\11'"'"'b1;/' $(CROSSING_BAD_DIR)/rtl/ring_slave.sv
+	@grep -q "^ *assign compute_settled = 1'b1;$$" $(CROSSING_BAD_DIR)/rtl/ring_slave.sv || \
+	  { echo "check-crossing-holds-bad: the fault could not be planted in ring_slave"; exit 1; }
+	@sed -e 's|^rtl/|$(CROSSING_BAD_DIR)/rtl/|' rtl/files.f > $(CROSSING_BAD_DIR)/rtl.f
+	@grep -v '^-f rtl/files.f' tb/files.f > $(CROSSING_BAD_DIR)/bench.f
+	$(BENCH_BUILD) -Mdir $(CROSSING_BAD_DIR)/obj -f $(CROSSING_BAD_DIR)/rtl.f -f $(CROSSING_BAD_DIR)/bench.f \
+	  -f tb/kit_models.f > $(CROSSING_BAD_DIR)/build.log 2>&1 || { tail -20 $(CROSSING_BAD_DIR)/build.log; exit 1; }
+	@log=$(CROSSING_BAD_DIR)/$(CROSSING_BAD_RUN).log; \
+	$(CROSSING_BAD_DIR)/obj/Vsprt_verifier_tb +test=$(CROSSING_BAD_RUN) +period_ns=$(BENCH_PERIOD) \
+	  +verilator+error+limit+100000 > $$log 2>&1; \
+	crossings="$(CROSSING_BAD_CROSSINGS)"; IFS=:; for crossing in $$crossings; do \
+	  count=$$(grep -c "crossing hold: $$crossing data changed" $$log); \
+	  test "$$count" -gt 0 || { tail -5 $$log; echo "check-crossing-holds-bad: did not fire: $$crossing"; exit 1; }; \
+	  echo "check-crossing-holds-bad: $$crossing: $$count changes found"; \
+	done
+	@echo "check-crossing-holds-bad: every planted fault was found at $(BENCH_PERIOD) ns"

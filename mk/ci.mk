@@ -69,7 +69,8 @@ ci-function:
 	  --out build/signoff/ci-function
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE)
 	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
-	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad
+	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad \
+	  check-crossing-holds-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

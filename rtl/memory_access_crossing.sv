@@ -9,6 +9,7 @@ module memory_access_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        compute_settled,
   input  logic        mem_start,
   input  logic        mem_start_write,
   input  logic [10:0] mem_addr,
@@ -179,8 +180,10 @@ module memory_access_crossing (
   );
 
   // A request withdrawn by a ring reset gets no acknowledge. Otherwise
-  // its late answer would be taken for the next request.
-  assign capture = request_compute & !acknowledge & !mem_request;
+  // its late answer would be taken for the next request. No request is
+  // taken until the ring side can no longer be taking an answer from
+  // before a compute reset, so the result data stays unchanged then.
+  assign capture = request_compute & !acknowledge & !mem_request & compute_settled;
   assign answer  = mem_request & mem_complete & !withdrawn & request_compute;
 
   always_ff @(posedge clk or negedge rst_n) begin

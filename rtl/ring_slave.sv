@@ -105,6 +105,41 @@ module ring_slave #(
     .mem_rdata       (access_rdata)
   );
 
+  // ----------------------------------------------------------------
+  // Settle time after a compute reset
+  // ----------------------------------------------------------------
+
+  // A compute reset clears the compute side's half of each handshake,
+  // but the ring side's synchronizers can still show its request or
+  // acknowledge for two ring cycles and take the status word or an
+  // answer then. The compute side starts no status snapshot and takes
+  // no memory access until SETTLE_CYCLES clk cycles after the reset,
+  // three ring periods at 6.25 ns and more at 7.30 ns, so the data
+  // registers of both crossings stay unchanged until the ring side can
+  // no longer be taking them (specification, section 9.2).
+  localparam int SETTLE_CYCLES = 24;
+
+  logic [4:0] settle_count;
+  logic       compute_settled;
+  logic       settle_clk;
+
+  assign compute_settled = (settle_count == 5'(SETTLE_CYCLES));
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (!compute_settled),
+    .test_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
   config_transfer u_config_transfer (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
@@ -142,6 +177,7 @@ module ring_slave #(
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
     .scan_en           (scan_en),
+    .compute_settled   (compute_settled),
     .init_busy         (init_busy),
     .pipeline_idle     (pipeline_idle),
     .halted            (halted),
@@ -162,6 +198,7 @@ module ring_slave #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .compute_settled      (compute_settled),
     .mem_start            (access_start),
     .mem_start_write      (access_start_write),
     .mem_addr             (access_addr),

@@ -9,6 +9,7 @@ module status_snapshot (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_en,
+  input  logic        compute_settled,
   input  logic        init_busy,
   input  logic        pipeline_idle,
   input  logic        halted,
@@ -56,7 +57,9 @@ module status_snapshot (
     .data_out (acknowledge_compute)
   );
 
-  assign send_start = (send_state == SEND_IDLE) & !acknowledge_compute;
+  // No snapshot starts until the ring side can no longer be taking one
+  // from before a compute reset.
+  assign send_start = (send_state == SEND_IDLE) & !acknowledge_compute & compute_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,8 +91,9 @@ module status_snapshot (
     end
   end
 
-  // Held data has no reset, to avoid changing it on a compute reset
-  // while the ring side may be sampling it.
+  // Held data has no reset and is loaded only when a snapshot starts,
+  // so a compute reset never changes it while the ring side may be
+  // sampling it.
   logic held_clk;
 
   clock_gate u_held_gate (

@@ -7,3 +7,4 @@ tb/ring_register_pkg.sv
 tb/ring_monitor.sv
 tb/sprt_verifier_tb.sv
 tb/gate_windows.sv
+tb/crossing_holds.sv
