@@ -225,14 +225,40 @@ check-gate-windows-bad:
 # Crossing holds
 # ==================================================================
 
-# tb/crossing_holds.sv reports a data register of a crossing that
-# changes while the other side can take it. In a copy of the RTL the
-# compute side starts the status snapshot and takes memory accesses
-# at once after a compute reset, without its settle time, and the
-# resets run, whose compute resets meet both crossings at many phases
-# of the ring clock, must then report both crossings.
-CROSSING_BAD_DIR       = $(BENCH_DIR)/crossing_holds_bad
-CROSSING_BAD_RUN       = resets
+# tb/crossing_resets_tb.sv meets the status snapshot and the memory
+# access crossing with compute resets at many phases of ring_clk, and
+# tb/crossing_holds.sv, bound into the crossings, reports a data
+# register that changes while the other side can take it. The bench
+# runs at the period of BENCH_GRADE.
+CROSSING_DIR     = $(BENCH_DIR)/crossings_$(BENCH_GRADE)
+CROSSING_BUILD   = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+                   --top-module crossing_resets_tb
+CROSSING_SOURCES = tb/ring_register_pkg.sv tb/crossing_resets_tb.sv tb/crossing_holds.sv
+
+# $(call crossing_bench,DIR,RTL_LIST): build the bench in DIR and run it
+# once, its log in DIR/run.log
+define crossing_bench
+	$(CROSSING_BUILD) -Mdir $(1)/obj -f $(2) $(CROSSING_SOURCES) -f tb/kit_models.f > $(1)/build.log 2>&1 || \
+	  { tail -20 $(1)/build.log; exit 1; }
+	@test -n "$(BENCH_PERIOD)" || { echo "crossings: grade $(BENCH_GRADE) has no period"; exit 1; }
+	@$(1)/obj/Vcrossing_resets_tb +period_ns=$(BENCH_PERIOD) +verilator+error+limit+100000 > $(1)/run.log 2>&1; \
+	  grep -q "^clk period $(BENCH_PERIOD)0* ns" $(1)/run.log || { tail -5 $(1)/run.log; echo "crossings: the run did not take $(BENCH_PERIOD) ns"; exit 1; }
+endef
+
+.PHONY: bench-crossings
+bench-crossings:
+	@rm -rf $(CROSSING_DIR) && mkdir -p $(CROSSING_DIR)
+	$(call crossing_bench,$(CROSSING_DIR),rtl/files.f)
+	@if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(CROSSING_DIR)/run.log | tail -1)" = "BENCH PASS" ] && \
+	   ! grep -q -E "crossing hold:|%Error|%Fatal" $(CROSSING_DIR)/run.log; \
+	then echo "PASS crossings at $(BENCH_PERIOD) ns"; \
+	else grep -m 3 -E "crossing hold:|BENCH FAIL|%Error" $(CROSSING_DIR)/run.log; echo "FAIL crossings"; exit 1; fi
+
+# In a copy of the RTL the compute side starts the status snapshot and
+# takes memory accesses at once after a compute reset, without its
+# settle time. The target passes only when the bench then reports both
+# crossings.
+CROSSING_BAD_DIR       = $(BENCH_DIR)/crossings_bad_$(BENCH_GRADE)
 CROSSING_BAD_CROSSINGS = status snapshot:memory answer
 
 .PHONY: check-crossing-holds-bad
@@ -243,15 +269,10 @@ check-crossing-holds-bad:
 	@grep -q "^ *assign compute_settled = 1'b1;$$" $(CROSSING_BAD_DIR)/rtl/ring_slave.sv || \
 	  { echo "check-crossing-holds-bad: the fault could not be planted in ring_slave"; exit 1; }
 	@sed -e 's|^rtl/|$(CROSSING_BAD_DIR)/rtl/|' rtl/files.f > $(CROSSING_BAD_DIR)/rtl.f
-	@grep -v '^-f rtl/files.f' tb/files.f > $(CROSSING_BAD_DIR)/bench.f
-	$(BENCH_BUILD) -Mdir $(CROSSING_BAD_DIR)/obj -f $(CROSSING_BAD_DIR)/rtl.f -f $(CROSSING_BAD_DIR)/bench.f \
-	  -f tb/kit_models.f > $(CROSSING_BAD_DIR)/build.log 2>&1 || { tail -20 $(CROSSING_BAD_DIR)/build.log; exit 1; }
-	@log=$(CROSSING_BAD_DIR)/$(CROSSING_BAD_RUN).log; \
-	$(CROSSING_BAD_DIR)/obj/Vsprt_verifier_tb +test=$(CROSSING_BAD_RUN) +period_ns=$(BENCH_PERIOD) \
-	  +verilator+error+limit+100000 > $$log 2>&1; \
-	crossings="$(CROSSING_BAD_CROSSINGS)"; IFS=:; for crossing in $$crossings; do \
-	  count=$$(grep -c "crossing hold: $$crossing data changed" $$log); \
-	  test "$$count" -gt 0 || { tail -5 $$log; echo "check-crossing-holds-bad: did not fire: $$crossing"; exit 1; }; \
+	$(call crossing_bench,$(CROSSING_BAD_DIR),$(CROSSING_BAD_DIR)/rtl.f)
+	@crossings="$(CROSSING_BAD_CROSSINGS)"; IFS=:; for crossing in $$crossings; do \
+	  count=$$(grep -c "crossing hold: $$crossing data changed" $(CROSSING_BAD_DIR)/run.log); \
+	  test "$$count" -gt 0 || { tail -5 $(CROSSING_BAD_DIR)/run.log; echo "check-crossing-holds-bad: did not fire: $$crossing"; exit 1; }; \
 	  echo "check-crossing-holds-bad: $$crossing: $$count changes found"; \
 	done
 	@echo "check-crossing-holds-bad: every planted fault was found at $(BENCH_PERIOD) ns"

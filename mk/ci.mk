@@ -62,6 +62,8 @@ CI_BENCH_JOBS       = 5
 # and mutants cannot run behind it, so these checks and the local runs
 # with their gate window checks play at 137 MHz, and the bench alone at
 # the flow's grade, where the ring run's miss is listed in tb/pending.
+# The crossing bench, whose resets meet the crossings at many phases of
+# the ring clock, plays at both grades.
 CI_FUNCTION_SIGNOFF = $(call grade_signoff,137)
 
 ci-function:
@@ -70,7 +72,8 @@ ci-function:
 	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE)
 	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
 	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad \
-	  check-crossing-holds-bad
+	  bench-crossings check-crossing-holds-bad
+	$(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) bench-crossings
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \
