@@ -505,6 +505,22 @@ foreach root $untimed_roots {
       break
     }
   }
+  # A chain that serves logic alone is sorted by the first register that
+  # its fan-out reaches through that logic.
+  if {$capture eq ""} {
+    foreach endpoint [get_fanout -from $through -endpoints_only -flat] {
+      if {[$endpoint is_top_level_port]} {
+        continue
+      }
+      set kind [::load_kind [sta::sta_to_db_pin $endpoint]]
+      if {$kind ni {logic output}} {
+        set end_kind "$kind through logic"
+        set end_pin $endpoint
+        set capture [::pin_side $end_pin]
+        break
+      }
+    }
+  }
   set launch ""
   set start_name ""
   if {$capture ne ""} {
