@@ -289,10 +289,10 @@ Port               Dir  Width  Use
 ``scan_out``       out  8      Chain outputs, bit n ends chain n
 =================  ===  =====  ====================================================
 
-In release 4.0 the chains hold seven of 1,102 flops and one of 1,101
-on the placed 6-lane layout, so one load takes 1,102 shift cycles
-(release 3.0: 1,293 flops a chain, releases 1.1 to 2.1: seven of 1,495
-and one of 1,494). Both resets must be held high while
+In release 4.2 the chains hold four of 1,103 flops and four of 1,102,
+so one load takes 1,103 shift cycles (releases 4.0 and 4.1: seven of
+1,102 and one of 1,101, release 3.0: 1,293 flops a chain, releases 1.1
+to 2.1: seven of 1,495 and one of 1,494). Both resets must be held high while
 shifting, because the bypass lets them reach the flops directly. The
 SRAMs are not covered by scan. Their BIST inputs are tied off inside
 the block.
@@ -864,3 +864,35 @@ differ. The following also changed.
 * The spare grid and its clusters keep release 4.0's places and names.
   The metal change list for revision 0x02 now takes bit 1 through the
   spare inverter ``spare_c07_r07_inv0``.
+
+19. Release 4.2
+===============
+
+Release 4.2 is release 4.1 with the settle time of the clock crossings
+after a compute reset (Block Specification, section 9.2), on the same
+footprint and at the same two grades. The function seen by the host
+changes in two outcomes only, both after a compute reset (interface
+specification, sections 2.2 and 3.2):
+
+* an indirect access is taken in cycle 28 at the earliest, where it
+  was cycle 6, so an access that meets a compute reset ends about 22
+  cycles later than in release 4.1;
+* the status registers keep the last snapshot taken before the reset
+  until the first snapshot after it, whose word the compute side takes
+  in cycle 27 at the earliest.
+
+Register values (``ID`` 0x5350_0601, revision 0x01), the words of the
+candidate and verdict links, the die, the outline and every pin are
+release 4.1's, and ``make handoff-compare`` holds the new abstract to
+release 4.0's as before. The netlist, the placement, the clock tree and
+the scan chains are new, so the chip takes every view again except the
+block's place and pins, as for release 4.1 (section 18.2). The scan
+chains hold four of 1,103 flops and four of 1,102 (8,820 flops in all,
+five more than release 4.1), so test patterns must be generated again. The metal
+change list for revision 0x02 now takes bit 1 through the spare
+inverter ``spare_c06_r06_inv0``, the nearest to the bit's load in the
+new layout.
+
+Idle power at 160 MHz is 1.350 mW, 0.009 mW over its target, and the
+other workloads meet theirs (Block Specification, section 21); the
+chip's power budget should take the measured figure.

@@ -75,7 +75,8 @@ later. One frame can enter in every ring cycle.
 2.2 Registers
 -------------
 
-The registers are listed in the following table. Status registers are
+The registers are listed in the following table. Bits that a row does
+not name read 0, and writes to them are ignored. Status registers are
 a snapshot of the compute side that crosses to the ring continuously,
 and a read returns a value of the window of row 21 in section 3.2.
 
@@ -91,7 +92,7 @@ Address  Name              Type  Reset         Contents
 0x06     ``DWELL``         RW    0x00000010    [15:0] maximum epoch count
 0x07     ``NF_START``      RW    0x00001000    Noise-floor start value
 0x08     ``NOISE_CODE``    RW    0x00000053    [3:0] G2 tap a, [7:4] G2 tap b (1 to 10; other values select stage 1)
-0x10     ``STATUS``        RO    0             [0] INIT_BUSY, [1] IDLE, [2] HALTED, [11:8] running lanes (0 to 6), [31:16] E
+0x10     ``STATUS``        RO    0             [0] INIT_BUSY, [1] IDLE, [2] HALTED, [11:8] lanes that take the groups of the running epoch, from its marker to its close (0 to 6), [31:16] E
 0x11     ``VOID_COUNT``    RO    0             Void results, saturating
 0x12     ``DROP_COUNT``    RO    0             Dropped groups, saturating
 0x13     ``ACTIVE_COUNT``  RO    0             [9:0] slots in use
@@ -100,7 +101,7 @@ Address  Name              Type  Reset         Contents
 0x1A     ``MEM_WDATA_HI``  RW    0             Write data, bits 63:32
 0x1B     ``MEM_COMMAND``   WO    reads 0       [0] READ, [1] WRITE (WRITE wins); an error response while BUSY
 0x1C     ``MEM_RDATA_LO``  RO    0             Read data, bits 31:0
-0x1D     ``MEM_RDATA_HI``  RO    0             Read data, bits 63:32
+0x1D     ``MEM_RDATA_HI``  RO    0             Read data, bits 63:32; bits above the word read 0
 0x1E     ``MEM_STATUS``    RO    0             [0] BUSY, [1] DONE, [2] REFUSED; DONE and REFUSED clear when an access starts
 =======  ================  ====  ============  ==================================================================
 
@@ -111,10 +112,14 @@ side, whether or not lanes still run. ``INIT_BUSY`` is set while a
 noise-floor initialization is pending or running, and from the
 assertion of a compute reset until the initialization that follows it
 has ended. ``VOID_COUNT``, ``DROP_COUNT`` and the status are
-compute-side values and clear at a compute reset. The configuration
+compute-side values and clear at a compute reset. While the compute
+side is in reset, and until the first snapshot after it, the status
+registers keep the last snapshot taken before the reset, or 0 after a
+ring reset. The configuration
 registers (0x01 to 0x08) are ring-side and clear at a ring reset. A
+refused write sets ``REFUSED`` and leaves ``DONE`` clear. A
 ``MEM_COMMAND`` write with a memory select of 5 to 7 sets ``REFUSED``
-at once. One with neither command bit set, or one answered with an
+and clears ``DONE`` at once. One with neither command bit set, or one answered with an
 error response, changes no ``MEM_STATUS`` bit.
 
 2.3 Revision
@@ -181,6 +186,9 @@ W3    ``MEM_STATUS.BUSY`` clears              7 to 10 ring cycles after the edge
                                               for its port                                   wait
 ====  ======================================  =============================================  ===========
 
+After a ring reset the defaults take effect as a write whose frame is
+taken at the second ring edge after the rise of ``ring_rst_n`` (W1).
+
 The testbench column holds for ``clk`` at 7.3 ns. At 6.25 ns (the 160
 MHz grade) a ring cycle spans 8 ``clk`` cycles, and by the same rules
 W1 spans 26 to 35 cycles and W2 18 to 27 (Block Specification,
@@ -216,7 +224,11 @@ compute side has taken one, so a transfer follows every reset of at
 least the minimum length (Block Specification, section 9.2). For a
 reset of L ``clk`` cycles it takes effect in a cycle k0 from 24 - L to
 39 - L, but not before cycle 6, and the latest cycle is never below 7
-(k0 is 16 to 31 for L = 8). Until k0 the compute side holds the
+(k0 is 16 to 31 for L = 8). A reset that meets the handshake of a
+configuration transfer can take that transfer's word again, from
+cycle 6, or let the handshake end first, so that k0 is as late as the
+cycle that starts with the fourth clk edge after the sixth ring edge
+after the assertion (46 - L at most in the testbench at 7.3 ns). Until k0 the compute side holds the
 register defaults. ``INIT_BUSY`` is set and ``cand_ready`` is low from
 the assertion, and the pool shows slot 0 free from cycle 1. The
 initialization starts in cycle k0 + 1 and ends in cycle k0 + 258, and
@@ -379,15 +391,15 @@ Row  Condition                       Class       Outcome or obligation          
      compute reset meets                         completes an access that it has taken, once,  its own reset. The compute side answers only a
                                                  and returns no result. ``MEM_STATUS`` and     request that is still raised, and the ring
                                                  ``MEM_RDATA`` read 0 until a new access       side keeps its request raised until it sees
-                                                 ends, and a new ``MEM_COMMAND`` waits until   the answer.
-                                                 the old access has ended, then runs as
-                                                 usual. After a compute reset, an access
+                                                 ends, and a new ``MEM_COMMAND`` waits until   the answer. After a compute reset the compute
+                                                 the old access has ended, then runs as        side takes no access before cycle 28 (Block
+                                                 usual. After a compute reset, an access       Specification, section 9.2).
                                                  whose answer the ring side has not seen is
-                                                 taken again in cycle 6 or later. A read then
-                                                 returns the word, and a write is decided
-                                                 again as row 13 gives, whether or not it was
-                                                 done before the reset. An access whose
-                                                 answer the ring side has seen is not
+                                                 taken again in cycle 28 or later. A read
+                                                 then returns the word, and a write is
+                                                 decided again as row 13 gives, whether or
+                                                 not it was done before the reset. An access
+                                                 whose answer the ring side has seen is not
                                                  repeated.
 32   ``COMMAND`` frame taken before  Race        A command that the compute side has not       A compute reset clears the acknowledge, and
      or during a compute reset                   taken before the reset is carried by the      the ring side keeps its request raised until

@@ -302,11 +302,15 @@ into a slot and waits for the selection after the next marker.
 
 A slot is freed when its candidate has ended and no lane or result
 still holds it. A lane holds its service from the marker that starts
-the service's epoch until the service's position passes in the result
-chain (section 6.5), or until a marker cuts that epoch if that comes
-first. This holds for a discarded service too. A result is held from
-the selection of its service until its LLR word and noise floor are
-written, or until it is void, discarded or dropped. Verdicts waiting
+the service's epoch through the cycle in which the service's position
+passes in the result chain (section 6.5), or until a marker cuts that
+epoch if that comes first. This holds for a discarded service too. A
+result is held from the selection of its service through cycle a+5,
+in which its LLR word is written (a is the cycle of its admission,
+section 6.5), or until it is void, discarded or dropped. The result of
+a dropped service whose context was written is held through cycle 40
+after the cutting marker, or through the cycle of the release event of
+a further cut (section 6.1.5) if that comes first. Verdicts waiting
 in the verdict queue or the output register are not held, so a low
 ``vrd_ready`` keeps no slot in use and does not delay an
 initialization or an indirect write.
@@ -395,7 +399,8 @@ The prefetch reads one lane a cycle in ascending lane order, and n
 counts the lanes before lane i that are read (n = 0 for the first).
 The lanes read are those that started at the marker and are not
 discarded, and no lane is read in an epoch that a stream restart makes
-void (section 3.2). The statistics unit issues both kinds of request
+void (section 3.2). A cut before cycle 40 cancels the prefetch of the
+epoch that it cuts, and a cut from cycle 40 on does not. The statistics unit issues both kinds of request
 in one port, so at most ``LANES`` LLR cycles in a row are taken, and a
 candidate becomes active at most ``LANES`` + 1 cycles after its
 transfer. The loader reads one record at a time, so it delays a record
@@ -437,7 +442,8 @@ Slot 511 decided                               The wrap or the end of the pass i
 
 A search ends at the decision that takes its ``LANES``-th slot, at the
 end of its second pass, or at the end of its first pass when it is a
-cut pass. The second pass starts again at the pointer. A marker in
+cut pass. The second pass starts again at the pointer as it stood
+when the selection began. A marker in
 cycle m during the second pass ends the search in cycle m+1, and a
 marker during the first pass makes it a cut pass. The j-th slot taken
 (j = 0 for lane 0) is decided in cycle ``d_j``.
@@ -473,7 +479,9 @@ candidate                                               no service of the next e
 Position of a discarded service passes in the result    The slot of the discarded service
 chain
 Deadline (cycle 33 after the marker), or the cycle      Every discarded service of the epoch whose results
-after a cutting marker                                  are being processed, whose position has not passed
+after a cutting marker                                  are being processed, whose position has not passed,
+                                                        and, for a cut from cycle 40 on, every discarded
+                                                        service of the cut epoch
 Cycle 40 after the marker                               Every discarded service that did not start at the
                                                         marker (the marker cut its epoch before cycle 800)
 First cycle, from two cycles after a marker that cuts   Every discarded service of the cut epoch
@@ -583,7 +591,7 @@ void count, also in an epoch that a stream restart makes void. A void,
 discarded or dropped service updates no noise floor. A candidate counts
 as served in an epoch when a lane holds it in that epoch, even where a
 stream restart makes the epoch void. A dropped service (section 6.6) is
-held by no lane.
+held by no lane, and its result is held as section 6.1 gives.
 
 6.3 Loading
 -----------
@@ -624,8 +632,10 @@ that had no service, whose service was discarded, or whose epoch is
 void (after a stream restart) passes in one cycle without a queue
 entry, and a void service is counted then. Every void service is
 counted exactly once, so a service whose position a deadline or a cut
-voids before it has passed is counted at that time and not again. A
-lane with a service is admitted in a
+voids before it has passed is counted at that time and not again.
+``VOID_COUNT`` grows by one a cycle, from the deadline or the cut, or
+from the release event of an epoch cut before cycle 40, so a read can
+see part of the voids of one event. A lane with a service is admitted in a
 cycle only when the verdict queue can take a verdict:
 
     held + in_flight < LANES
@@ -835,6 +845,11 @@ their defaults, drops any frame in the slave, and sends the defaults to
 the compute side. Each side of every handshake returns to idle on its
 own reset, and the crossing's data registers have no reset, so a reset
 of one side never changes data that the other side may be sampling.
+The ring side's synchronizers can still show the compute side's
+request or acknowledge for two ring cycles after a compute reset, so
+the compute side starts no status snapshot and takes no indirect
+access until 24 ``clk`` cycles after the reset (three ring periods at
+6.25 ns), and takes an access from cycle 28 at the earliest.
 The interface specification, section 3.2 (rows 31 to 33) lists the
 outcomes of a request that a reset meets. No port accepts a transfer
 while the logic behind it is in reset. Each reset is asserted
@@ -931,7 +946,7 @@ gates and 116 registers, the scheduler gate 58 gates and 87 registers,
 and the queue gate 7 entry gates.
 
 The always-running group at ``LANES`` = 6 is given in the following
-table. In all it holds 67 registers and 28 gates (70 and 29 at eight
+table. In all it holds 67 registers and 29 gates (70 and 30 at eight
 lanes). The broadcast holds 3 x ceil(``LANES`` / 2) registers and one
 gate for each lane pair.
 
@@ -942,7 +957,7 @@ Sample port                                 5          2
 Sample broadcast                            9          3
 Epoch timer                                 1          3
 Candidate link and intake buffer            5          1
-Ring crossings, compute side                43         19
+Ring crossings, compute side                43         20
 Reset synchronizers of both clocks          4          0
 ==========================================  =========  =====
 
@@ -2159,3 +2174,68 @@ The power targets apply at 160 MHz, where they hold release 4.0's
 energy per cycle. At 137 MHz each workload of the 160 MHz layout takes
 less than release 4.0's own layout, idle by 0.022 mW and full load by
 0.400 mW. The die area is in um2.
+
+21. Release 4.2
+===============
+
+Release 4.2 is release 4.1 with the settle time of the clock crossings
+after a compute reset (section 9.2). A settle counter on the compute
+side of the ring slave, five registers behind a clock gate of their own
+in the always-running group (section 9.4), is cleared by the compute
+reset and counts 24 ``clk`` cycles, three ring periods at 6.25 ns and
+more at 7.30 ns. Until it ends the compute side starts no status
+snapshot and takes no indirect access, so the held word of the status
+snapshot and the answer of the memory access crossing never change
+while the ring side's synchronizers can still show the request or
+acknowledge from before the reset. The configuration transfer needs no
+change: its held word is loaded only at a ring edge, and the compute
+side takes it within three ``clk`` cycles of the request, less than one
+ring period. After a compute reset an indirect access is taken in cycle
+28 at the earliest (interface specification, section 3.2, row 31), and
+the status registers keep the last snapshot until the first one after
+the reset, whose word the compute side takes in cycle 27 at the
+earliest.
+
+Everything else is release 4.1's: ``LANES`` = 6, the model, the
+testbench and its cases, the five SRAMs, every port and register, the
+outline and every pin position, the flow and both grades on one
+layout. ``make bench-crossings`` is a bench of its own whose compute
+resets meet the status snapshot and the memory access crossing at many
+phases of ``ring_clk``, with a check bound into the crossings that
+reports a data register changing while the other side can take it
+(testbench notes, section 3). Release 4.1 stays buildable from commit
+``a6da4ec``.
+
+The figures of release 4.2 are given in the following table, from run
+66 (``make signoff`` from a clean checkout), beside release 4.1's (run
+62) and the targets of section 20.6.
+
+=====================================  ============  ============  ============  ============
+Quantity                               Target        4.1, 160 MHz  4.2, 160 MHz  4.2, 137 MHz
+=====================================  ============  ============  ============  ============
+Cells after synthesis                  40,000        39,922        39,826        39,826
+Utilization after placement            52%           51.8%         51.8%         51.8%
+Worst setup slack, both modes          Not negative  +0.193 ns     +0.188 ns     +0.922 ns
+Worst hold slack, both modes           Not negative  +0.038 ns     +0.035 ns     +0.035 ns
+Idle                                   1.341 mW      1.300 mW      **1.350 mW**  1.168 mW
+Two lanes busy                         9.006 mW      8.796 mW      8.782 mW      7.530 mW
+Full load                              23.588 mW     23.108 mW     23.147 mW     19.829 mW
+Idle over full load                    15%           5.6%          5.8%          5.9%
+Two lanes busy over full load          40%           38.1%         37.9%         38.0%
+Hold cells and delay cells together    1,210         812           1,096         1,096
+Flops behind clock gates               85%           98.2%         98.2%         98.2%
+Die area                               2,595,200     2,595,100     2,595,100     2,595,100
+=====================================  ============  ============  ============  ============
+
+The power targets apply at 160 MHz, and idle misses its target by
+0.009 mW. The layout's clock tree came out about 0.2 ns later than
+release 4.1's, set by the latest register of the slot pool's snapshot
+gate, which the other gates follow (section 19.1). The port registers
+then see the clock later against the mean arrival from which the port
+budgets count (0.15 ns after it at the fast corner, against 0.10 ns in
+release 4.1), and the functional hold repair after the tree put delay
+cells of about 0.25 ns on 52 of the sample and candidate inputs, which
+switch with the stream in idle: 0.131 mW of delay cells outside the
+units in idle, against 0.060 mW in release 4.1. Hold and delay cells are counted as
+in section 19 (457 hold cells and 639 delay cells, 322 of them both).
+The die area is in um2.

@@ -88,6 +88,10 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 62   Sign-off         0.000     0.000     +0.193    +0.038    6         0      954,447       53.1   ``release_4_1.rst``
 63   Release          0.000     0.000     +0.193    +0.038    -         0      954,447       53.1   ``excerpts/signoff_release_4_1.txt``
 64   Release, 137     0.000     0.000     +0.782    +0.038    -         0      954,447       53.1   ``excerpts/signoff_release_4_1.txt``
+65   Stopped          0.000     0.000     -         -         5         0      956,559       53.2   ``release_4_2.rst``
+66   Sign-off         0.000     0.000     +0.188    +0.035    5         0      956,559       53.2   ``release_4_2.rst``
+67   Release          0.000     0.000     +0.188    +0.035    -         0      956,559       53.2   ``excerpts/signoff_release_4_2.txt``
+68   Release, 137     0.000     0.000     +0.922    +0.035    -         0      956,559       53.2   ``excerpts/signoff_release_4_2.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -156,6 +160,16 @@ from a clean checkout of ``a6da4ec``, whose layout equals run 61's in
 every cell and wire, with both grades' sign-offs, the rehearsal and the
 project's checks, and runs 63 and 64 are ``signoff run --release`` on
 it at 160 and 137 MHz.
+
+Runs 65 to 68 are release 4.2, release 4.1 with the settle time of the
+crossings after a compute reset (``release_4_2.rst``). Run 65 was
+``make signoff`` from a clean checkout of ``ae8b183``, stopped in its
+160 MHz sign-off after the lock check had failed on the testbench; its
+build inputs are run 66's, and the revision loads and spare cells that
+were read from it stand at the same places in run 66. Run 66 is ``make signoff`` from a clean
+checkout of ``c168dad``, with both grades' sign-offs, the rehearsal and
+the project's checks, and runs 67 and 68 are ``signoff run --release``
+on it at 160 and 137 MHz.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -304,6 +318,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 60   1.370       8.911       23.442      5.8         38.0
 61   1.300       8.796       23.108      5.6         38.1
 62   1.300       8.796       23.108      5.6         38.1
+66   1.350       8.782       23.147      5.8         37.9
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two
