@@ -400,10 +400,10 @@ counts the lanes before lane i that are read (n = 0 for the first).
 The lanes read are those that started at the marker and are not
 discarded, and no lane is read in an epoch that a stream restart makes
 void (section 3.2). A cut before cycle 40 cancels the prefetch of the
-epoch that it cuts, and a cut from cycle 40 on does not. The statistics unit issues both kinds of request
-in one port, so at most ``LANES`` LLR cycles in a row are taken, and a
-candidate becomes active at most ``LANES`` + 1 cycles after its
-transfer. The loader reads one record at a time, so it delays a record
+epoch that it cuts, and a cut from cycle 40 on does not. The
+statistics unit issues both kinds of request in one port, so at most
+``LANES`` LLR cycles in a row are taken, and a candidate becomes active
+at most ``LANES`` + 1 cycles after its transfer. The loader reads one record at a time, so it delays a record
 write by one cycle at most.
 
 6.1.4 Selection snapshot
@@ -635,8 +635,8 @@ counted exactly once, so a service whose position a deadline or a cut
 voids before it has passed is counted at that time and not again.
 ``VOID_COUNT`` grows by one a cycle, from the deadline or the cut, or
 from the release event of an epoch cut before cycle 40, so a read can
-see part of the voids of one event. A lane with a service is admitted in a
-cycle only when the verdict queue can take a verdict:
+see part of the voids of one event. A lane with a service is admitted
+in a cycle only when the verdict queue can take a verdict:
 
     held + in_flight < LANES
 

@@ -61,8 +61,9 @@ sign-off's lock check failed in run 65 on a first version that added
 them to its ``resets`` run, and that file was restored), but its local
 builds also carry the hold check.
 
-Results, on the RTL before the mend (the settle term removed in a copy,
-``make check-crossing-holds-bad``) and after it:
+Results before the mend (for the crossing bench the copy of ``make
+check-crossing-holds-bad``, whose settle term is removed; for ``make
+bench`` the RTL of ``ce593d3``) and after it:
 
 ====================================  ==================  ==================
 Run                                   Before the mend     After the mend
@@ -77,12 +78,12 @@ Run                                   Before the mend     After the mend
                                       in ``resets``       listed)
 ====================================  ==================  ==================
 
-A first probe, run on the RTL before the mend with the check printing
-rather than stopping, found the snapshot's word changed in its window
-24 times at 7.30 ns and 67 times at 6.25 ns in the locked ``resets``
-run's 56 compute resets during a configuration transfer, and the answer
-once at 7.30 ns and three times at 6.25 ns in compute resets after an
-indirect write.
+The locked testbench's ``resets`` run, built with the check bound in
+and the RTL before the mend (commit ``ce593d3``) and run with the check
+reporting every change, found the snapshot's word changed in its window
+42 times at 7.30 ns and 72 times at 6.25 ns, and the answer never; only
+the crossing bench's compute resets after an indirect write reach the
+answer.
 
 With the mend, after a compute reset an indirect access is taken in
 cycle 28 at the earliest, where it was cycle 6 (interface
