@@ -131,7 +131,7 @@ checkout of each:
 | 2.1 | `841bf10` | `make signoff` (run 37, SIGNOFF OPEN on the mutant row) | `build/flow` |
 | 3.0 | `f7663c4` | `make signoff` (run 41, SIGNOFF OPEN on the mutant row), eight lanes | `build/flow` |
 | 4.0 | `876318c` | `make signoff` (run 45, SIGNOFF OPEN on the mutant row), six lanes at 137 MHz | `build/flow` |
-| 4.1 | `a6da4ec` | `make signoff` (run 62), the 160 MHz layout signed off at both grades | `build/flow` |
+| 4.1 | `a6da4ec` | `make signoff` (run 62: SIGNOFF FAIL at 160 MHz behind the listed ring run, OPEN at 137 MHz on the mutant row), the 160 MHz layout through sign-off at both grades | `build/flow` |
 
 Their last sign-off is run 20 (release 1.0, 1.1 and 1.2 **SIGNOFF
 PASS**) and run 21 (release 1.2, `--release`, **SIGNOFF PASS**).
@@ -171,7 +171,7 @@ cell delays; the power targets hold release 4.0's energy per cycle at
 | Coverage, lines and branches | >= 90% | cannot run behind the ring run's miss (open) | 99.9%, 99.1% | open at 160; 99.9%, 98.9% at 137 |
 | Mutants, all and control | 26 of 30, 14 of 20 | cannot run behind the ring run's miss (open) | **24 of 30** (open), 16 of 20 | open; 24 of 30 at 137 |
 | Testbench and gate-level runs | every run passes | 11 of 12 runs; `ring` fails on `idle_commands` (open) | 12 of 12 | 11 of 12 |
-| Crossing holds after a compute reset (`make bench-crossings`) | no data register changes while the other side can take it | PASS at 6.25 ns | PASS at 7.30 ns | not tested; fails on release 4.1's RTL |
+| Crossing holds after a compute reset (`make bench-crossings`) | no data register changes while the other side can take it | PASS at 6.25 ns | PASS at 7.30 ns | not run on release 4.1; fails with the settle time removed (`make check-crossing-holds-bad`) |
 
 Cells by unit after synthesis are given below against release 4.1;
 `make unit-kinds` divides each by kind.
