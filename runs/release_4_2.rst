@@ -245,7 +245,11 @@ coverage 99.9% of lines and 99.1% of branches, and mutants open (24 of
 added, 6 nets rerouted; routing; antenna; DRC on 862 rules with no
 violation; LVS 12 of 12; equivalence 6 of 6 against the RTL copy at
 revision 0x02). The metal change itself rerouted 5 nets in 3 s with
-every cell as at the start. Every project check passed but the 160 MHz
+every cell as at the start. The spare check, run afterwards in the same
+checkout on the rehearsed layout with the expected revision 0x02 (``make
+check-spares REVISION_EXPECTED=0x02`` with ``SPARES_DEF`` on the
+rehearsal's final DEF), read 0x02 with bit 1 through
+``spare_c06_r06_inv0`` (621 of 621). Every project check passed but the 160 MHz
 power target: floorplan 50 of 50, scan shift through four chains of
 1,103 flops and four of 1,102, four-state reset 11 of 11, no TopMetal2,
 spares 620 of 620 (1,344 cells, 2.66%, farthest cell 108.5 um) and
@@ -281,4 +285,3 @@ CI passed in 1,454 s (24.2 minutes, 5 steps) in a fresh clone of
   in its window, not the metastability that would follow.
 * The crossing bench's compute resets are 4 to 8 cycles long; resets
   longer than that were not swept.
-* The spare check was not run on the rehearsed layout.

@@ -116,8 +116,9 @@ frozen,routing,antenna,drc,lvs,equiv` gave all six PASS: frozen 8 of 8
 order, outline, clock tree, TopVia1 and TopMetal1 unchanged), routing,
 antenna, the kit's DRC deck (862 rules, 0 violations), LVS, and the
 equivalence with the RTL copy whose revision is 0x02, synthesized at
-6.25 ns. The spare check was not run on the rehearsed layout in this
-release.
+6.25 ns. The spare check, run by hand on the rehearsed layout in run
+66's checkout with the expected revision 0x02, reads 0x02 (621 of 621,
+`make check-spares REVISION_EXPECTED=0x02 SPARES_DEF=...`).
 
 Releases 1.0 to 4.1 are rebuilt from their own commits, in a clean
 checkout of each:
