@@ -268,7 +268,8 @@ release of over 10,000 cells does not run (they passed in run 66), and
 did not check density.
 
 CI passed in 1,454 s (24.2 minutes, 5 steps) in a fresh clone of
-``c168dad`` with an empty HOME, beside run 66.
+``c168dad`` with an empty HOME, beside run 66, and in 1,242 s (20.7
+minutes) in a fresh clone of ``959ffc0``, alone on the machine.
 
 9. Not run and open
 ===================

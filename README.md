@@ -197,10 +197,10 @@ releases 4.0 and 4.1 (100 of 27,719 there). The synthesized netlist's
 check (`equiv`) and the equivalence of the placed netlist in CI are
 proofs.
 
-CI took 24.2 minutes (1,454 s, 5 steps passed) in a fresh clone of
-`c168dad` with an empty HOME, beside run 66. Later commits change the
-hold cell sort (`make hold-cells`), documents, records, pictures and
-`tb/pending`.
+CI took 20.7 minutes (1,242 s, 5 steps passed) in a fresh clone of
+`959ffc0` with an empty HOME, alone on the machine, and 24.2 minutes
+(1,454 s) in a fresh clone of `c168dad` beside run 66. Later commits
+change documents and records only.
 
 ## Open items and known limits
 
