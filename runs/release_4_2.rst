@@ -225,9 +225,20 @@ them: at the fast corner those registers see the clock 0.150 ns after
 the mean arrival from which the input budgets count, against 0.095 ns
 in release 4.1, and one such path, ``cand_data`` into
 ``u_intake.record_data[43]``, keeps +0.192 ns of hold slack with its
-0.247 ns cell, where release 4.1 needed a ``buf_4`` of 0.051 ns. No
-layout was built to mend this in this release: a new layout needs a
-whole sign-off at both grades, which took 195 minutes in run 66.
+0.247 ns cell, where release 4.1 needed a ``buf_4`` of 0.051 ns. The
+flow's log of the tree stage shows why the cells are so large: its
+first hold repair, on the placement's estimated parasitics, saw its
+worst endpoint at ``u_sample_port.group_data[7]`` with -0.105 ns and
+repaired every endpoint to its margin of +0.05 ns, so it asked about
+0.155 ns of the sample and candidate inputs; after routing the same
+paths keep about +0.19 ns. In release 4.1 the worst endpoint of that
+repair was a crossing register (-0.205 ns), and the input paths were
+not among the large ones. No layout was built to mend this in this
+release: a new layout needs a whole sign-off at both grades, which took
+195 minutes in run 66. The next step is to repair the input ports'
+hold on the global routes rather than on the placement's estimate, as
+the flow already does for hold in shift, judge idle power and sign-off
+slack on that layout, and then run ``make signoff``.
 
 8. Sign-off
 ===========
