@@ -235,10 +235,23 @@ paths keep about +0.19 ns. In release 4.1 the worst endpoint of that
 repair was a crossing register (-0.205 ns), and the input paths were
 not among the large ones. No layout was built to mend this in this
 release: a new layout needs a whole sign-off at both grades, which took
-195 minutes in run 66. The next step is to repair the input ports'
-hold on the global routes rather than on the placement's estimate, as
-the flow already does for hold in shift, judge idle power and sign-off
-slack on that layout, and then run ``make signoff``.
+195 minutes in run 66.
+
+Run 69 tried one step toward it in a copy of run 66's checkout, not
+landed: the input ports were left out of the tree stage's functional
+hold repair (a hold false path from every input for that repair
+alone), so that the repair on the global routes would take them. The
+repair in scan shift that follows it at the same stage then saw the
+same inputs at -0.134 ns (``u_sample_port.group_data[7]``) and put 76
+cells of 0.25 ns on them (310 hold buffers in that repair, against
+232), and idle came out at 1.354 mW (two lanes 8.781, full 23.122 mW;
+the flow's final setup +0.159 ns, hold +0.046 ns at the fast corner).
+Both repairs at the tree stage work on the placement's estimate, which
+in run 66 asked about 0.14 ns more of these inputs than the routed
+layout needs. The next step is to leave the input ports out of both
+repairs at the tree stage and repair them on the global routes in both
+modes, judge idle power and sign-off slack there, and then run ``make
+signoff``.
 
 8. Sign-off
 ===========

@@ -213,7 +213,9 @@ change documents and records only.
   candidate inputs, which switch with the stream in idle (0.131 mW of
   delay cells outside the units, against 0.060 mW in release 4.1;
   `runs/release_4_2.rst`, section 7). No layout was built to mend it
-  in this release.
+  in this release; a trial that left the inputs out of one of the two
+  hold repairs at the tree stage (run 69, not landed) gave 1.354 mW,
+  since the other repair took them instead.
 - At 160 MHz the testbench's `ring` run fails on the case
   `idle_commands`, on the unchanged RTL, because the case was built
   with the ring crossing windows of `clk` at 7.3 ns (W1 22 to 30
