@@ -248,10 +248,25 @@ cells of 0.25 ns on them (310 hold buffers in that repair, against
 the flow's final setup +0.159 ns, hold +0.046 ns at the fast corner).
 Both repairs at the tree stage work on the placement's estimate, which
 in run 66 asked about 0.14 ns more of these inputs than the routed
-layout needs. The next step is to leave the input ports out of both
-repairs at the tree stage and repair them on the global routes in both
-modes, judge idle power and sign-off slack there, and then run ``make
-signoff``.
+layout needs. Run 70, in the same copy and also not landed, left ``smp_*``,
+``cand_*`` and ``vrd_ready`` out of both repairs at the tree stage, each
+time by a hold false path from those ports set just before the repair
+and removed just after it (``unset_path_exceptions``) in
+``flow/cts_repair.tcl``, so that the two repairs on the global routes,
+functional and in scan shift, take them on routed estimates (97 and 54
+hold buffers there, against 31 and 23 in run 66). The power check at
+160 MHz passed: idle 1.291 mW, two lanes 8.750 mW, full load 23.199 mW
+(5.6% and 37.7%). ``signoff run --only slack,electrical,clocks`` at
+160 MHz passed its three checks: setup func +0.139/+1.395/+1.935 ns
+(slow, typical, fast), shift +16.434/+19.462/+21.133 ns, hold func
++0.148/+0.082/+0.031 ns and shift +0.127/+0.072/+0.031 ns, skew 1.198
+ns, port skew 0.817 ns, slew 100.3 ps. It has 475 hold cells and 577
+delay cells (260 both: 1,052 against 1,210) and 50,729 cells in 957,980
+um2 (53.27% routed), 0 router markers. Its other checks (DRC, LVS,
+antenna, equivalence, the bench on its netlists, the project's checks
+and the 137 MHz grade) were not run, since a whole ``make signoff``
+takes over three hours. That change is the next step: applied to the
+tree and taken through ``make signoff`` it would close the idle target.
 
 8. Sign-off
 ===========

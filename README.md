@@ -213,9 +213,13 @@ change documents and records only.
   candidate inputs, which switch with the stream in idle (0.131 mW of
   delay cells outside the units, against 0.060 mW in release 4.1;
   `runs/release_4_2.rst`, section 7). No layout was built to mend it
-  in this release; a trial that left the inputs out of one of the two
-  hold repairs at the tree stage (run 69, not landed) gave 1.354 mW,
-  since the other repair took them instead.
+  in this release. A trial that left the sample, candidate and
+  `vrd_ready` inputs out of both hold repairs at the tree stage, so that
+  the repairs on the global routes take them (run 70, in a copy, not
+  landed), gave idle 1.291 mW and passed sign-off's slack, electrical
+  and clock checks at 160 MHz (setup +0.139 ns, hold +0.031 ns); its
+  other checks and the 137 MHz grade were not run. That change, taken
+  through `make signoff`, is the next step.
 - At 160 MHz the testbench's `ring` run fails on the case
   `idle_commands`, on the unchanged RTL, because the case was built
   with the ring crossing windows of `clk` at 7.3 ns (W1 22 to 30
