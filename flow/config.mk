@@ -186,6 +186,9 @@ export SHIFT_SDC_FILES        = $(PROJECT_DIR)/constraints/shift.sdc
 export CTS_SHIFT_PORTS        = ring_in_*
 export CTS_SHIFT_PORT_MARGIN  = 0.25
 
+# Inputs whose hold is repaired on the global routes only, in both modes
+export CTS_ROUTED_HOLD_PORTS  = smp_* cand_* vrd_ready
+
 # The trunk to the clock gates and the always-running registers switches
 # every cycle, so it is built without the time behind the gates and with
 # no wire limit between buffers. Balanced against the gates, the ungated

@@ -745,8 +745,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts_repair: $port_buffers port buffers kept"
 
+# The sample, candidate and vrd_ready inputs are left out of both hold
+# repairs here and repaired on the global routes alone: the estimate of
+# placement timed them up to 0.155 ns short, and the delay cells put on
+# them kept about 0.19 ns of slack once routed, switching with the
+# stream in idle.
+set routed_hold_ports [get_ports $::env(CTS_ROUTED_HOLD_PORTS)]
+
 estimate_parasitics -placement
+set_false_path -hold -from $routed_hold_ports
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+unset_path_exceptions -hold -from $routed_hold_ports
 
 # ==================================================================
 # Hold in scan shift
@@ -815,8 +824,10 @@ puts [format "Shift clock: %d buffers on the mux's clk input, ring registers fro
 # Ring inputs with the wider hold margin
 set_input_delay {*}[at_mean_arrival $main_clock_name] -min -$::env(CTS_SHIFT_PORT_MARGIN) \
   [get_ports $::env(CTS_SHIFT_PORTS)]
+set_false_path -hold -from $routed_hold_ports
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   {*}$::env(HOLD_REPAIR_ARGS) -verbose
+unset_path_exceptions -hold -from $routed_hold_ports
 
 foreach file $::env(TIMING_SDC_FILES) {
   source $file
