@@ -105,22 +105,23 @@ Address  Name              Type  Reset         Contents
 0x1E     ``MEM_STATUS``    RO    0             [0] BUSY, [1] DONE, [2] REFUSED; DONE and REFUSED clear when an access starts
 =======  ================  ====  ============  ==================================================================
 
-``IDLE`` means that the block is quiet: no lane is running or loaded,
-no result is held (Block Specification, section 6.1), and no selection
-or loading runs. ``HALTED`` is the ``HALT`` bit in force on the compute
-side, whether or not lanes still run. ``INIT_BUSY`` is set while a
-noise-floor initialization is pending or running, and from the
-assertion of a compute reset until the initialization that follows it
-has ended. ``VOID_COUNT``, ``DROP_COUNT`` and the status are
-compute-side values and clear at a compute reset. While the compute
-side is in reset, and until the first snapshot after it, the status
-registers keep the last snapshot taken before the reset, or 0 after a
-ring reset. The configuration
-registers (0x01 to 0x08) are ring-side and clear at a ring reset. A
-refused write sets ``REFUSED`` and leaves ``DONE`` clear. A
-``MEM_COMMAND`` write with a memory select of 5 to 7 sets ``REFUSED``
-and clears ``DONE`` at once. One with neither command bit set, or one answered with an
-error response, changes no ``MEM_STATUS`` bit.
+``IDLE`` means that the block is quiet: no lane is running or loaded
+(the lanes of an epoch that a marker cuts stay loaded through cycle 3
+after that marker), no result is held (Block Specification, section
+6.1), and no selection or loading runs. ``HALTED`` is the ``HALT`` bit
+in force on the compute side, whether or not lanes still run.
+``INIT_BUSY`` is set while a noise-floor initialization is pending or
+running, and from the assertion of a compute reset until the
+initialization that follows it has ended. ``VOID_COUNT``, ``DROP_COUNT``
+and the status are compute-side values and clear at a compute reset.
+While the compute side is in reset, and until the first snapshot after
+it, the status registers keep the last snapshot taken before the reset,
+or 0 after a ring reset. The configuration registers (0x01 to 0x08) are
+ring-side and clear at a ring reset. A refused write sets ``REFUSED``
+and leaves ``DONE`` clear. A ``MEM_COMMAND`` write with a memory select
+of 5 to 7 sets ``REFUSED`` and clears ``DONE`` at once. One with neither
+command bit set, or one answered with an error response, changes no
+``MEM_STATUS`` bit.
 
 2.3 Revision
 ------------

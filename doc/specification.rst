@@ -849,7 +849,9 @@ The ring side's synchronizers can still show the compute side's
 request or acknowledge for two ring cycles after a compute reset, so
 the compute side starts no status snapshot and takes no indirect
 access until 24 ``clk`` cycles after the reset (three ring periods at
-6.25 ns), and takes an access from cycle 28 at the earliest.
+6.25 ns), and takes an access from cycle 28 at the earliest; an access
+that reaches it earlier is taken, and decided as row 13 of the
+interface specification gives, in cycle 28.
 The interface specification, section 3.2 (rows 31 to 33) lists the
 outcomes of a request that a reset meets. No port accepts a transfer
 while the logic behind it is in reset. Each reset is asserted
