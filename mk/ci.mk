@@ -7,7 +7,8 @@ CI_FLOW_BUILD = build/ci/flow
 CI_THREADS    = 4
 CI_SIGNOFF    = $(GRADE_SIGNOFF)
 CI_PLACED_DEF = $(CI_FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN)/base/3_place.def
-CI_STEPS      = ci-model ci-function ci-flow ci-equivalence ci-early
+CI_STEPS      = ci-function
+CI_CHAINS     = ci-model ci-flow,ci-equivalence,ci-early
 CI_TOOLS     += signoff openroad yosys verilator git patch python3
 
 # ==================================================================
@@ -15,12 +16,25 @@ CI_TOOLS     += signoff openroad yosys verilator git patch python3
 # ==================================================================
 
 # Each step is its own target, so that .ci/run can time and count them.
-.PHONY: ci ci-tools ci-steps $(CI_STEPS)
+# .ci/run runs CI_STEPS in turn and, beside them, each chain of
+# CI_CHAINS (steps joined by commas, in turn): the model check, whose
+# longest case runs on one thread for most of its time, and the layout
+# steps, on CI_THREADS threads and one for most of theirs. No step
+# writes a file that a step beside it reads, but the grade's design
+# description, which is replaced whole by the same text. make ci runs
+# every step in turn.
+comma       := ,
+CI_ALL_STEPS = $(CI_STEPS) $(subst $(comma), ,$(CI_CHAINS))
+
+.PHONY: ci ci-tools ci-steps ci-chains $(CI_ALL_STEPS)
 ci: ci-tools
-	@for step in $(CI_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+	@for step in $(CI_ALL_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-chains:
+	@echo $(CI_CHAINS)
 
 ci-tools:
 	@missing=0; \
@@ -33,28 +47,39 @@ ci-tools:
 	if [ $$missing = 0 ]; then echo "ci-tools: $(words $(CI_TOOLS)) tools found"; fi; \
 	exit $$missing
 
-# The cases at BENCH_LANES for ci-function build beside the check of
-# the committed ones, since the longest of each takes most of the step.
-CI_LANES_JOBS = 4
+# The cases are generated again into a folder of their own, since the
+# function step reads the committed ones at the same time, and each
+# committed case folder must equal its new one file by file. Two cases
+# take most of the time on one thread each, so two jobs serve.
+CI_CASES      = build/ci/cases
+CI_MODEL_JOBS = 2
 
 ci-model:
 	python3 model/self_test.py
 	@test -n "$(LANES)" || { echo "ci-model: no lane count in the top level"; exit 1; }
-	$(MAKE) --no-print-directory THREADS=$(CI_LANES_JOBS) cases-lanes > build/ci/cases_lanes.log 2>&1 & lanes=$$!; \
-	  python3 model/generate.py --lanes $(LANES) --jobs $$(( $(CI_FUNCTION_THREADS) - $(CI_LANES_JOBS) )); status=$$?; \
-	  wait $$lanes || { tail -20 build/ci/cases_lanes.log; exit 1; }; cat build/ci/cases_lanes.log; exit $$status
-	git diff --exit-code --stat -- tests/cases
+	@rm -rf $(CI_CASES) && mkdir -p $(CI_CASES)
+	python3 model/generate.py --lanes $(LANES) --jobs $(CI_MODEL_JOBS) --output $(CI_CASES)
+	@cases=$$(cd tests/cases && ls *.py | sed 's/\.py$$//'); folders=$$(cd tests/cases && ls -d */ | tr -d /); \
+	  status=0; \
+	  for case in $$cases; do diff -r $(CI_CASES)/$$case tests/cases/$$case > /dev/null || \
+	    { diff -r -q $(CI_CASES)/$$case tests/cases/$$case | head -5; status=1; }; done; \
+	  for folder in $$folders; do test -f tests/cases/$$folder.py || \
+	    { echo "ci-model: tests/cases/$$folder has no case description"; status=1; }; done; \
+	  test $$status = 0 || { echo "ci-model: the committed cases differ from the generated ones"; exit 1; }; \
+	  echo "ci-model: $$(echo $$cases | wc -w) committed cases equal the generated ones"
 	$(MAKE) --no-print-directory grade-designs
 	git diff --exit-code -- $(GRADE_DESIGNS)
-	@test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)" || \
-	  { git status --short -- tests/cases; echo "ci-model: generated files that are not committed"; exit 1; }
 
 # SIGNOFF OPEN and PARTIAL exit with 0, so only FAIL and ERROR stop here.
 # The mutants repeat the bench many times and take most of CI, so this
-# step runs on more threads than the flow's, which are pinned. The
-# bench at both lane counts and the three planted-fault targets build
-# in folders of their own and run side by side, three threads each.
-CI_FUNCTION_THREADS = 12
+# step runs on every core of the machine (15), where the flow's threads
+# are pinned. The cases at BENCH_LANES build beside the sign-off runs,
+# two jobs for the same reason as the model step's. The bench at both
+# lane counts, the three planted-fault targets and the crossing bench at
+# both grades build in folders of their own and run side by side, three
+# threads each.
+CI_FUNCTION_THREADS = 15
+CI_LANES_JOBS       = 2
 CI_BENCH_JOBS       = 5
 
 # The cases hold the ring windows of clk at 7.3 ns (specification,
@@ -67,13 +92,16 @@ CI_BENCH_JOBS       = 5
 CI_FUNCTION_SIGNOFF = $(call grade_signoff,137)
 
 ci-function:
-	signoff run $(CI_FUNCTION_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci-function
-	signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE)
-	$(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
-	  bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad \
-	  bench-crossings check-crossing-holds-bad
-	$(MAKE) --no-print-directory THREADS=$(CI_FUNCTION_THREADS) bench-crossings
+	$(MAKE) --no-print-directory THREADS=$(CI_LANES_JOBS) cases-lanes > build/ci/cases_lanes.log 2>&1 & lanes=$$!; \
+	  signoff run $(CI_FUNCTION_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-function && \
+	  signoff run $(CI_SIGNOFF) -j $(CI_FUNCTION_THREADS) --only lock,design,bench --out build/signoff/ci-bench-$(GRADE); \
+	  status=$$?; wait $$lanes || { tail -20 build/ci/cases_lanes.log; exit 1; }; cat build/ci/cases_lanes.log; exit $$status
+	$(MAKE) --no-print-directory THREADS=3 bench-crossings > build/ci/crossings_$(GRADE).log 2>&1 & crossings=$$!; \
+	  $(MAKE) --no-print-directory -j $(CI_BENCH_JOBS) --output-sync=target THREADS=3 BENCH_GRADE=137 \
+	    bench bench-lanes check-lane-gate-bad check-unit-gates-bad check-gate-windows-bad \
+	    bench-crossings check-crossing-holds-bad; status=$$?; \
+	  wait $$crossings || status=1; cat build/ci/crossings_$(GRADE).log; exit $$status
 
 ci-flow:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW_BUILD) THREADS=$(CI_THREADS) \

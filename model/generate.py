@@ -259,9 +259,18 @@ def main():
     names = arguments.names or sorted(path.stem for path in arguments.cases.glob("*.py"))
     total = 0
     if arguments.jobs > 1:
-        jobs = [(name, arguments.lanes, output, arguments.cases) for name in names]
+        # The largest committed cases start first, since the longest case
+        # sets the run's time; the summaries are printed in name order.
+        def committed_size(name):
+            folder = arguments.cases / name
+            return sum(path.stat().st_size for path in folder.glob("*") if path.is_file()) \
+                if folder.is_dir() else 0
+        order = sorted(names, key=committed_size, reverse=True)
         with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-            for text, length in pool.map(generate_captured, jobs):
+            futures = {name: pool.submit(generate_captured, (name, arguments.lanes, output, arguments.cases))
+                       for name in order}
+            for name in names:
+                text, length = futures[name].result()
                 print(text, end="")
                 total += length
     else:

@@ -16,6 +16,7 @@ generated from the block's own and never edited by hand.
 
 import argparse
 import json
+import os
 import sys
 
 
@@ -38,8 +39,12 @@ def main():
         sys.exit(f"grade_design: {args.clock} is not the first clock of {args.source}")
     clocks[0]["period_ns"] = args.period
     clocks[0]["target_ns"] = args.period
-    with open(args.output, "w") as handle:
+    # Written whole and then moved, since a sign-off may read the file
+    # while CI writes it again.
+    partial = f"{args.output}.partial"
+    with open(partial, "w") as handle:
         handle.write(json.dumps(design, indent=2) + "\n")
+    os.replace(partial, args.output)
     print(f"grade_design: {args.output} with {args.clock} at {args.period} ns")
 
 
