@@ -893,6 +893,28 @@ change list for revision 0x02 now takes bit 1 through the spare
 inverter ``spare_c06_r06_inv0``, the nearest to the bit's load in the
 new layout.
 
-Idle power at 160 MHz is 1.350 mW, 0.009 mW over its target, and the
-other workloads meet theirs (Block Specification, section 21); the
-chip's power budget should take the measured figure.
+Release 4.2's views are replaced by release 4.3's (section 20).
+
+20. Release 4.3
+===============
+
+Release 4.3 is release 4.2's RTL on a new layout (Block
+Specification, section 22): the flow's hold repair after the clock
+tree no longer sizes the paths from the sample, candidate and
+``vrd_ready`` inputs, which the repair on the global routes takes
+alone. The function, the register values (``ID`` 0x5350_0601, revision
+0x01), the words of the candidate and verdict links, the die, the
+outline and every pin are release 4.2's, and ``make handoff-compare``
+holds the new abstract to release 4.0's (5 of 5 in run 71). The netlist
+after synthesis is release 4.2's; the clock tree, the repairs and the
+routes are new, so the chip takes every view again except the block's
+place and pins, as for release 4.1 (section 18.2). The scan chains
+keep release 4.2's number and length (four of 1,103 flops and four of
+1,102); test patterns are generated from the new netlist, whose repair
+cells differ. The metal change list for
+revision 0x02 still takes bit 1 through ``spare_c06_r06_inv0``, which
+stays the nearest spare inverter to the bit's load (127.4 um in
+run 71's layout).
+
+Every power target is met at 160 MHz (idle 1.291 mW against 1.341 mW,
+run 71).

@@ -2208,36 +2208,45 @@ reports a data register changing while the other side can take it
 (testbench notes, section 3). Release 4.1 stays buildable from commit
 ``a6da4ec``.
 
-The figures of release 4.2 are given in the following table, from run
-66 (``make signoff`` from a clean checkout), beside release 4.1's (run
-62) and the targets of section 20.6.
+Release 4.2's layout is replaced by release 4.3's (section 22), which
+carries the same RTL.
 
-=====================================  ============  ============  ============  ============
-Quantity                               Target        4.1, 160 MHz  4.2, 160 MHz  4.2, 137 MHz
-=====================================  ============  ============  ============  ============
-Cells after synthesis                  40,000        39,922        39,826        39,826
-Utilization after placement            52%           51.8%         51.8%         51.8%
-Worst setup slack, both modes          Not negative  +0.193 ns     +0.188 ns     +0.922 ns
-Worst hold slack, both modes           Not negative  +0.038 ns     +0.035 ns     +0.035 ns
-Idle                                   1.341 mW      1.300 mW      **1.350 mW**  1.168 mW
-Two lanes busy                         9.006 mW      8.796 mW      8.782 mW      7.530 mW
-Full load                              23.588 mW     23.108 mW     23.147 mW     19.829 mW
-Idle over full load                    15%           5.6%          5.8%          5.9%
-Two lanes busy over full load          40%           38.1%         37.9%         38.0%
-Hold cells and delay cells together    1,210         812           1,096         1,096
-Flops behind clock gates               85%           98.2%         98.2%         98.2%
-Die area                               2,595,200     2,595,100     2,595,100     2,595,100
-=====================================  ============  ============  ============  ============
+22. Release 4.3
+===============
 
-The power targets apply at 160 MHz, and idle misses its target by
-0.009 mW. The layout's clock tree came out about 0.2 ns later than
-release 4.1's, set by the latest register of the slot pool's snapshot
-gate, which the other gates follow (section 19.1). The port registers
-then see the clock later against the mean arrival from which the port
-budgets count (0.15 ns after it at the fast corner, against 0.10 ns in
-release 4.1), and the functional hold repair after the tree put delay
-cells of about 0.25 ns on 52 of the sample and candidate inputs, which
-switch with the stream in idle: 0.131 mW of delay cells outside the
-units in idle, against 0.060 mW in release 4.1. Hold and delay cells are counted as
-in section 19 (457 hold cells and 639 delay cells, 322 of them both).
-The die area is in um2.
+Release 4.3 is release 4.2's RTL and function on a new layout, on the
+same footprint and at the same two grades. One step of the flow
+changes. After the clock tree two hold repairs run, one in the
+functional mode and one in scan shift, on the parasitics that the
+placement estimates, and two more run on the global routes. The
+repairs after the tree now leave out the paths from the ``smp_*``,
+``cand_*`` and ``vrd_ready`` inputs, which the repairs on the global
+routes take alone. The estimate after the tree timed these paths up to
+0.155 ns short of their hold margin where the routed layout gives them
+slack, and the delay cells that it asked for, about 0.25 ns on each of
+some fifty sample and candidate inputs, switch with the stream in
+idle.
+
+The figures of release 4.3 are given in the following table, from run
+71 (``make signoff`` from a clean checkout), against the targets of
+section 20.6. Cells come from ``make synth``, and hold and delay cells
+are counted as in section 19 by ``make hold-cells``.
+
+=====================================  ============  ============  ============
+Quantity                               Target        4.3, 160 MHz  4.3, 137 MHz
+=====================================  ============  ============  ============
+Cells after synthesis                  40,000        39,826        39,826
+Utilization after placement            52%           51.8%         51.8%
+Worst setup slack, both modes          Not negative  +0.139 ns     +0.815 ns
+Worst hold slack, both modes           Not negative  +0.031 ns     +0.031 ns
+Idle                                   1.341 mW      1.291 mW      1.117 mW
+Two lanes busy                         9.006 mW      8.750 mW      7.503 mW
+Full load                              23.588 mW     23.199 mW     19.874 mW
+Idle over full load                    15%           5.6%          5.6%
+Two lanes busy over full load          40%           37.7%         37.7%
+Hold cells and delay cells together    1,210         1,052         1,052
+Flops behind clock gates               85%           98.2%         98.2%
+Die area                               2,595,200     2,595,100     2,595,100
+=====================================  ============  ============  ============
+
+The power targets apply at 160 MHz. The die area is in um2.

@@ -94,6 +94,9 @@ Run  Stage reached    WNS       TNS       Setup     Hold      Overflow  DRC    C
 68   Release, 137     0.000     0.000     +0.922    +0.035    -         0      956,559       53.2   ``excerpts/signoff_release_4_2.txt``
 69   GDS, power       0.000     0.000     +0.159    +0.046    -         0      954,757       53.2   ``release_4_2.rst``
 70   Slack, power     0.000     0.000     +0.139    +0.031    -         0      957,980       53.3   ``release_4_2.rst``
+71   Sign-off         0.000     0.000     +0.139    +0.031    9         0      957,980       53.3   ``release_4_3.rst``
+72   Release          0.000     0.000     +0.139    +0.031    -         0      957,980       53.3   ``excerpts/signoff_release_4_3.txt``
+73   Release, 137     0.000     0.000     +0.815    +0.031    -         0      957,980       53.3   ``excerpts/signoff_release_4_3.txt``
 ===  ===============  ========  ========  ========  ========  ========  =====  ============  =====  ============================
 
 No run overflowed at global routing. Two gcell edges (three in runs 3,
@@ -175,6 +178,14 @@ on it at 160 and 137 MHz. Run 69 was a trial in a copy of run 66's
 checkout, not landed, with the flow's final report and the power check
 at 160 MHz, and run 70 a second one in the same copy, with the power
 check and ``signoff run --only slack,electrical,clocks`` at 160 MHz.
+
+Runs 71 to 73 are release 4.3, release 4.2's RTL with the hold repairs
+after the tree leaving the sample, candidate and ``vrd_ready`` inputs
+to the repairs on the global routes (``release_4_3.rst``). Run 71 is
+``make signoff`` from a clean checkout of ``41bc854``, whose routed
+database equals run 70's byte for byte, with both grades' sign-offs,
+the rehearsal and the project's checks, and runs 72 and 73 are
+``signoff run --release`` on it at 160 and 137 MHz.
 
 Runs 16 and 17 are the functional ECO of release 1.1 on run 13's
 routed database (``eco_release_1_1.rst``). Run 16 is ``make signoff``
@@ -326,6 +337,7 @@ Run  Idle        Two lanes   Full load   Idle        Two lanes
 66   1.350       8.782       23.147      5.8         37.9
 69   1.354       8.781       23.122      5.9         38.0
 70   1.291       8.750       23.199      5.6         37.7
+71   1.291       8.750       23.199      5.6         37.7
 ===  ==========  ==========  ==========  ==========  ==========
 
 Run 9 is given as the README of its commit recorded it, to two

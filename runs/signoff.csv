@@ -1,19 +1,19 @@
 name,figure,value
 sprt_verifier,bench_lane_epoch_cycles,1023
 sprt_verifier,bench_verdict_latency,18
-sprt_verifier,cell_area_um2,956559
+sprt_verifier,cell_area_um2,957980
 sprt_verifier,core_area_um2,2.50692e+06
 sprt_verifier,die_area_um2,2.5951e+06
 sprt_verifier,excepted_endpoints,17684
 sprt_verifier,exceptions,15
-sprt_verifier,hold_slack_ns,0.034885
+sprt_verifier,hold_slack_ns,0.03063
 sprt_verifier,max_delays_ns,97.3
 sprt_verifier,period_ns,7.3
-sprt_verifier,power_mw,18.7968
-sprt_verifier,setup_slack_ns,0.922224
+sprt_verifier,power_mw,18.82
+sprt_verifier,setup_slack_ns,0.815419
 sprt_verifier,synth_cells,39821
 sprt_verifier,timed_endpoints,62101
-sprt_verifier,wire_length_um,3.05581e+06
+sprt_verifier,wire_length_um,3.05703e+06
 sprt_verifier-eco,bench_lane_epoch_cycles,1023
 sprt_verifier-eco,bench_verdict_latency,20
 sprt_verifier-eco,cell_area_um2,1.35653e+06
@@ -46,16 +46,16 @@ sprt_verifier-eco2,timed_endpoints,84108
 sprt_verifier-eco2,wire_length_um,4.05907e+06
 sprt_verifier_160,bench_lane_epoch_cycles,1023
 sprt_verifier_160,bench_verdict_latency,18
-sprt_verifier_160,cell_area_um2,956559
+sprt_verifier_160,cell_area_um2,957980
 sprt_verifier_160,core_area_um2,2.50692e+06
 sprt_verifier_160,die_area_um2,2.5951e+06
 sprt_verifier_160,excepted_endpoints,17684
 sprt_verifier_160,exceptions,15
-sprt_verifier_160,hold_slack_ns,0.034885
+sprt_verifier_160,hold_slack_ns,0.03063
 sprt_verifier_160,max_delays_ns,96.25
 sprt_verifier_160,period_ns,6.25
-sprt_verifier_160,power_mw,21.8644
-sprt_verifier_160,setup_slack_ns,0.187987
+sprt_verifier_160,power_mw,21.8912
+sprt_verifier_160,setup_slack_ns,0.139046
 sprt_verifier_160,synth_cells,39821
 sprt_verifier_160,timed_endpoints,62101
-sprt_verifier_160,wire_length_um,3.05581e+06
+sprt_verifier_160,wire_length_um,3.05703e+06

@@ -15,101 +15,90 @@ dwell. It is a flat block on IHP SG13G2 with five SRAM macros, in two
 speed grades on one layout, 160 MHz and 137 MHz, and is handed to chip
 integration as GDS, LEF, Liberty, netlist, SPEF, SDC and notes.
 
-![Routed layout of release 4.2](doc/layout_image.png)
+![Routed layout of release 4.3](doc/layout_image.png)
 
 ## Status
 
-This is release 4.2 of the block: release 4.1's function and layout
-flow with one RTL mend, the settle time of the clock crossings after a
-compute reset (specification, sections 9.2 and 21). A compute reset
-used to reload the status snapshot's held word in every cycle of the
-reset while the ring side could still take it, and to let the compute
-side take an indirect access again while the ring side was still
-taking the answer from before the reset. A settle counter now holds
-both crossings for 24 `clk` cycles after the reset. The layout meets
-timing at **160 MHz (6.25 ns)** at the slow corner with 5% OCV, on
-release 4.0's outline with every pin in release 4.0's position, and
-goes through sign-off at both 160 MHz and 137 MHz, so that the chip can
-take either grade in one footprint (specification, section 20); it
-misses the idle power target at 160 MHz by 0.009 mW. `GRADE` in the Makefile
-chooses the grade (160 unless given). Its build inputs are those of
-commit `c168dad`; later commits change only the hold cell sort of
-`make hold-cells`, documents, records, pictures and `tb/pending`.
+This is release 4.3 of the block: release 4.2's RTL and function on a
+new layout. Release 4.2 added the settle time of the clock crossings
+after a compute reset (specification, sections 9.2 and 21); release 4.3
+changes one step of the flow (specification, section 22): the hold
+repairs after the clock tree, functional and in scan shift, leave the
+paths from the `smp_*`, `cand_*` and `vrd_ready` inputs to the repairs
+on the global routes, since the placement's estimate asked delay cells
+of them that the routed layout does not need and that switch with the
+stream in idle. The layout meets timing at **160 MHz (6.25 ns)** at the
+slow corner with 5% OCV, on release 4.0's outline with every pin in
+release 4.0's position, goes through sign-off at both 160 MHz and 137
+MHz, so that the chip can take either grade in one footprint
+(specification, section 20), and meets every power target. `GRADE` in
+the Makefile chooses the grade (160 unless given). Its build inputs are
+those of commit `41bc854`; later commits change CI (`.ci/run`,
+`mk/ci.mk`, the case generator's job order, the grade description's
+write), a comment of the metal change list, documents, records,
+pictures and `tb/pending`.
 
-The mend is tested by `make bench-crossings`, a bench of its own whose
-compute resets meet the status snapshot and the memory access crossing
-at 264 points (64 clk offsets after an indirect write, 200 phases of
-the ring clock), with a check bound into the three crossings that
-fails when a data register changes while the other side can take it:
-PASS at 7.30 and 6.25 ns. `make check-crossing-holds-bad` removes the
-settle time in a copy of the RTL and passes only when both crossings
-are reported (271 and 1 changes at 7.30 ns, 246 and 3 at 6.25 ns).
-The locked testbench is unchanged and carries the same check in local
-builds (`make bench`: 12 of 12 at 7.30 ns).
-
-- **Run 66**, `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a
-  clean checkout of `c168dad`: the 160 MHz layout from synthesis, its
+- **Run 71**, `make signoff SIGNOFF_FLAGS=--record THREADS=12` from a
+  clean checkout of `41bc854`: the 160 MHz layout from synthesis, its
   sign-off at both grades, the metal-only ECO rehearsal and every
-  project check (195 minutes). At 160 MHz **SIGNOFF OPEN**: 25 checks
-  passed (the kit's extra DRC rules among them), and the bench,
+  project check (208 minutes). At 160 MHz **SIGNOFF OPEN**: 25
+  checks passed (the kit's extra DRC rules among them), and the bench,
   gate-level, coverage and mutant checks are open on their rows in
   `tb/pending`, all behind the `ring` run's miss on `idle_commands`.
-  At 137 MHz **SIGNOFF OPEN**: 28 checks passed and the mutant check is
-  open on its row (24 of 30 under a bar of 26). Both runs' figures are
-  recorded in `runs/signoff.csv`. The rehearsal passed its six checks.
-  Every project check passed but one: floorplan 50 of 50, scan shift
-  through four chains of 1,103 flops and four of 1,102, four-state
-  reset 11 of 11, no TopMetal2, spares 620 of 620 (and every planted
-  spare fault found), clock report, gated flops 98.2% (8,753 of 8,916),
-  hand-off views 21 + 3, the abstract against release 4.0's (5 of 5)
-  and the power workloads at 137 MHz (9 of 9); at 160 MHz the **idle
-  power misses its target**, 1.350 mW against 1.341 mW, and the run
-  ends with `power-breakdown-160` failed
-  (`runs/excerpts/signoff_run66.txt`, `runs/release_4_2.rst`).
-- **Runs 67 and 68**, `signoff run --release` on the same layout with
-  each grade's configuration: at 160 MHz **SIGNOFF
-  FAIL**, 26 checks passed with the record check against run 66 (17 of
-  17), and the bench, gate-level runs, coverage and mutants failed,
-  since a release allows no open item (22 minutes); at 137 MHz
-  **SIGNOFF FAIL** on the mutant check alone (24 of 30), 29 checks
-  passed with the record check (17 of 17, 20 minutes). Both left out
-  the kit's extra DRC rules, which a release of over 10,000 cells does
-  not run (they passed in run 66), and did not check density
-  (`runs/excerpts/signoff_release_4_2.txt`).
+  At 137 MHz **SIGNOFF OPEN**: 28 checks passed and the mutant check
+  is open on its row (24 of 30 under a bar of 26). Both runs' figures
+  are recorded in `runs/signoff.csv`. The rehearsal passed its six
+  checks. Every project check passed, and the run ended with "every
+  check passed": floorplan 50 of 50, scan shift through four chains of
+  1,103 flops and four of 1,102, four-state reset 11 of 11, no
+  TopMetal2, spares 620 of 620 (and every planted spare fault found),
+  clock report, gated flops 98.2% (8,753 of 8,916), hand-off views 21 +
+  3, the abstract against release 4.0's (5 of 5) and the power
+  workloads at 160 MHz (12 of 12, **idle 1.291 mW** against 1.341 mW)
+  and at 137 MHz (9 of 9)
+  (`runs/excerpts/signoff_run71.txt`, `runs/release_4_3.rst`).
+- **Runs 72 and 73**, `signoff run --release` on the same layout with
+  each grade's configuration: at 160 MHz **SIGNOFF FAIL**, 26 checks
+  passed with the record check against run 71 (17 of 17), and the
+  bench, gate-level runs, coverage and mutants failed, since a release
+  allows no open item (23 minutes); at 137 MHz **SIGNOFF FAIL** on the
+  mutant check alone (24 of 30), 29 checks passed with the record check
+  (17 of 17, 25 minutes). Both left out the kit's extra DRC rules, which
+  a release of over 10,000 cells does not run (they passed in run 71),
+  and did not check density (`runs/excerpts/signoff_release_4_3.txt`).
 
-Release 4.2 is therefore **not signed off**. Besides the idle power at
-160 MHz (traced in `runs/release_4_2.rst`, section 7: the clock tree
-came out about 0.2 ns later, and the hold repair put 0.25 ns delay
-cells on 52 sample and candidate inputs, which switch with the stream),
-the open items are those of release 4.1: the mutant check at 137 MHz (24 of 30 under a bar of
-26, the same survivors, with signoff 1.6d, whose proofs run for about a
-minute each) and, at 160 MHz, the testbench's ring run: its case
+Release 4.3 is therefore **not signed off**, on the open items of
+release 4.1: the mutant check at 137 MHz (24 of 30 under a bar of 26, the
+same survivors, with signoff 1.6d, whose proofs run for about a minute
+each) and, at 160 MHz, the testbench's ring run: its case
 `idle_commands` was generated with the ring crossing windows of `clk`
 at 7.3 ns and fails at 6.25 ns, so the bench and gate-level runs of
 that run fail and the coverage and mutant checks cannot run behind it
 (review R10-1). The cases, the model and the testbench are locked, and
 the same runs pass at 137 MHz.
 
-The hand-off views (`make handoff`) come from the release 4.2 layout,
+The hand-off views (`make handoff`) come from the release 4.3 layout,
 with the functional constraints of both grades (`sdc/func_160_final.sdc`,
 `sdc/func_137_final.sdc`). `make handoff-compare` against release 4.0's
 abstract (`handoff/sprt_verifier.release.lef`, from run 45's layout)
 passes 5 of 5: the outline, the 272 pins by name and every pin's
 direction, use, layer and shapes (so its position) equal release 4.0's,
 as do the obstructions. The chip keeps the block's place and pins and takes every
-other view again (integration notes, sections 18 and 19).
+other view again (integration notes, sections 18 to 20).
 
-![Spare clusters (green) and revision cells (yellow) of release 4.2](doc/spares_image.png)
+![Spare clusters (green) and revision cells (yellow) of release 4.3](doc/spares_image.png)
 
 ### Metal-only ECO rehearsal
 
 `make signoff` rehearses the metal-only ECO on its own routed layout,
-which the stage reads and leaves as it is (`signoff-rehearsal`). In run
-66 `eco/revision_0x02.txt` moved bit 0 of the revision from its tie to
-the other-level tie beside it and took bit 1 through
-`spare_c06_r06_inv0`, the spare inverter nearest to its load in this
-layout (127.4 um). The stage rerouted the 5 touched nets in 3 s with
-every cell as at the start, and `signoff run
+which the stage reads and leaves as it is (`signoff-rehearsal`). The
+metal change list of revision 0x02 (`eco/revision_0x02.txt`) still
+serves this layout: bit 1's load and the spare cells stand where they
+stood in release 4.2, and `spare_c06_r06_inv0` stays the spare inverter
+nearest to the load (127.4 um). In run 71 the list moved bit 0 of the
+revision from its tie to the other-level tie beside it and took bit 1
+through that inverter. The stage rerouted the 5 touched nets in 3 s
+with every cell as at the start, and `signoff run
 signoff/sprt_verifier_160_metal.toml --only
 frozen,routing,antenna,drc,lvs,equiv` gave all six PASS: frozen 8 of 8
 (`cells_added` 0, `nets_rerouted` 6; placement, base layers, pins, pin
@@ -117,10 +106,10 @@ order, outline, clock tree, TopVia1 and TopMetal1 unchanged), routing,
 antenna, the kit's DRC deck (862 rules, 0 violations), LVS, and the
 equivalence with the RTL copy whose revision is 0x02, synthesized at
 6.25 ns. The spare check, run by hand on the rehearsed layout in run
-66's checkout with the expected revision 0x02, reads 0x02 (621 of 621,
+71's checkout with the expected revision 0x02, reads 0x02 (621 of 621,
 `make check-spares REVISION_EXPECTED=0x02 SPARES_DEF=...`).
 
-Releases 1.0 to 4.1 are rebuilt from their own commits, in a clean
+Releases 1.0 to 4.2 are rebuilt from their own commits, in a clean
 checkout of each:
 
 | Release | Commit | Rebuild | Layout |
@@ -133,51 +122,53 @@ checkout of each:
 | 3.0 | `f7663c4` | `make signoff` (run 41, SIGNOFF OPEN on the mutant row), eight lanes | `build/flow` |
 | 4.0 | `876318c` | `make signoff` (run 45, SIGNOFF OPEN on the mutant row), six lanes at 137 MHz | `build/flow` |
 | 4.1 | `a6da4ec` | `make signoff` (run 62: SIGNOFF FAIL at 160 MHz behind the listed ring run, OPEN at 137 MHz on the mutant row), the 160 MHz layout through sign-off at both grades | `build/flow` |
+| 4.2 | `c168dad` | `make signoff` (run 66: SIGNOFF OPEN at both grades on the listed rows; the project's power check fails on idle at 160 MHz, 1.350 mW) | `build/flow` |
 
 Their last sign-off is run 20 (release 1.0, 1.1 and 1.2 **SIGNOFF
 PASS**) and run 21 (release 1.2, `--release`, **SIGNOFF PASS**).
 
 ## Targets and results
 
-Figures come from run 66 on the release 4.2 layout (commit `c168dad`),
+Figures come from run 71 on the release 4.3 layout (commit `41bc854`),
 from the sign-off's reports at each grade and from the project's
-checks in the same run, with release 4.1's (run 62) beside them. Hold
+checks in the same run, with release 4.2's (run 66) beside them. Hold
 and delay cells come from `make hold-cells` on the same layout. Power
 figures are typical-corner estimates from testbench activity without
 cell delays; the power targets hold release 4.0's energy per cycle at
 160 MHz.
 
-| Target | Requirement | Release 4.2, 160 MHz | Release 4.2, 137 MHz | Release 4.1, 160 MHz |
+| Target | Requirement | Release 4.3, 160 MHz | Release 4.3, 137 MHz | Release 4.2, 160 MHz |
 |---|---|---|---|---|
-| Compute clock, setup at slow, 5% OCV, 0.22 ns uncertainty | 6.25 ns (160 MHz), 7.30 ns (137 MHz) | +0.188 ns (WNS 0, TNS 0 in every mode and corner); typ +1.373, fast +1.918 ns | +0.922 ns; typ +1.898, fast +2.443 ns | +0.193 ns; typ +1.350, fast +1.908 ns |
-| Hold, every corner and mode, 50 ps uncertainty | >= 0 | func +0.156 / +0.092 / +0.035 ns (slow, typ, fast) | the same | +0.186 / +0.099 / +0.038 ns |
-| Scan shift at 25 MHz | >= 0 | setup +16.057 / +19.246 / +21.004 ns, hold +0.156 / +0.092 / +0.035 ns | the same | setup +16.296 / +18.603 / +19.046, hold +0.148 / +0.099 / +0.038 ns |
-| Port budgets (shares of the period) and skew at port registers | as specified | pass at 2.483 / 2.826 / 3.125 ns, port skew 0.830 ns | pass at 2.90 / 3.30 / 3.65 ns, 0.830 ns | pass, 0.856 ns |
-| Clock slew at register pins, typical | <= 150 ps | 104.1 ps | 104.1 ps | 109.1 ps |
+| Compute clock, setup at slow, 5% OCV, 0.22 ns uncertainty | 6.25 ns (160 MHz), 7.30 ns (137 MHz) | +0.139 ns (WNS 0, TNS 0 in every mode and corner); typ +1.395, fast +1.935 ns | +0.815 ns; typ +1.920, fast +2.460 ns | +0.188 ns; typ +1.373, fast +1.918 ns |
+| Hold, every corner and mode, 50 ps uncertainty | >= 0 | func +0.148 / +0.082 / +0.031 ns (slow, typ, fast) | the same | +0.156 / +0.092 / +0.035 ns |
+| Scan shift at 25 MHz | >= 0 | setup +16.434 / +19.462 / +21.133 ns, hold +0.127 / +0.072 / +0.031 ns | the same | setup +16.057 / +19.246 / +21.004, hold +0.156 / +0.092 / +0.035 ns |
+| Port budgets (shares of the period) and skew at port registers | as specified | pass at 2.483 / 2.826 / 3.125 ns, port skew 0.817 ns | pass at 2.90 / 3.30 / 3.65 ns, 0.817 ns | pass, 0.830 ns |
+| Clock slew at register pins, typical | <= 150 ps | 100.3 ps | 100.3 ps | 104.1 ps |
 | Verdict latency | <= 26 cycles | 18 cycles (112.5 ns) | 18 cycles (131.4 ns) | 18 cycles |
 | Throughput | 1,023 cycles per lane-epoch | 1,023: 938,416 candidate-epochs per second | 1,023: 803,519 per second | 1,023 |
-| Cells after synthesis (release 4.0 target) | <= 40,000 | 39,826 (one netlist for both grades) | 39,826 | 39,922 |
-| Utilization | 52% after placement | 51.8% after placement, 53.2% after routing | the same | 51.8%, 53.1% |
+| Cells after synthesis (release 4.0 target) | <= 40,000 | 39,826 (one netlist for both grades) | 39,826 | 39,826 |
+| Utilization | 52% after placement | 51.8% after placement, 53.3% after routing | the same | 51.8%, 53.2% |
 | Outline | 1.5:1, die area <= 2,595,200 um2 (160 MHz), <= 3,230,000 um2 | 1,972.80 x 1,315.44 um (2,595,100 um2), every pin at release 4.0's position | the same | the same |
-| Static IR drop | <= 3% per rail | 0.031% | 0.027% | 0.037% |
-| Idle power (160 MHz: release 4.0's energy per cycle) | <= 1.341 mW at 160 MHz | **1.350 mW (missed by 0.009 mW)** | 1.168 mW | 1.300 mW |
-| Two lanes busy | <= 9.006 mW at 160 MHz | 8.782 mW | 7.530 mW | 8.796 mW |
-| Full load | <= 23.588 mW at 160 MHz | 23.147 mW | 19.829 mW | 23.108 mW |
-| Idle power / full load | <= 15% at each clock | 5.8% | 5.9% | 5.6% |
-| Two lanes busy / full load | <= 40% at each clock | 37.9% | 38.0% | 38.1% |
+| Static IR drop | <= 3% per rail | 0.031% | 0.027% | 0.031% |
+| Idle power (160 MHz: release 4.0's energy per cycle) | <= 1.341 mW at 160 MHz | **1.291 mW** | 1.117 mW | 1.350 mW (missed) |
+| Two lanes busy | <= 9.006 mW at 160 MHz | 8.750 mW | 7.503 mW | 8.782 mW |
+| Full load | <= 23.588 mW at 160 MHz | 23.199 mW | 19.874 mW | 23.147 mW |
+| Idle power / full load | <= 15% at each clock | 5.6% | 5.6% | 5.8% |
+| Two lanes busy / full load | <= 40% at each clock | 37.7% | 37.7% | 37.9% |
 | Flops behind clock gates | >= 85% | 98.2% (8,753 of 8,916) | the same | 98.2% |
-| Hold cells and delay cells (release 4.0 target) | <= 1,210 | 1,096 (457 hold cells, 639 delay cells; 322 are both) | the same | 812 |
-| Spare cells | 1% to 3%, every cell within 150 um of a cluster | 1,344 (2.66%), farthest cell 108.5 um | the same | 1,344 (2.67%), 108.7 um |
+| Hold cells and delay cells (release 4.0 target) | <= 1,210 | 1,052 (475 hold cells, 577 delay cells; 260 are both) | the same | 1,096 |
+| Spare cells | 1% to 3%, every cell within 150 um of a cluster | 1,344 (2.65%), farthest cell 108.5 um | the same | 1,344 (2.66%), 108.5 um |
 | DRC (kit deck, main and extra rules), LVS, antenna | clean | clean | clean | clean |
-| Coverage, lines and branches | >= 90% | cannot run behind the ring run's miss (open) | 99.9%, 99.1% | open at 160; 99.9%, 98.9% at 137 |
+| Coverage, lines and branches | >= 90% | cannot run behind the ring run's miss (open) | 99.9%, 99.1% | open at 160; 99.9%, 99.1% at 137 |
 | Mutants, all and control | 26 of 30, 14 of 20 | cannot run behind the ring run's miss (open) | **24 of 30** (open), 16 of 20 | open; 24 of 30 at 137 |
 | Testbench and gate-level runs | every run passes | 11 of 12 runs; `ring` fails on `idle_commands` (open) | 12 of 12 | 11 of 12 |
-| Crossing holds after a compute reset (`make bench-crossings`) | no data register changes while the other side can take it | PASS at 6.25 ns | PASS at 7.30 ns | not run on release 4.1; fails with the settle time removed (`make check-crossing-holds-bad`) |
+| Crossing holds after a compute reset (`make bench-crossings`) | no data register changes while the other side can take it | PASS at 6.25 ns | PASS at 7.30 ns | PASS at both |
 
-Cells by unit after synthesis are given below against release 4.1;
+Cells by unit after synthesis are given below against release 4.1
+(release 4.3's netlist after synthesis is release 4.2's, run 71);
 `make unit-kinds` divides each by kind.
 
-| Unit | Release 4.2 | Release 4.1 |
+| Unit | Release 4.3 | Release 4.1 |
 |---|---|---|
 | Lanes | 17,868 (6 x 2,978) | 17,868 (6 x 2,978) |
 | Statistics unit | 9,481 | 9,556 |
@@ -193,33 +184,18 @@ The equivalence of the final netlist with the RTL (the `rtl` check of
 both sign-offs, with `scan_en` at 0) is not a full proof: 101 of 27,734
 compare points, the registers of the statistics unit's multiplier
 halves, rest on 20,000 random cycles (64 runs, no difference), as in
-releases 4.0 and 4.1 (100 of 27,719 there). The synthesized netlist's
+releases 4.0 to 4.2 (100 of 27,719 in 4.0 and 4.1). The synthesized netlist's
 check (`equiv`) and the equivalence of the placed netlist in CI are
 proofs.
 
-CI took 20.7 minutes (1,242 s, 5 steps passed) in a fresh clone of
-`959ffc0` with an empty HOME, alone on the machine, and 24.2 minutes
-(1,454 s) in a fresh clone of `c168dad` beside run 66. Later commits
-change documents and records only.
+CI took 11.7 minutes (702 s, 5 steps passed) in a fresh clone of
+`8e48c41` with an empty HOME, beside the 137 MHz sign-off's DRC of run
+71 (one single-core process); release 4.2's CI took 1,242 s alone with
+the same checks one after another. The function step took 696 s, and
+beside it the model check 582 s and the layout steps 483 s in turn.
 
 ## Open items and known limits
 
-- Idle power at 160 MHz is 1.350 mW against its target of 1.341 mW
-  (run 66). The clock tree came out about 0.2 ns later than release
-  4.1's, set by the latest register of the slot pool's snapshot gate,
-  so the sample port's and the intake's registers see the clock later
-  against the mean arrival from which the input budgets count, and the
-  hold repair after the tree put 0.25 ns delay cells on 52 sample and
-  candidate inputs, which switch with the stream in idle (0.131 mW of
-  delay cells outside the units, against 0.060 mW in release 4.1;
-  `runs/release_4_2.rst`, section 7). No layout was built to mend it
-  in this release. A trial that left the sample, candidate and
-  `vrd_ready` inputs out of both hold repairs at the tree stage, so that
-  the repairs on the global routes take them (run 70, in a copy, not
-  landed), gave idle 1.291 mW and passed sign-off's slack, electrical
-  and clock checks at 160 MHz (setup +0.139 ns, hold +0.031 ns); its
-  other checks and the 137 MHz grade were not run. That change, taken
-  through `make signoff`, is the next step.
 - At 160 MHz the testbench's `ring` run fails on the case
   `idle_commands`, on the unchanged RTL, because the case was built
   with the ring crossing windows of `clk` at 7.3 ns (W1 22 to 30
@@ -233,15 +209,25 @@ change documents and records only.
   phase (review R10-2). `make bench BENCH_PERIOD=6.24`, where the
   phase moves 0.08 ns a ring cycle, passes 11 of 12 runs and fails the
   `ring` run on the same case.
-- The mutant check at 137 MHz: 24 of 30 in run 66 under the bar of 26,
-  with signoff 1.6d, whose proofs run for about a minute each, and in a
-  run of the check alone on release 4.1's RTL with the same version;
-  its survivors are those traced in `runs/mutants_4_0.rst`.
+- The mutant check at 137 MHz: 24 of 30 in runs 66 and 71 under the
+  bar of 26, with signoff 1.6d, whose proofs run for about a minute
+  each, and in a run of the check alone on release 4.1's RTL with the
+  same version; its survivors are those traced in
+  `runs/mutants_4_0.rst`.
 - The trunk is flattened only where its leaf drivers share one
   polarity and number at most eight; otherwise the tree builder's
-  levels stay, and the flow reports it. In run 66 it removed three
+  levels stay, and the flow reports it. In run 71 it removed three
   cells above six leaf drivers.
-- The two-lane power ratio is 37.9%, 2.1 points inside its limit.
+- The two-lane power ratio is 37.7%, 2.3 points inside its limit.
+- The hold repairs after the clock tree leave the `smp_*`, `cand_*`
+  and `vrd_ready` inputs to the repairs on the global routes, which
+  work on estimates of the global routes; the worst functional hold
+  path at the slow and typical corners is now such an input
+  (`cand_data[20]`, +0.148 ns), and the sign-off's figures after
+  detailed routing are the ones that hold.
+- CI's model check and layout steps run beside its function step, so
+  a failure in them is reported only when the function step has
+  ended.
 - The hold check of the crossings (`make bench-crossings`,
   `tb/crossing_holds.sv`) runs in local builds and CI only, since the
   sign-off's bench may not reach inside the design, and it judges a
@@ -291,7 +277,7 @@ change documents and records only.
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | The test command: model self test, case regeneration (six lanes, and the 8-lane cases of `make bench-lanes`) and the grade's design description, the lock, design, bench, coverage and mutant checks at 137 MHz and the bench at 160 MHz, `make bench` and `make bench-lanes` at 137 MHz with the lane-gate, unit-gate and gate-window faults, the crossing bench at both grades and its planted fault at 137 MHz, the 160 MHz flow through placement with its checks and the spare check, equivalence of the placed netlist, early sign-off at 160 MHz |
+| `make ci` (or `bash .ci/run`, which runs the model check and the layout steps beside the function step) | The test command: model self test, case regeneration at six lanes compared file by file with the committed cases, and the grade's design description; the lock, design, bench, coverage and mutant checks at 137 MHz and the bench at 160 MHz, `make bench` and `make bench-lanes` at 137 MHz with the lane-gate, unit-gate and gate-window faults, the crossing bench at both grades and its planted fault at 137 MHz, the 160 MHz flow through placement with its checks and the spare check, equivalence of the placed netlist, early sign-off at 160 MHz; the 8-lane cases of `make bench-lanes` are built in the function step |
 | `make bench` | Every testbench run, with Verilator, and the gate window check, at the grade's period (`BENCH_GRADE=137`, or `BENCH_PERIOD=6.24`) |
 | `make bench-crossings`, `make check-crossing-holds-bad` | The crossing bench (compute resets against the status snapshot and the memory access crossing at many ring phases) with the hold check of the crossings' data registers, at the grade's period, and the same on a copy of the RTL without the settle time, which must report both crossings |
 | `make bench-lanes` | The runs `idle`, `two_lanes`, `epochs` and `reinit` on a copy of the RTL at `LANES` = 8, with their cases built at eight lanes |
@@ -318,9 +304,9 @@ kit (`$PDK_ROOT`). `build/` is created by the build.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the block specification, with floorplan and spare cells, clocking and clock gating, sizes by unit and kind, the outline rule and releases 1.1 to 4.2 (section 20: the 160 MHz grade, section 21: the crossing settle time)
+- [doc/specification.rst](doc/specification.rst): the block specification, with floorplan and spare cells, clocking and clock gating, sizes by unit and kind, the outline rule and releases 1.1 to 4.3 (section 20: the 160 MHz grade, section 21: the crossing settle time, section 22: the input ports' hold repair)
 - [doc/interface.rst](doc/interface.rst): ports, words, ring frames, registers, and the outcome of every request: modelled cases, races and the one obligation
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
-- [doc/integration.rst](doc/integration.rst): notes for the chip integrator, with the host's view of release 1.2 (section 13), release 2.0's power and views (section 14), release 2.1's spares and revision (section 15), release 3.0's outline and pins (section 16), release 4.0's lane count, outline and pins (section 17), release 4.1's grades (section 18) and release 4.2's crossing settle time (section 19)
+- [doc/integration.rst](doc/integration.rst): notes for the chip integrator, with the host's view of release 1.2 (section 13), release 2.0's power and views (section 14), release 2.1's spares and revision (section 15), release 3.0's outline and pins (section 16), release 4.0's lane count, outline and pins (section 17), release 4.1's grades (section 18), release 4.2's crossing settle time (section 19) and release 4.3's layout (section 20)
 - [runs/README.rst](runs/README.rst): the table of layout runs and a record of each
 - [tests/cases/README.rst](tests/cases/README.rst), [tb/README.rst](tb/README.rst): test cases and testbench
