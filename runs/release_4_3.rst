@@ -195,7 +195,10 @@ runs the crossing bench at 160 MHz beside the benches at 137 MHz. The
 grade's design description is written whole and then moved, since the
 early sign-off may read it while the model check writes it again.
 
-CI passed in 702 s (11.7 minutes, 5 steps) in a fresh clone of
+CI passed in 602 s (10.0 minutes, 5 steps) in a fresh clone of
+``5222a0b`` with an empty HOME, alone on the machine: the function step
+598 s, and beside it the model check 480 s and the layout steps 268, 35
+and 98 s. It passed in 702 s (11.7 minutes) in a fresh clone of
 ``8e48c41`` with an empty HOME, beside the 137 MHz sign-off of run 71
 in its DRC (one single-core process): the function step 696 s, and
 beside it the model check 582 s and the layout steps 244, 34 and 96 s.

@@ -188,11 +188,11 @@ releases 4.0 to 4.2 (100 of 27,719 in 4.0 and 4.1). The synthesized netlist's
 check (`equiv`) and the equivalence of the placed netlist in CI are
 proofs.
 
-CI took 11.7 minutes (702 s, 5 steps passed) in a fresh clone of
-`8e48c41` with an empty HOME, beside the 137 MHz sign-off's DRC of run
-71 (one single-core process); release 4.2's CI took 1,242 s alone with
-the same checks one after another. The function step took 696 s, and
-beside it the model check 582 s and the layout steps 483 s in turn.
+CI took 10.0 minutes (602 s, 5 steps passed) in a fresh clone of
+`5222a0b` with an empty HOME, alone on the machine (release 4.2: 1,242
+s, with the same checks one after another): the function step 598 s,
+and beside it the model check 480 s and the layout steps 401 s in turn.
+Later commits change documents and records only.
 
 ## Open items and known limits
 
